@@ -1,0 +1,220 @@
+// -----------------------------------------------------------------------------
+// rfe.sv : reference fetch engine, top level
+// -----------------------------------------------------------------------------
+
+module rfe
+  import rfe_pkg::*;
+(
+  // clock and reset
+  input  logic                   core_clk,
+  input  logic                   core_rst_n,
+
+  // command in (north)
+  input  logic                   cmd_valid,
+  output logic                   cmd_ready,
+  input  logic [CMD_W-1:0]       cmd_data,
+
+  // rows out (east)
+  output logic                   row_valid,
+  input  logic                   row_ready,
+  output logic [ROW_W-1:0]       row_data,
+  output logic [SB_W-1:0]        row_sb,
+
+  // fill in (west)
+  input  logic                   fill_valid,
+  output logic                   fill_ready,
+  input  logic [TRK_W-1:0]       fill_id,
+  input  logic [1:0]             fill_beat,
+  input  logic [LINE_W-1:0]      fill_data,
+
+  // miss out (west)
+  output logic                   miss_valid,
+  input  logic                   miss_ready,
+  output logic [MISS_W-1:0]      miss_data,
+
+  // scan (south)
+  input  logic                   scan_en,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
+);
+
+  // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+
+  // Registered once here before it fans out. The links' valid and ready flops
+  // take core_rst_n directly, so that no link moves in any cycle of reset.
+  logic rst;
+
+  always_ff @(posedge core_clk) begin
+    rst <= ~core_rst_n;
+  end
+
+  // Chains are stitched after placement; the scan-out ports are driven then.
+  assign scan_out = '0;
+
+  // ---------------------------------------------------------------------------
+  // Unit boundaries
+  // ---------------------------------------------------------------------------
+
+  // front end to splitter
+  logic                  cache_inval;
+  logic                  fp_valid;
+  logic                  fp_ready;
+  fp_t                   fp;
+
+  // splitter to tag lookup
+  logic                  lk_valid;
+  logic                  lk_ready;
+  lookup_t               lk;
+
+  // splitter to crossbar lane map
+  logic                  map_we;
+  logic [1:0]            map_widx;
+  lane_map_t             map_wdata;
+  logic                  map_free;
+
+  // issue to data banks and crossbar
+  logic [BANKS-1:0]      bank_rd_en;
+  logic [BANKS-1:0][DADDR_W-1:0] bank_rd_addr;
+  logic [BANKS-1:0]      bank_next_use;
+  issue_t                iss;
+
+  // fill path to data banks
+  logic [BANKS-1:0]      bank_wr_req;
+  logic [DADDR_W-1:0]    bank_wr_addr;
+  logic [LINE_W-1:0]     bank_wr_data;
+  logic [BANKS-1:0]      bank_claim;
+
+  // data banks to crossbar
+  logic [BANKS-1:0][LINE_W-1:0] bank_rd_data;
+
+  // crossbar to output
+  logic                  xo_valid;
+  logic                  xo_last;
+  logic [LANES-1:0]      xo_mask;
+  logic [ROW_W-1:0]      xo_data;
+  logic [SB_W-1:0]       xo_sb;
+
+  // output credits and idle state for configuration packets
+  logic                  out_credit;
+  logic                  back_idle;
+  logic                  split_idle;
+  logic                  xbar_idle;
+  logic                  out_idle;
+  logic                  engine_idle;
+
+  assign engine_idle = split_idle & back_idle & xbar_idle & out_idle;
+
+  // ---------------------------------------------------------------------------
+  // Command front end and footprint
+  // ---------------------------------------------------------------------------
+
+  rfe_cmd u_cmd (
+    .clk          (core_clk),
+    .rst          (rst),
+    .rst_port_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .cmd_data     (cmd_data),
+    .engine_idle  (engine_idle),
+    .inval        (cache_inval),
+    .fp_valid     (fp_valid),
+    .fp_ready     (fp_ready),
+    .fp           (fp)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Footprint splitter
+  // ---------------------------------------------------------------------------
+
+  rfe_split u_split (
+    .clk          (core_clk),
+    .rst          (rst),
+    .fp_valid     (fp_valid),
+    .fp_ready     (fp_ready),
+    .fp           (fp),
+    .lk_valid     (lk_valid),
+    .lk_ready     (lk_ready),
+    .lk           (lk),
+    .map_we       (map_we),
+    .map_widx     (map_widx),
+    .map_wdata    (map_wdata),
+    .map_free     (map_free),
+    .idle         (split_idle)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Tag lookup, miss tracker, row queue and issue, fill path
+  // ---------------------------------------------------------------------------
+
+  // (instances of rfe_tag, rfe_mtrk, rfe_issue and rfe_fill; they drive
+  //  lk_ready, miss_*, fill_ready, bank_rd_*, bank_next_use, iss, bank_wr_*,
+  //  back_idle, and take cache_inval, bank_claim and out_credit)
+
+  // ---------------------------------------------------------------------------
+  // Data banks
+  // ---------------------------------------------------------------------------
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    rfe_dbank u_dbank (
+      .clk        (core_clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
+      .rd_en      (bank_rd_en[b]),
+      .rd_addr    (bank_rd_addr[b]),
+      .next_use   (bank_next_use[b]),
+      .wr_req     (bank_wr_req[b]),
+      .wr_addr    (bank_wr_addr),
+      .wr_data    (bank_wr_data),
+      .claim      (bank_claim[b]),
+      .rd_data    (bank_rd_data[b])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reassembly crossbar
+  // ---------------------------------------------------------------------------
+
+  rfe_xbar u_xbar (
+    .clk          (core_clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .iss          (iss),
+    .bank_rd_data (bank_rd_data),
+    .map_we       (map_we),
+    .map_widx     (map_widx),
+    .map_wdata    (map_wdata),
+    .map_free     (map_free),
+    .xo_valid     (xo_valid),
+    .xo_last      (xo_last),
+    .xo_mask      (xo_mask),
+    .xo_data      (xo_data),
+    .xo_sb        (xo_sb),
+    .idle         (xbar_idle)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Output stage
+  // ---------------------------------------------------------------------------
+
+  rfe_out u_out (
+    .clk          (core_clk),
+    .rst          (rst),
+    .rst_port_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .xo_valid     (xo_valid),
+    .xo_last      (xo_last),
+    .xo_mask      (xo_mask),
+    .xo_data      (xo_data),
+    .xo_sb        (xo_sb),
+    .row_valid    (row_valid),
+    .row_ready    (row_ready),
+    .row_data     (row_data),
+    .row_sb       (row_sb),
+    .credit       (out_credit),
+    .idle         (out_idle)
+  );
+
+endmodule
