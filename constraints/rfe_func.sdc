@@ -1,0 +1,84 @@
+# -----------------------------------------------------------------------------
+# rfe_func.sdc : functional mode constraints, core_clk at 943 ps
+# -----------------------------------------------------------------------------
+
+# Units are the ASAP7 Liberty units: ps and fF.
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+
+create_clock -name core_clk -period 943 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# After the clock tree is built the flow sources this file again, and every
+# timing from then on uses the real tree.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Functional mode: scan shift is off. Every clock gate then passes its clock on
+# its functional enable, and every scan flop captures on D.
+set_case_analysis 0 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Drivers, loads and derates
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# 5% on-chip variation on every cell and net
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The three macros have only a typical view (0.7 V, 25 C), read at every
+# corner, so they take 10% in place of 5%.
+set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_32x46}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# -----------------------------------------------------------------------------
+# Ports, from the mean clock arrival at the registers
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# command in, north
+set_input_delay {*}$outside -max 380 [get_ports {cmd_valid cmd_data[*] core_rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_data[*] core_rst_n}]
+set_output_delay {*}$outside -max 380 [get_ports cmd_ready]
+set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
+
+# rows out, east
+set_input_delay {*}$outside -max 380 [get_ports row_ready]
+set_input_delay {*}$outside -min 0 [get_ports row_ready]
+set_output_delay {*}$outside -max 380 [get_ports {row_valid row_data[*] row_sb[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {row_valid row_data[*] row_sb[*]}]
+
+# fill in, west
+set_input_delay {*}$outside -max 500 [get_ports {fill_valid fill_id[*] fill_beat[*] fill_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_id[*] fill_beat[*] fill_data[*]}]
+set_output_delay {*}$outside -max 470 [get_ports fill_ready]
+set_output_delay {*}$outside -min 0 [get_ports fill_ready]
+
+# miss out, west
+set_input_delay {*}$outside -max 500 [get_ports miss_ready]
+set_input_delay {*}$outside -min 0 [get_ports miss_ready]
+set_output_delay {*}$outside -max 470 [get_ports {miss_valid miss_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {miss_valid miss_data[*]}]
+
+# scan, south: the chain ends have no functional budget. They take the north
+# edge's 380 ps, so that their paths stay timed without an exception.
+set_input_delay {*}$outside -max 380 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 380 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
