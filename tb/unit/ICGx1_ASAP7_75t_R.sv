@@ -1,0 +1,24 @@
+// -----------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.sv : simulation model of the kit's clock gate
+// -----------------------------------------------------------------------------
+
+// Written from the cell's Liberty function: the enable is latched while the
+// clock is low. Synthesis and layout use the kit cell itself.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open_q;
+
+  always_latch begin
+    if (!CLK) begin
+      open_q = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open_q;
+
+endmodule
