@@ -1,0 +1,175 @@
+# -----------------------------------------------------------------------------
+# Makefile : bench, synthesis, layout and sign-off of rfe
+# -----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.ONESHELL:
+.SUFFIXES:
+
+BUILD  := build
+SYN    := $(BUILD)/syn
+LAYOUT := $(BUILD)/layout
+BENCH  := $(BUILD)/bench
+
+include tools/tools.mk
+-include model/model.mk
+
+.PHONY: ci bench signoff-bench synth signoff-early signoff-early-place signoff \
+        floorplan place cts route finish clean FORCE
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage redoes only when the content of its inputs changes. Each output has a
+# stamp beside it that holds the sums of its inputs, its command and the tool
+# versions; the stamp is rewritten only when that text changes, and the output
+# depends on the stamp alone.
+# $(call stamp,INPUTS,COMMAND)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; echo '$(TOOL_VERSIONS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci: bench signoff-bench synth signoff-early
+
+signoff-bench:
+	signoff run signoff/rfe.toml --only lock,design,bench
+
+# -----------------------------------------------------------------------------
+# Bench
+# -----------------------------------------------------------------------------
+
+# Built and run as sign-off runs it: Verilator with timing, one run for each
+# plusargs entry of design.json, the first clock's period added last, and a
+# run passes when its last line is BENCH PASS.
+bench:
+	@mkdir -p $(BENCH)
+	jq -e .bench.top design.json > /dev/null
+	mapfile -t sources < <(jq -r '(.files + .bench.files)[]' design.json | awk '!seen[$$0]++')
+	mapfile -t includes < <(jq -r '(.inc + .bench.inc)[] | "-I" + .' design.json)
+	mapfile -t defines < <(jq -r '((.defines // []) + (.bench.defines // []))[] | "-D" + .' design.json)
+	timescale=$$(jq -r '.bench.timescale // "1ns/1ps"' design.json)
+	top=$$(jq -r '.bench.top' design.json)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale $$timescale \
+	    --top-module $$top -Mdir $(BENCH)/obj -o bench \
+	    "$${includes[@]}" "$${defines[@]}" "$${sources[@]}" > $(BENCH)/build.log 2>&1 \
+	    || { tail -40 $(BENCH)/build.log; exit 1; }
+	period=$$(jq -r '.clocks[0].period_ns' design.json)
+	mapfile -t runs < <(jq -r '.bench.plusargs[]' design.json)
+	passed=0
+	failed=0
+	for index in "$${!runs[@]}"; do
+	    log=$(BENCH)/run$$index.log
+	    if timeout 120 $(BENCH)/obj/bench $${runs[$$index]} +period_ns=$$period > $$log 2>&1 \
+	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then
+	        passed=$$((passed + 1))
+	        echo "pass  $${runs[$$index]}"
+	    else
+	        failed=$$((failed + 1))
+	        echo "FAIL  $${runs[$$index]} ($$log)"
+	        tail -n 5 $$log
+	    fi
+	done
+	echo "$$passed passed, $$failed failed"
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# Both values of RFE_READS are synthesized and counted. The committed package
+# gives build/syn/rfe.v, which the layout reads; a copy of the package with the
+# other value gives build/syn/readsN/rfe.v.
+PACKAGE      := rtl/rfe_pkg.sv
+RTL          := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/rfe*.sv)))
+SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk constraints/rfe_func.sdc
+
+READS       := $(shell sed -n 's/^ *localparam int RFE_READS *= *\([0-9]*\);.*/\1/p' $(PACKAGE))
+OTHER_READS := $(if $(filter 4,$(READS)),3,4)
+OTHER       := $(SYN)/reads$(OTHER_READS)
+
+$(SYN)/rfe.v.sha256: FORCE
+	$(call stamp,$(SYNTH_INPUTS),synthesize $(PACKAGE) stages)
+
+$(SYN)/rfe.v: $(SYN)/rfe.v.sha256
+	$(call synthesize,$(SYN),$(PACKAGE),stages)
+
+$(OTHER)/rfe_pkg.sv: $(PACKAGE)
+	@mkdir -p $(@D)
+	sed 's/^\( *localparam int RFE_READS *= *\)[0-9]*;/\1$(OTHER_READS);/' $< > $@
+	grep -q 'localparam int RFE_READS = $(OTHER_READS);' $@
+
+$(OTHER)/rfe.v.sha256: $(OTHER)/rfe_pkg.sv FORCE
+	$(call stamp,$(OTHER)/rfe_pkg.sv $(filter-out $(PACKAGE),$(SYNTH_INPUTS)),synthesize $(OTHER)/rfe_pkg.sv)
+
+$(OTHER)/rfe.v: $(OTHER)/rfe.v.sha256
+	$(call synthesize,$(OTHER),$(OTHER)/rfe_pkg.sv)
+
+synth: $(SYN)/rfe.v $(OTHER)/rfe.v
+	@for dir in $(SYN) $(OTHER); do echo "== $$dir"; cat $$dir/summary.rpt; done
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# Each stage reads the previous stage's database from $(LAYOUT) and writes its
+# own; the floorplan reads the synthesized netlist. Files of flow/ that are no
+# stage script are shared settings and count for every stage.
+STAGES      := floorplan place cts route finish
+FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*))
+CONSTRAINTS := constraints/rfe_func.sdc constraints/rfe_shift.sdc
+
+# $(call layout_rule,STAGE,INPUT)
+define layout_rule
+$(LAYOUT)/$(1).odb.sha256: $(2) FORCE
+	$$(call stamp,$(2) flow/$(1).tcl $$(FLOW_SHARED) $$(CONSTRAINTS),layout $(1))
+
+$(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).odb.sha256
+	$$(call layout_stage,$(1),$(LAYOUT))
+
+$(1): $(LAYOUT)/$(1).odb
+endef
+
+$(eval $(call layout_rule,floorplan,$(SYN)/rfe.v))
+$(eval $(call layout_rule,place,$(LAYOUT)/floorplan.odb))
+$(eval $(call layout_rule,cts,$(LAYOUT)/place.odb))
+$(eval $(call layout_rule,route,$(LAYOUT)/cts.odb))
+$(eval $(call layout_rule,finish,$(LAYOUT)/route.odb))
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Constraints, checks of the modes and exceptions on the synthesized netlist
+signoff-early: $(SYN)/rfe.v
+	signoff run signoff/rfe.toml --early $(SYN)/rfe.v --out $(BUILD)/signoff-early-syn
+
+$(LAYOUT)/place.def.sha256: $(LAYOUT)/place.odb FORCE
+	$(call stamp,$(LAYOUT)/place.odb,odb_to_def)
+
+$(LAYOUT)/place.def: $(LAYOUT)/place.def.sha256
+	$(call odb_to_def,$(LAYOUT)/place.odb,$@)
+
+# The same, and the taps, on the placed database
+signoff-early-place: $(LAYOUT)/place.def
+	signoff run signoff/rfe.toml --early $(LAYOUT)/place.def --out $(BUILD)/signoff-early-place
+
+signoff: finish
+	signoff run signoff/rfe.toml
+
+# -----------------------------------------------------------------------------
+# Housekeeping
+# -----------------------------------------------------------------------------
+
+clean:
+	rm -rf $(SYN) $(LAYOUT) $(BENCH) $(BUILD)/signoff-early-syn $(BUILD)/signoff-early-place
