@@ -31,3 +31,53 @@ layout_stage = BUILD=$(2) laypnr -exit -no_splash -threads $(THREADS) -log $(2)/
 # $(call odb_to_def,ODB,DEF): the placed database as DEF, for the early sign-off,
 # which does not read the layout tool's database.
 odb_to_def = ODB=$(1) DEF=$(2) laypnr -exit -no_splash -threads 1 tools/odb_to_def.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The libraries of synthesis: SS corner, RVT and LVT, the macros last
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY   := $(foreach vt,RVT LVT,\
+               $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+               $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+               $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+               $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+             $(ASAP7_LIB)/fakeram_256x128.lib \
+             $(ASAP7_LIB)/fakeram7_256x32.lib \
+             $(ASAP7_LIB)/fakeregfile_32x46.lib
+
+# $(call equiv_reference,OUT,SOURCES): the RTL as word-level cells, the
+# reference of the check.
+equiv_reference = gatesyn ref --top rfe $(addprefix --lib ,$(LIBERTY)) -o $(1) --findings $(1).found $(2) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+
+# $(call equiv_job,FOLDER): the job file. The checker refuses a path through a
+# link and inputs in its own folder, so FOLDER is a real path and the inputs
+# lie in FOLDER/in. Registers pair by name (policy keep in synthesis); x in
+# the RTL is free, as the macros' models hold x after an idle cycle.
+define equiv_job
+{
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: 'rfe'"
+    echo "verilog_design2_top: 'rfe'"
+    echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(LIBERTY)))]"
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock: ['core_clk']"
+    echo "hints: ['in/stages']"
+    echo "threads: $(THREADS)"
+    echo "budget_wall_s: 1800"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'eqcheck.log'"
+} > $(1)/job.yaml
+endef
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# $(call equiv_check,FOLDER)
+equiv_check = cd $(1) && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
