@@ -16,7 +16,7 @@ BENCH  := $(BUILD)/bench
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: ci bench signoff-bench synth signoff-early signoff-early-place signoff \
+.PHONY: ci bench signoff-bench synth equiv signoff-early signoff-early-place signoff \
         floorplan place cts route finish clean FORCE
 
 # -----------------------------------------------------------------------------
@@ -119,6 +119,23 @@ synth: $(SYN)/rfe.v $(OTHER)/rfe.v
 	@for dir in $(SYN) $(OTHER); do echo "== $$dir"; cat $$dir/summary.rpt; done
 
 # -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The synthesized netlist against the RTL, guided by synthesis's inner stages
+equiv: $(SYN)/rfe.v
+	mkdir -p $(BUILD)/equiv
+	folder=$$(realpath $(BUILD)/equiv)
+	rm -rf $$folder/in
+	mkdir -p $$folder/in
+	$(call equiv_reference,$$folder/in/ref.v,$(RTL))
+	cp $(SYN)/rfe.v $$folder/in/net.v
+	cp -r $(SYN)/stages $$folder/in/stages
+	$(call equiv_job,$$folder)
+	$(call equiv_check,$$folder)
+	tail -n 3 $$folder/run.log
+
+# -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
 
@@ -172,4 +189,4 @@ signoff: finish
 # -----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(SYN) $(LAYOUT) $(BENCH) $(BUILD)/signoff-early-syn $(BUILD)/signoff-early-place
+	rm -rf $(SYN) $(LAYOUT) $(BENCH) $(BUILD)/equiv $(BUILD)/signoff-early-syn $(BUILD)/signoff-early-place
