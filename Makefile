@@ -141,9 +141,10 @@ equiv: $(SYN)/rfe.v
 
 # Each stage reads the previous stage's database from $(LAYOUT) and writes its
 # own; the floorplan reads the synthesized netlist. Files of flow/ that are no
-# stage script are shared settings and count for every stage.
+# stage script, and the layout scripts of scripts/, are shared by the stages
+# and count for every one.
 STAGES      := floorplan place cts route finish
-FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*))
+FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*)) $(wildcard scripts/*.tcl)
 CONSTRAINTS := constraints/rfe_func.sdc constraints/rfe_shift.sdc
 
 # $(call layout_rule,STAGE,INPUT)
