@@ -149,9 +149,164 @@ module rfe
   // Tag lookup, miss tracker, row queue and issue, fill path
   // ---------------------------------------------------------------------------
 
-  // (instances of rfe_tag, rfe_mtrk, rfe_issue and rfe_fill; they drive
-  //  lk_ready, miss_*, fill_ready, bank_rd_*, bank_next_use, iss, bank_wr_*,
-  //  back_idle, and take cache_inval, bank_claim and out_credit)
+  // compared lookup (E5)
+  logic                               cmp_valid;
+  lookup_t                            cmp_lk;
+  logic [BANK_COLS-1:0]               cmp_hit;
+  logic [BANK_COLS-1:0]               cmp_hit_way;
+  logic [BANK_COLS-1:0][WAYS-1:0]     cmp_way_valid;
+  logic [BANK_COLS-1:0]               cmp_repl;
+
+  // tracker decision
+  logic                               trk_stall;
+  logic [BANK_COLS-1:0]               trk_alloc;
+  logic [BANK_COLS-1:0]               trk_way;
+  logic [BANK_COLS-1:0][SET_W-1:0]    trk_set;
+  logic                               trk_enter;
+  logic [TRK_ENTRIES-1:0]             trk_wait;
+
+  // row queue holds
+  logic                               rq_full;
+  logic [BANK_COLS-1:0][WAYS-1:0]     rq_held;
+
+  // fill completion
+  logic [TRK_ENTRIES-1:0]             cpl_now;
+  logic                               cpl_valid;
+  logic [$clog2(BANKS)-1:0]           cpl_bank;
+  logic [SET_W-1:0]                   cpl_set;
+  logic                               cpl_way;
+
+  // fill beat to tracker entry
+  logic [TRK_W-1:0]                   fq_id;
+  logic                               fq_live;
+  logic [$clog2(BANKS)-1:0]           fq_bank;
+  logic [SET_W-1:0]                   fq_set;
+  logic                               fq_way;
+  logic                               fw_fire;
+  logic [TRK_W-1:0]                   fw_id;
+  logic [1:0]                         fw_beat;
+
+  logic                               tag_idle;
+  logic                               mtrk_idle;
+  logic                               issue_idle;
+  logic                               fill_idle;
+
+  assign back_idle = tag_idle & mtrk_idle & issue_idle & fill_idle;
+
+  rfe_tag u_tag (
+    .clk          (core_clk),
+    .rst          (rst),
+    .lk_valid     (lk_valid),
+    .lk_ready     (lk_ready),
+    .lk           (lk),
+    .cache_inval  (cache_inval),
+    .c_valid      (cmp_valid),
+    .c_lk         (cmp_lk),
+    .c_hit        (cmp_hit),
+    .c_hit_way    (cmp_hit_way),
+    .c_way_valid  (cmp_way_valid),
+    .c_repl       (cmp_repl),
+    .stall        (trk_stall),
+    .alloc        (trk_alloc),
+    .col_way      (trk_way),
+    .cpl_valid    (cpl_valid),
+    .cpl_bank     (cpl_bank),
+    .cpl_set      (cpl_set),
+    .cpl_way      (cpl_way),
+    .idle         (tag_idle)
+  );
+
+  rfe_mtrk u_mtrk (
+    .clk          (core_clk),
+    .rst          (rst),
+    .rst_port_n   (core_rst_n),
+    .c_valid      (cmp_valid),
+    .c_slot       (cmp_lk.slot),
+    .c_comp       (cmp_lk.comp),
+    .c_tile_y     (cmp_lk.tile_y),
+    .c_cols       (cmp_lk.col_valid),
+    .c_tile_x     (cmp_lk.tile_x),
+    .c_hit        (cmp_hit),
+    .c_hit_way    (cmp_hit_way),
+    .c_way_valid  (cmp_way_valid),
+    .c_repl       (cmp_repl),
+    .q_full       (rq_full),
+    .q_held       (rq_held),
+    .stall        (trk_stall),
+    .alloc        (trk_alloc),
+    .col_way      (trk_way),
+    .col_set      (trk_set),
+    .ns_valid     (trk_enter),
+    .ns_wait      (trk_wait),
+    .cpl_now      (cpl_now),
+    .cpl_valid    (cpl_valid),
+    .cpl_bank     (cpl_bank),
+    .cpl_set      (cpl_set),
+    .cpl_way      (cpl_way),
+    .qry_id       (fq_id),
+    .qry_live     (fq_live),
+    .qry_bank     (fq_bank),
+    .qry_set      (fq_set),
+    .qry_way      (fq_way),
+    .wr_fire      (fw_fire),
+    .wr_id        (fw_id),
+    .wr_beat      (fw_beat),
+    .miss_valid   (miss_valid),
+    .miss_ready   (miss_ready),
+    .miss_data    (miss_data),
+    .idle         (mtrk_idle)
+  );
+
+  rfe_issue u_issue (
+    .clk           (core_clk),
+    .rst           (rst),
+    .ns_valid      (trk_enter),
+    .ns_ack        (cmp_lk.ack),
+    .ns_sb         (cmp_lk.sb),
+    .ns_map_idx    (cmp_lk.map_idx),
+    .ns_slot       (cmp_lk.half),
+    .ns_last_slot  (cmp_lk.last_half),
+    .ns_parity     (cmp_lk.tile_y[0]),
+    .ns_line       (cmp_lk.line),
+    .ns_cols       (cmp_lk.col_valid),
+    .ns_set        (trk_set),
+    .ns_way        (trk_way),
+    .ns_wait       (trk_wait),
+    .cpl_now       (cpl_now),
+    .q_full        (rq_full),
+    .q_held        (rq_held),
+    .bank_rd_en    (bank_rd_en),
+    .bank_rd_addr  (bank_rd_addr),
+    .bank_next_use (bank_next_use),
+    .bank_claim    (bank_claim),
+    .iss           (iss),
+    .out_credit    (out_credit),
+    .idle          (issue_idle)
+  );
+
+  rfe_fill u_fill (
+    .clk          (core_clk),
+    .rst          (rst),
+    .rst_port_n   (core_rst_n),
+    .fill_valid   (fill_valid),
+    .fill_ready   (fill_ready),
+    .fill_id      (fill_id),
+    .fill_beat    (fill_beat),
+    .fill_data    (fill_data),
+    .qry_id       (fq_id),
+    .qry_live     (fq_live),
+    .qry_bank     (fq_bank),
+    .qry_set      (fq_set),
+    .qry_way      (fq_way),
+    .bank_wr_req  (bank_wr_req),
+    .bank_wr_addr (bank_wr_addr),
+    .bank_wr_data (bank_wr_data),
+    .bank_claim   (bank_claim),
+    .wr_fire      (fw_fire),
+    .wr_id        (fw_id),
+    .wr_beat      (fw_beat),
+    .idle         (fill_idle)
+  );
 
   // ---------------------------------------------------------------------------
   // Data banks

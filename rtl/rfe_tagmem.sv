@@ -1,0 +1,59 @@
+// -----------------------------------------------------------------------------
+// rfe_tagmem.sv : tag bank macro wrapper, two ways per set
+// -----------------------------------------------------------------------------
+
+module rfe_tagmem
+  import rfe_pkg::*;
+(
+  input  logic                      clk,
+
+  // read port: both ways of one set
+  input  logic                      ren,
+  input  logic [SET_W-1:0]          raddr,
+  output logic [WAYS-1:0][TAG_WAY_W-1:0] rword,
+
+  // write port: one way of one set
+  input  logic                      wen,
+  input  logic [SET_W-1:0]          waddr,
+  input  logic                      wway,
+  input  logic [TAG_W-1:0]          wtag
+);
+
+  localparam int WORD_W = WAYS * TAG_WAY_W;
+
+  logic [WORD_W-1:0] rdata;
+  logic [WORD_W-1:0] wdata;
+  logic [WORD_W-1:0] wmask;
+
+  // way w at [23w+22:23w], tag in its low bits, spare bits written as zero
+  always_comb begin
+    wdata = '0;
+    wmask = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      wdata[w*TAG_WAY_W +: TAG_WAY_W] = TAG_WAY_W'(wtag);
+      if (wway == w[0]) begin
+        wmask[w*TAG_WAY_W +: TAG_WAY_W] = '1;
+      end
+    end
+  end
+
+  assign rword = rdata;
+
+  fakeregfile_32x46 u_macro (
+    .rclk      (clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata),
+    .wclk      (clk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask)
+  );
+
+  // one way written per cycle
+  a_one_way: assert property (@(posedge clk)
+    wen |-> (wmask == {{TAG_WAY_W{1'b0}}, {TAG_WAY_W{1'b1}}}) ||
+            (wmask == {{TAG_WAY_W{1'b1}}, {TAG_WAY_W{1'b0}}}));
+
+endmodule
