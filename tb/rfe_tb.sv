@@ -1,0 +1,1384 @@
+// -----------------------------------------------------------------------------
+// rfe_tb.sv : self-checking top-level testbench against the model
+// -----------------------------------------------------------------------------
+
+module rfe_tb;
+  import rfe_pkg::*;
+  import rfe_ref_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------------------
+
+  logic                   core_clk = 1'b0;
+  logic                   core_rst_n = 1'b0;
+
+  logic                   cmd_valid = 1'b0;
+  logic                   cmd_ready;
+  logic [CMD_W-1:0]       cmd_data = '0;
+
+  logic                   row_valid;
+  logic                   row_ready = 1'b0;
+  logic [ROW_W-1:0]       row_data;
+  logic [SB_W-1:0]        row_sb;
+
+  logic                   fill_valid = 1'b0;
+  logic                   fill_ready;
+  logic [TRK_W-1:0]       fill_id = '0;
+  logic [1:0]             fill_beat = '0;
+  logic [LINE_W-1:0]      fill_data = '0;
+
+  logic                   miss_valid;
+  logic                   miss_ready = 1'b0;
+  logic [MISS_W-1:0]      miss_data;
+
+  logic                   scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  rfe dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cmd_valid  (cmd_valid),
+    .cmd_ready  (cmd_ready),
+    .cmd_data   (cmd_data),
+    .row_valid  (row_valid),
+    .row_ready  (row_ready),
+    .row_data   (row_data),
+    .row_sb     (row_sb),
+    .fill_valid (fill_valid),
+    .fill_ready (fill_ready),
+    .fill_id    (fill_id),
+    .fill_beat  (fill_beat),
+    .fill_data  (fill_data),
+    .miss_valid (miss_valid),
+    .miss_ready (miss_ready),
+    .miss_data  (miss_data),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run settings
+  // ---------------------------------------------------------------------------
+
+  localparam int WATCHDOG_CYCLES = 5000;   // no transfer while work is pending
+  localparam int ERROR_LIMIT     = 20;
+
+  // own generator, so that every process draws from one seeded sequence
+  bit [63:0] rng_state = 64'h9e37_79b9_7f4a_7c15;
+
+  string   test;
+  int      seed;
+  int      max_cycles;
+  real     period_ns;
+  real     high_ns;
+  real     low_ns;
+
+  initial begin
+    test       = "workload";
+    seed       = 1;
+    max_cycles = 400000;
+    period_ns  = 0.943;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 1);
+  end
+
+  // clock: the period as given, split at the picosecond
+  initial begin
+    #0.001;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns  = period_ns - high_ns;
+    forever begin
+      #(low_ns);
+      core_clk = 1'b1;
+      #(high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Random numbers
+  // ---------------------------------------------------------------------------
+
+  function automatic int urand(input int low, input int high);
+    bit [63:0] x;
+    x         = rng_state;
+    x         = x ^ (x << 13);
+    x         = x ^ (x >> 7);
+    x         = x ^ (x << 17);
+    rng_state = x;
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'((x >> 16) % 64'(high - low + 1));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+
+  ref_model        model;
+  ref_entry_t      expected[$];     // rows and acknowledgements still to come
+  ref_command      pending[$];      // commands with rows still to come, oldest first
+  bit [CMD_W-1:0]  cmd_queue[$];    // words still to send
+  int              accepted;        // words accepted since time 0
+  int              next_id;
+  int              cycle;
+  int              errors;
+  int              last_progress;
+
+  int              accept_cycle[int];
+  int              first_row_cycle[int];
+  int              last_row_cycle[int];
+
+  // link settings, changed by the sequence of each run
+  int              cmd_gap_pct;      // chance of a cycle without an offer
+  int              row_mode;         // 0 high, 1 random, 2 random with long low periods
+  int              row_ready_pct;
+  int              row_low_left;     // forced low cycles still to run
+  int              miss_mode;        // 0 high, 1 random, 2 random with long low periods
+  int              miss_ready_pct;
+  int              miss_low_left;
+
+  // fabric settings
+  int              fab_lat_min;
+  int              fab_lat_max;
+  int              fab_order;        // 0 lines 0-3, 1 lines 3-0, 2 random, 3 either 0-3 or 3-0
+  int              fab_pick;         // 0 oldest ready beat, 1 any ready beat
+  int              fab_gap_pct;      // chance of a cycle without an offer
+  bit              fab_pause;        // no beat is offered
+  bit              fab_stale;        // beats in the fabric at reset stay, as stale beats
+
+  // fabric state
+  typedef struct {
+    int                entry;
+    int                beat;
+    int                ready;
+    bit                stale;
+    bit [LINE_W-1:0]   data;
+  } beat_t;
+
+  beat_t           beats[$];
+  beat_t           offered;
+  bit              entry_busy[TRK_ENTRIES];
+  int              entry_key[TRK_ENTRIES];
+  int              entry_left[TRK_ENTRIES];
+  int              entry_cmd[TRK_ENTRIES];
+  int              outstanding[int];  // tile key to entry
+  int              busy_count;
+  int              busy_most;
+  int              miss_count;
+  int              stale_taken;
+  bit              no_miss_expected;
+
+  // reset and handshake history
+  bit              reset_seen;
+  bit              rst_prev1;
+  bit              rst_prev2;
+  bit              row_held;
+  bit [ROW_W-1:0]  row_held_data;
+  bit [SB_W-1:0]   row_held_sb;
+  bit              miss_held;
+  bit [MISS_W-1:0] miss_held_data;
+
+  // ---------------------------------------------------------------------------
+  // Failure messages
+  // ---------------------------------------------------------------------------
+
+  function automatic string where_entry(input ref_entry_t entry, input int lane);
+    string lane_text;
+    lane_text = (lane < 0) ? "-" : $sformatf("%0d", lane);
+    if (entry.kind == ENTRY_ACK) begin
+      return $sformatf("command %0d (id 0x%02h) acknowledgement, lane %s", entry.cmd_index,
+                       entry.id, lane_text);
+    end
+    return $sformatf("command %0d (id 0x%02h) row %0d lane %s", entry.cmd_index, entry.id,
+                     entry.row, lane_text);
+  endfunction
+
+  function automatic string where_command(input ref_command command, input int key);
+    int first_use;
+    if (command == null) begin
+      return "command - row - lane -";
+    end
+    if (!command.tiles.exists(key)) begin
+      return $sformatf("command %0d (id 0x%02h) row - lane -", command.index, command.id);
+    end
+    first_use = command.tiles[key];
+    return $sformatf("command %0d (id 0x%02h) row %0d lane %0d", command.index, command.id,
+                     first_use >> 8, first_use & 255);
+  endfunction
+
+  function automatic string where_head();
+    if (expected.size() == 0) begin
+      return "command - row - lane -";
+    end
+    return where_entry(expected[0], -1);
+  endfunction
+
+  function automatic string tile_text(input int key);
+    return $sformatf("slot %0d comp %0d tile (%0d, %0d)", (key >> 21) & 7, (key >> 20) & 1,
+                     (key >> 11) & 511, key & 2047);
+  endfunction
+
+  task automatic fail(input string where, input string what);
+    errors++;
+    $display("ERROR cycle %0d: %s: %s", cycle, where, what);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH: error limit reached");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Command link
+  // ---------------------------------------------------------------------------
+
+  task automatic on_accept(input bit [CMD_W-1:0] word);
+    if (cmd_queue.size() == 0 || cmd_queue[0] != word) begin
+      fail("command - row - lane -", "bench: word on the command link is not the head of the queue");
+    end
+    model.accept(word, accepted);
+    foreach (model.faults[i]) begin
+      fail($sformatf("command %0d (id 0x%02h) row - lane -", accepted, word[111:104]),
+           $sformatf("model: %s", model.faults[i]));
+    end
+    model.faults.delete();
+    foreach (model.entries[i]) begin
+      expected.push_back(model.entries[i]);
+    end
+    pending.push_back(model.command);
+    accept_cycle[accepted] = cycle;
+    accepted++;
+    void'(cmd_queue.pop_front());
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Row link
+  // ---------------------------------------------------------------------------
+
+  task automatic on_row();
+    ref_entry_t entry;
+    int         shown;
+    bit [9:0]   got;
+    bit [9:0]   want;
+
+    if (expected.size() == 0) begin
+      fail("command - row - lane -", $sformatf("row_sb 0x%04h with nothing expected", row_sb));
+      return;
+    end
+    entry = expected.pop_front();
+
+    if (row_sb !== entry.sb) begin
+      fail(where_entry(entry, -1), $sformatf("row_sb 0x%04h, model 0x%04h", row_sb, entry.sb));
+    end
+    shown = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      got  = row_data[lane*SAMPLE_W +: SAMPLE_W];
+      want = entry.data[lane*SAMPLE_W +: SAMPLE_W];
+      if (row_data[lane*SAMPLE_W +: SAMPLE_W] !== want && shown < 4) begin
+        fail(where_entry(entry, lane), $sformatf("row_data 0x%03h, model 0x%03h", got, want));
+        shown++;
+      end
+    end
+
+    // timing of the command
+    if (entry.row <= 0) begin
+      first_row_cycle[entry.cmd_index] = cycle;
+    end
+    if (pending.size() == 0 || pending[0].index != entry.cmd_index) begin
+      fail(where_entry(entry, -1), "bench: pending command out of step");
+      return;
+    end
+    pending[0].rows_left--;
+    if (pending[0].rows_left == 0) begin
+      last_row_cycle[entry.cmd_index] = cycle;
+      void'(pending.pop_front());
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Miss link and fabric
+  // ---------------------------------------------------------------------------
+
+  function automatic int fab_latency();
+    return fab_lat_min + urand(0, fab_lat_max - fab_lat_min);
+  endfunction
+
+  task automatic on_miss();
+    int         entry;
+    int         slot;
+    int         comp;
+    int         tile_x;
+    int         tile_y;
+    int         key;
+    int         picture;
+    int         order;
+    int         lines[4];
+    int         ready;
+    ref_command owner;
+    beat_t      beat;
+
+    // fields, as the specification places them
+    entry   = int'(miss_data[2:0]);
+    slot    = int'(miss_data[5:3]);
+    comp    = int'(miss_data[6]);
+    tile_x  = int'(miss_data[15:7]);
+    tile_y  = int'(miss_data[26:16]);
+    key     = tile_key(slot, comp, tile_x, tile_y);
+    owner   = null;
+    foreach (pending[i]) begin
+      if (owner == null && pending[i].is_mc && pending[i].tiles.exists(key)) begin
+        owner = pending[i];
+      end
+    end
+    miss_count++;
+
+    // link checks
+    if (owner == null) begin
+      fail("command - row - lane -", $sformatf("miss for %s, which no pending command reads",
+                                               tile_text(key)));
+    end
+    if (miss_data[47:27] != '0) begin
+      fail(where_command(owner, key), $sformatf("miss_data reserved bits 0x%06h", miss_data[47:27]));
+    end
+    if (outstanding.exists(key)) begin
+      fail(where_command(owner, key), $sformatf("second miss for %s, still outstanding on entry %0d",
+                                               tile_text(key), outstanding[key]));
+    end
+    if (entry_busy[entry]) begin
+      fail(where_command(owner, key), $sformatf("miss reuses entry %0d before its fill of %s completed",
+                                               entry, tile_text(entry_key[entry])));
+      return;
+    end
+
+    // stale beats of a reused entry never go out
+    for (int i = beats.size() - 1; i >= 0; i--) begin
+      if (beats[i].stale && beats[i].entry == entry) begin
+        beats.delete(i);
+      end
+    end
+    if (fill_valid && offered.stale && offered.entry == entry) begin
+      fail(where_command(owner, key), $sformatf("stale beat of entry %0d not taken before the entry was reused",
+                                               entry));
+    end
+    if (no_miss_expected) begin
+      fail(where_command(owner, key), $sformatf("miss for %s on a warmed command", tile_text(key)));
+    end
+
+    // entry
+    picture = (owner == null) ? model.picture[slot] : owner.picture;
+    entry_busy[entry] = 1;
+    entry_key[entry]  = key;
+    entry_left[entry] = 4;
+    entry_cmd[entry]  = (owner == null) ? -1 : owner.index;
+    outstanding[key]  = entry;
+    busy_count++;
+    if (busy_count > busy_most) begin
+      busy_most = busy_count;
+    end
+
+    // four beats, in the order of the fabric setting
+    order = fab_order;
+    if (order == 3) begin
+      order = urand(0, 1);
+    end
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = (order == 1) ? 3 - i : i;
+    end
+    if (order == 2) begin
+      for (int i = 3; i > 0; i--) begin
+        int j;
+        int t;
+        j        = urand(0, i);
+        t        = lines[i];
+        lines[i] = lines[j];
+        lines[j] = t;
+      end
+    end
+    ready = cycle + fab_latency();
+    for (int i = 0; i < 4; i++) begin
+      beat.entry = entry;
+      beat.beat  = lines[i];
+      beat.ready = ready;
+      beat.stale = 0;
+      beat.data  = ref_line(slot, picture, comp, tile_x, tile_y, lines[i]);
+      beats.push_back(beat);
+      if (fab_pick == 1) begin
+        ready = ready + urand(0, 3);
+      end
+    end
+  endtask
+
+  task automatic on_fill();
+    int entry;
+    if (offered.stale) begin
+      stale_taken++;
+      return;
+    end
+    entry = offered.entry;
+    entry_left[entry]--;
+    if (entry_left[entry] == 0) begin
+      entry_busy[entry] = 0;
+      outstanding.delete(entry_key[entry]);
+      busy_count--;
+    end
+  endtask
+
+  // Next beat on the fill link, if any is due
+  task automatic fab_offer();
+    int candidates[$];
+    int pick;
+    fill_valid <= 1'b0;
+    if (fab_pause || beats.size() == 0) begin
+      return;
+    end
+    if (fab_gap_pct > 0 && urand(0, 99) < fab_gap_pct) begin
+      return;
+    end
+    foreach (beats[i]) begin
+      if (beats[i].ready <= cycle) begin
+        candidates.push_back(i);
+      end
+    end
+    if (candidates.size() == 0) begin
+      return;
+    end
+    pick = (fab_pick == 1) ? candidates[urand(0, candidates.size() - 1)] : candidates[0];
+    offered = beats[pick];
+    beats.delete(pick);
+    fill_valid <= 1'b1;
+    fill_id    <= TRK_W'(offered.entry);
+    fill_beat  <= 2'(offered.beat);
+    fill_data  <= offered.data;
+  endtask
+
+  // Reset: the engine's state goes, and the fabric drops its misses. Beats
+  // still in the fabric stay as stale beats in the stale variant.
+  task automatic on_reset();
+    expected.delete();
+    pending.delete();
+    model.reset_state();
+    outstanding.delete();
+    for (int e = 0; e < TRK_ENTRIES; e++) begin
+      entry_busy[e] = 0;
+      entry_left[e] = 0;
+    end
+    busy_count = 0;
+    offered.stale = 1;
+    if (fab_stale) begin
+      foreach (beats[i]) begin
+        beats[i].stale = 1;
+        beats[i].ready = 0;
+        beats[i].data  = ~beats[i].data;
+      end
+    end else begin
+      beats.delete();
+    end
+    row_held  = 0;
+    miss_held = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Links, cycle by cycle
+  // ---------------------------------------------------------------------------
+
+  always @(posedge core_clk) begin
+    bit cmd_taken;
+    bit fill_taken;
+    bit row_taken;
+    bit miss_taken;
+
+    cycle++;
+    cmd_taken  = 0;
+    fill_taken = 0;
+
+    // no port accepts or offers in reset, nor after the first edge out of it
+    if (reset_seen && (!rst_prev1 || !rst_prev2)) begin
+      if (cmd_ready !== 1'b0) begin
+        fail(where_head(), "cmd_ready not low in reset or in the first cycle after it");
+      end
+      if (fill_ready !== 1'b0) begin
+        fail(where_head(), "fill_ready not low in reset or in the first cycle after it");
+      end
+      if (row_valid !== 1'b0) begin
+        fail(where_head(), "row_valid not low in reset or in the first cycle after it");
+      end
+      if (miss_valid !== 1'b0) begin
+        fail(where_head(), "miss_valid not low in reset or in the first cycle after it");
+      end
+    end else if (reset_seen) begin
+      if ($isunknown({cmd_ready, fill_ready, row_valid, miss_valid})) begin
+        fail(where_head(), $sformatf("unknown control output: cmd_ready %b fill_ready %b row_valid %b miss_valid %b",
+                                     cmd_ready, fill_ready, row_valid, miss_valid));
+      end
+    end
+
+    if (!core_rst_n) begin
+      // transfers on an edge that samples reset low are discarded
+      if (cmd_valid && cmd_ready === 1'b1) begin
+        cmd_taken = 1;
+      end
+      if (fill_valid && fill_ready === 1'b1) begin
+        fill_taken = 1;
+      end
+      on_reset();
+      reset_seen = 1;
+    end else begin
+      // command link
+      if (cmd_valid && cmd_ready === 1'b1) begin
+        on_accept(cmd_data);
+        cmd_taken     = 1;
+        last_progress = cycle;
+      end
+
+      // miss link
+      miss_taken = miss_valid === 1'b1 && miss_ready;
+      if (miss_held && !(miss_valid === 1'b1 && miss_data === miss_held_data)) begin
+        fail(where_head(), "miss_valid or miss_data changed before the transfer");
+      end
+      if (miss_taken) begin
+        on_miss();
+        last_progress = cycle;
+      end
+      miss_held      = miss_valid === 1'b1 && !miss_ready;
+      miss_held_data = miss_data;
+
+      // fill link
+      if (fill_valid && fill_ready === 1'b1) begin
+        on_fill();
+        fill_taken    = 1;
+        last_progress = cycle;
+      end
+
+      // row link
+      row_taken = row_valid === 1'b1 && row_ready;
+      if (row_held && !(row_valid === 1'b1 && row_data === row_held_data && row_sb === row_held_sb)) begin
+        fail(where_head(), "row_valid, row_data or row_sb changed before the transfer");
+      end
+      if (row_taken) begin
+        on_row();
+        last_progress = cycle;
+      end
+      row_held      = row_valid === 1'b1 && !row_ready;
+      row_held_data = row_data;
+      row_held_sb   = row_sb;
+    end
+
+    rst_prev2 = rst_prev1;
+    rst_prev1 = core_rst_n;
+
+    // watchdog
+    if (expected.size() == 0 && cmd_queue.size() == 0 && busy_count == 0) begin
+      last_progress = cycle;
+    end
+    if (cycle - last_progress > WATCHDOG_CYCLES) begin
+      fail(where_head(), $sformatf("watchdog: no transfer for %0d cycles, %0d rows expected, %0d misses outstanding",
+                                   WATCHDOG_CYCLES, expected.size(), busy_count));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (cycle > max_cycles) begin
+      fail(where_head(), $sformatf("watchdog: run longer than %0d cycles", max_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // next command word
+    if (cmd_valid && !cmd_taken) begin
+      cmd_valid <= 1'b1;
+    end else if (cmd_queue.size() > 0 && urand(0, 99) >= cmd_gap_pct) begin
+      cmd_valid <= 1'b1;
+      cmd_data  <= cmd_queue[0];
+    end else begin
+      cmd_valid <= 1'b0;
+    end
+
+    // row_ready
+    if (row_low_left > 0) begin
+      row_low_left--;
+      row_ready <= 1'b0;
+    end else if (row_mode == 0) begin
+      row_ready <= 1'b1;
+    end else if (row_mode == 2 && urand(0, 999) < 6) begin
+      row_low_left = urand(20, 240);
+      row_ready <= 1'b0;
+    end else begin
+      row_ready <= urand(0, 99) < row_ready_pct;
+    end
+
+    // miss_ready
+    if (miss_low_left > 0) begin
+      miss_low_left--;
+      miss_ready <= 1'b0;
+    end else if (miss_mode == 0) begin
+      miss_ready <= 1'b1;
+    end else if (miss_mode == 2 && urand(0, 999) < 10) begin
+      miss_low_left = urand(10, 120);
+      miss_ready <= 1'b0;
+    end else begin
+      miss_ready <= urand(0, 99) < miss_ready_pct;
+    end
+
+    // next fill beat
+    if (!fill_valid || fill_taken) begin
+      fab_offer();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequence helpers, at the falling edge
+  // ---------------------------------------------------------------------------
+
+  task automatic send(input bit [CMD_W-1:0] word);
+    cmd_queue.push_back(word);
+  endtask
+
+  function automatic int take_id();
+    next_id++;
+    return next_id & 255;
+  endfunction
+
+  task automatic send_mc(input int blk_x, input int blk_y, input int w_m1, input int h_m1,
+                         input int mv_x, input int mv_y, input int slot, input int comp);
+    send(mc_word(blk_x, blk_y, w_m1, h_m1, mv_x, mv_y, slot, comp, take_id()));
+  endtask
+
+  task automatic send_desc(input int slot, input int width8, input int height8, input int wrap8);
+    send(desc_word(slot, width8, height8, wrap8, 1, take_id()));
+  endtask
+
+  task automatic send_subpic(input int index, input int count, input int left8, input int top8,
+                             input int width8, input int height8);
+    send(subpic_word(index, count, left8, top8, width8, height8, take_id()));
+  endtask
+
+  // every packet and row has left and the fabric is quiet
+  function automatic bit idle();
+    return cmd_queue.size() == 0 && !cmd_valid && expected.size() == 0 && busy_count == 0
+        && beats.size() == 0 && !fill_valid;
+  endfunction
+
+  task automatic wait_idle();
+    do begin
+      @(negedge core_clk);
+    end while (!idle());
+    repeat (4) @(negedge core_clk);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic links_default();
+    cmd_gap_pct    = 0;
+    row_mode       = 0;
+    row_ready_pct  = 100;
+    miss_mode      = 0;
+    miss_ready_pct = 100;
+    fab_lat_min    = 4;
+    fab_lat_max    = 24;
+    fab_order      = 2;
+    fab_pick       = 1;
+    fab_gap_pct    = 0;
+    fab_pause      = 0;
+    fab_stale      = 0;
+  endtask
+
+  task automatic links_random();
+    cmd_gap_pct    = urand(0, 40);
+    row_mode       = urand(0, 2);
+    row_ready_pct  = urand(30, 100);
+    miss_mode      = urand(0, 2);
+    miss_ready_pct = urand(30, 100);
+    fab_lat_min    = urand(0, 10);
+    fab_lat_max    = fab_lat_min + urand(0, 150);
+    fab_order      = urand(0, 3);
+    fab_pick       = urand(0, 1);
+    fab_gap_pct    = urand(0, 30);
+  endtask
+
+  // A random command around (x, y) of the given size
+  task automatic send_random_mc(input int slot, input int comp, input int x_low, input int x_high,
+                                input int y_low, input int y_high, input int mv_range);
+    send_mc(urand(x_low, x_high), urand(y_low, y_high),
+            urand(0, 15), urand(0, 15),
+            urand(0, 2 * mv_range) - mv_range,
+            urand(0, 2 * mv_range) - mv_range, slot, comp);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Figures
+  // ---------------------------------------------------------------------------
+
+  // Most cycles between the last rows of consecutive commands of a burst
+  task automatic measure_burst(input bit [CMD_W-1:0] words[$], output int most);
+    int first;
+    most = 0;
+    wait_idle();
+    row_mode         = 0;
+    no_miss_expected = 1;
+    first            = accepted;
+    foreach (words[i]) begin
+      send(words[i]);
+    end
+    wait_idle();
+    no_miss_expected = 0;
+    for (int k = first + 1; k < first + words.size(); k++) begin
+      if (last_row_cycle[k] - last_row_cycle[k - 1] > most) begin
+        most = last_row_cycle[k] - last_row_cycle[k - 1];
+      end
+    end
+  endtask
+
+  // Most edges from acceptance into an idle engine to the first row
+  task automatic measure_first_row(input bit [CMD_W-1:0] words[$], inout int most);
+    foreach (words[i]) begin
+      wait_idle();
+      row_mode         = 0;
+      no_miss_expected = 1;
+      send(words[i]);
+      wait_idle();
+      no_miss_expected = 0;
+      if (first_row_cycle[accepted - 1] - accept_cycle[accepted - 1] > most) begin
+        most = first_row_cycle[accepted - 1] - accept_cycle[accepted - 1];
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  // Sustained traffic, mostly hits, then the figures on warmed tiles
+  task automatic run_workload();
+    bit [CMD_W-1:0] one_slot[$];
+    bit [CMD_W-1:0] two_slot[$];
+    bit [CMD_W-1:0] first_rows[$];
+    int             luma16;
+    int             luma16_shared;
+    int             first_row;
+
+    send_desc(0, 240, 136, 0);      // 1920x1088, no wraparound
+    send_desc(1, 500, 250, 500);    // plain ERP, width 4000
+    send_desc(2, 480, 240, 473);    // padded ERP, width 3840, offset 3784
+
+    // sustained traffic: a working set that fits the cache, one command in ten outside it
+    cmd_gap_pct   = 5;
+    row_mode      = 1;
+    row_ready_pct = 95;
+    for (int i = 0; i < 700; i++) begin
+      if (urand(0, 9) == 0) begin
+        send_random_mc(urand(0, 2), urand(0, 1), 0, 1900, 0, 1000, 64);
+      end else if (urand(0, 3) == 0) begin
+        send_random_mc(0, 1, 2, 110, 2, 50, 2);
+      end else begin
+        send_random_mc(0, 0, 4, 220, 4, 40, 3);
+      end
+      if (i % 8 == 7) begin
+        wait_idle_queue(40);
+      end
+    end
+    wait_idle();
+
+    // warmed bursts: one issue slot a row (slot 0), and two pieces sharing a bank
+    send_desc(3, 16, 16, 0);          // clears every valid bit: an empty cache to warm
+    for (int i = 0; i < 6; i++) begin
+      one_slot.push_back(mc_word(67 + 30 * i, 3 + 19 * (i % 3), 15, 15, 0, 0, 0, 0, take_id()));
+    end
+    for (int i = 0; i < 3; i++) begin
+      two_slot.push_back(mc_word(3984, 3 + 19 * i, 15, 15, 0, 0, 1, 0, take_id()));
+      two_slot.push_back(mc_word(0, 3 + 19 * i, 15, 15, -8, 0, 2, 0, take_id()));
+    end
+    foreach (one_slot[i]) begin
+      send(one_slot[i]);
+    end
+    foreach (two_slot[i]) begin
+      send(two_slot[i]);
+    end
+    wait_idle();
+
+    measure_burst(one_slot, luma16);
+    measure_burst(two_slot, luma16_shared);
+    first_row = 0;
+    first_rows.push_back(one_slot[0]);
+    first_rows.push_back(one_slot[4]);
+    first_rows.push_back(two_slot[0]);
+    first_rows.push_back(two_slot[1]);
+    measure_first_row(first_rows, first_row);
+
+    $display("FIGURE luma16_cycles %0d", luma16);
+    $display("FIGURE luma16_shared_cycles %0d", luma16_shared);
+    $display("FIGURE first_row_latency %0d", first_row);
+  endtask
+
+  // keep the queue short so that traffic stays close to the link
+  task automatic wait_idle_queue(input int depth);
+    while (cmd_queue.size() > 0 || expected.size() > depth) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Plain and padded ERP: DR-1, DR-2 and DR-8, cold then warm
+  task automatic run_wrap();
+    send_desc(0, 500, 100, 500);    // plain ERP, width 4000
+    send_desc(1, 480, 100, 473);    // padded ERP, width 3840, offset 3784
+    send_desc(2, 130, 60, 130);     // width 1040
+    send_desc(3, 138, 60, 138);     // width 1104
+    send_desc(4, 138, 60, 130);     // width 1104, offset 1040
+    fab_order = 3;
+
+    // DR-1: shared bank, two tag reads, cold then warm
+    for (int pass = 0; pass < 2; pass++) begin
+      send_mc(3984, 20, 15, 15, 0, 0, 0, 0);
+      send_mc(3984, 37, 15, 15, 0, 0, 0, 0);
+      send_mc(0, 20, 15, 15, -8, 0, 1, 0);
+      send_mc(8, 33, 15, 15, -16, 0, 1, 0);
+      send_mc(1992, 10, 7, 7, 0, 0, 0, 1);
+      send_mc(0, 10, 7, 7, -4, 0, 1, 1);
+      wait_idle();
+    end
+
+    // DR-8: way 0 holds tile 64 (least recent), way 1 tile 32, then x = -19
+    send_desc(2, 130, 60, 130);
+    send_mc(1030, 24, 0, 15, 0, 0, 2, 0);
+    wait_idle();
+    send_mc(518, 24, 0, 15, 0, 0, 2, 0);
+    wait_idle();
+    send_mc(0, 24, 15, 15, -19, 0, 2, 0);
+    wait_idle();
+
+    // DR-2: widths 1040 and 1104, both edges, across tile-row parity changes
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int slot = 2; slot <= 4; slot++) begin
+        for (int x = -22; x <= 0; x++) begin
+          send_mc(0, 6 + 4 * (x & 3), 15, 15, x, 0, slot, 0);
+        end
+        for (int x = (slot == 2 ? 1040 : 1104) - 20; x <= (slot == 2 ? 1040 : 1104) - 1; x++) begin
+          send_mc(x, 30 + (x & 3), 15, 15, 0, 0, slot, 0);
+        end
+        wait_idle_queue(60);
+      end
+      // chroma and narrower blocks
+      for (int x = -12; x <= 0; x++) begin
+        send_mc(0, 9, 7, 7, x, 0, 2 + (x & 1), 1);
+        send_mc(0, 14, urand(0, 15), 15, x - 3, 0, 3, 0);
+      end
+      wait_idle();
+      row_mode      = 1;
+      row_ready_pct = 60;
+    end
+
+    // wrap limits: offsets 4 and width8, below 4, above the width, far positions
+    send_desc(5, 40, 20, 4);
+    send_desc(6, 40, 20, 3);
+    send_desc(7, 40, 20, 41);
+    for (int slot = 5; slot <= 7; slot++) begin
+      for (int i = 0; i < 12; i++) begin
+        send_random_mc(slot, urand(0, 1), 0, 330, 0, 170, 60);
+      end
+      send_mc(0, 0, 15, 15, -300, -40, slot, 0);
+      send_mc(316, 150, 15, 15, 40, 30, slot, 0);
+    end
+    wait_idle();
+  endtask
+
+  // Subpictures: bounds, first match, no wrap, layout changes
+  task automatic run_subpic();
+    send_desc(0, 240, 136, 240);            // 1920x1088, would wrap without a layout
+    send_desc(1, 100, 60, 0);
+    send_subpic(0, 4, 0, 0, 60, 34);         // luma 0..479 x 0..271
+    send_subpic(1, 4, 60, 0, 60, 34);        // luma 480..959
+    send_subpic(2, 4, 0, 34, 120, 34);       // luma 0..959 x 272..543
+    send_subpic(3, 4, 10, 10, 20, 20);       // inside entry 0: never chosen
+
+    // edges of each subpicture, luma and chroma
+    for (int pass = 0; pass < 2; pass++) begin
+      send_mc(472, 100, 7, 7, 20, 0, 0, 0);
+      send_mc(480, 100, 7, 7, -30, 0, 0, 0);
+      send_mc(100, 0, 15, 15, 0, -10, 0, 0);
+      send_mc(100, 264, 15, 15, 0, 12, 0, 0);
+      send_mc(100, 272, 15, 15, 0, -12, 0, 0);
+      send_mc(952, 536, 7, 7, 9, 9, 0, 0);
+      send_mc(100, 100, 15, 15, 0, 0, 0, 0);
+      send_mc(236, 50, 7, 7, 10, 0, 0, 1);
+      send_mc(240, 50, 7, 7, -10, 0, 0, 1);
+      send_mc(60, 132, 7, 7, 0, 6, 0, 1);
+      send_mc(60, 136, 7, 7, 0, -6, 0, 1);
+      // outside every subpicture: picture bounds, wraparound
+      send_mc(1000, 600, 15, 15, -1010, 0, 0, 0);
+      send_mc(1910, 600, 15, 15, 20, 0, 0, 0);
+      send_mc(480, 300, 7, 7, 480, 0, 0, 1);
+      wait_idle();
+    end
+
+    // random commands around the edges
+    row_mode      = 1;
+    row_ready_pct = 80;
+    for (int i = 0; i < 120; i++) begin
+      send_random_mc(0, urand(0, 1), 0, 1000, 0, 560, 40);
+      if (i % 20 == 19) begin
+        wait_idle_queue(40);
+      end
+    end
+    wait_idle();
+
+    // layout size above 16 is 16; entries past the size are not searched
+    for (int i = 4; i < 16; i++) begin
+      send_subpic(i, 20, 120 + 8 * (i - 4), 0, 8, 30);
+    end
+    send_mc(1000, 10, 15, 15, -20, 0, 0, 0);
+    send_mc(1207, 200, 15, 15, 30, 0, 0, 0);
+    send_mc(1850, 10, 15, 15, 40, 0, 0, 0);
+    wait_idle();
+    send_subpic(15, 15, 232, 0, 8, 30);     // size 15: entry 15 is not searched
+    send_mc(1900, 10, 15, 15, 30, 0, 0, 0);
+    send_mc(950, 10, 7, 7, 10, 0, 0, 1);
+    send_subpic(0, 2, 0, 0, 60, 34);        // size 2
+    send_mc(100, 300, 15, 15, 0, -40, 0, 0);
+    send_subpic(0, 0, 0, 0, 60, 34);        // empty layout
+    send_mc(100, 300, 15, 15, 0, -40, 0, 0);
+    send_mc(4, 4, 15, 15, -30, 0, 0, 0);
+    send_subpic(1, 1, 0, 0, 10, 10);        // entry 0 still holds 0..479
+    send_mc(40, 40, 15, 15, 480, 0, 1, 0);
+    wait_idle();
+  endtask
+
+  // Chroma: every size, interleaved pairs, wraparound and clamps
+  task automatic run_chroma();
+    send_desc(0, 240, 136, 0);
+    send_desc(1, 130, 60, 130);
+    send_desc(2, 96, 40, 90);
+    for (int w = 0; w < 16; w++) begin
+      for (int h = 0; h < 16; h += 5) begin
+        send_mc(40 + 3 * w, 20 + h, w, h, 0, 0, 0, 1);
+      end
+    end
+    wait_idle();
+    row_mode      = 1;
+    row_ready_pct = 80;
+    for (int i = 0; i < 250; i++) begin
+      case (i % 4)
+        0: send_random_mc(0, 1, 0, 959, 0, 543, 30);
+        1: send_random_mc(1, 1, 0, 519, 0, 239, 30);
+        2: send_random_mc(2, 1, 0, 383, 0, 159, 30);
+        default: send_random_mc(urand(0, 2), 0, 0, 700, 0, 300, 30);
+      endcase
+      if (i % 25 == 24) begin
+        wait_idle_queue(40);
+      end
+    end
+    // edges: left, right, top and bottom of each picture
+    send_mc(0, 0, 7, 7, -5, -5, 0, 1);
+    send_mc(956, 540, 7, 7, 5, 5, 0, 1);
+    send_mc(0, 0, 7, 7, -9, 0, 1, 1);
+    send_mc(516, 0, 7, 7, 6, 0, 1, 1);
+    send_mc(380, 150, 7, 7, 4, 20, 2, 1);
+    send_mc(0, 150, 7, 7, -6, 20, 2, 1);
+    wait_idle();
+  endtask
+
+  // DR-3: cold misses under zero-latency and delayed fabrics, both beat orders
+  task automatic run_cold();
+    send_desc(0, 240, 136, 0);
+    send_desc(1, 130, 60, 130);
+    for (int phase = 0; phase < 4; phase++) begin
+      send_desc(7, 10, 10, 0);        // clears the cache
+      fab_lat_min = (phase < 2) ? 0 : 20;
+      fab_lat_max = (phase < 2) ? 0 : 60;
+      fab_order   = (phase == 0 || phase == 2) ? 0 : 1;
+      fab_pick    = 0;
+      // hits streaming on the banks while cold tiles arrive
+      for (int i = 0; i < 10; i++) begin
+        send_mc(20 + 24 * i, 8, 15, 15, 0, 0, 0, 0);
+      end
+      for (int i = 0; i < 24; i++) begin
+        send_mc(20 + 24 * (i % 10), 8 + 2 * (i % 3), 15, 15, 0, 0, 0, 0);
+        send_mc(300 + 37 * i, 100 + 9 * phase, 15, 15, 0, 0, 0, int'(i % 5 == 4));
+        if (i % 6 == 5) begin
+          send_mc(0, 30, 15, 15, -19 + i, 0, 1, 0);
+        end
+      end
+      wait_idle();
+    end
+    // the same with random row_ready
+    row_mode      = 1;
+    row_ready_pct = 70;
+    fab_lat_min   = 0;
+    fab_lat_max   = 3;
+    fab_order     = 3;
+    send_desc(7, 10, 10, 0);
+    for (int i = 0; i < 40; i++) begin
+      send_random_mc(0, urand(0, 1), 0, 900, 0, 500, 20);
+    end
+    wait_idle();
+  endtask
+
+  // More than eight tiles missing: tracker full, long fabric latency
+  task automatic run_tracker();
+    send_desc(0, 240, 136, 0);
+    send_desc(1, 138, 60, 138);
+    fab_lat_min    = 100;
+    fab_lat_max    = 300;
+    fab_order      = 2;
+    fab_pick       = 1;
+    miss_mode      = 1;
+    miss_ready_pct = 50;
+    for (int i = 0; i < 30; i++) begin
+      send_mc(10 + 61 * i, 50 + 13 * (i % 7), 15, 15, 0, 0, 0, int'(i % 4 == 3));
+      // the same tiles while they are still missing
+      if (i % 3 == 0) begin
+        send_mc(12 + 61 * i, 52 + 13 * (i % 7), 13, 13, 0, 0, 0, 0);
+      end
+      if (i % 5 == 0) begin
+        send_mc(0, 40 + i, 15, 15, -20, 0, 1, 0);
+      end
+    end
+    wait_idle();
+    miss_mode = 2;
+    fab_lat_min = 0;
+    fab_lat_max = 400;
+    for (int i = 0; i < 30; i++) begin
+      send_random_mc(0, urand(0, 1), 0, 1900, 0, 1000, 100);
+    end
+    wait_idle();
+    if (busy_most < TRK_ENTRIES) begin
+      fail("command - row - lane -", $sformatf("tracker never held %0d misses (most %0d)",
+                                               TRK_ENTRIES, busy_most));
+    end
+  endtask
+
+  // Random row_ready with long low periods
+  task automatic run_backpressure();
+    send_desc(0, 240, 136, 0);
+    send_desc(1, 130, 60, 130);
+    row_mode       = 2;
+    row_ready_pct  = 50;
+    miss_mode      = 1;
+    miss_ready_pct = 70;
+    fab_lat_min    = 0;
+    fab_lat_max    = 80;
+    for (int i = 0; i < 400; i++) begin
+      case (urand(0, 5))
+        0: send_random_mc(1, urand(0, 1), 0, 1039, 0, 400, 30);
+        1: send_random_mc(0, 1, 0, 900, 0, 500, 20);
+        default: send_random_mc(0, 0, 0, 300, 0, 80, 6);
+      endcase
+      if (i == 200) begin
+        row_ready_pct = 20;
+      end
+      if (i % 20 == 19) begin
+        wait_idle_queue(80);
+      end
+    end
+    wait_idle();
+  endtask
+
+  // DR-4: packets behind a stalled row link, acknowledgements in order
+  task automatic run_config();
+    send_desc(0, 240, 136, 0);
+    send_mc(100, 20, 15, 15, 0, 0, 0, 0);
+    wait_idle();
+
+    // row_ready low 60 cycles, 9 packets that keep the cache, then a hit
+    row_low_left = 60;
+    send_subpic(5, 0, 1, 1, 1, 1);
+    for (int op = 3; op < 11; op++) begin
+      send(other_word(op, take_id(), 64'hffff_ffff_ffff_ffff));
+    end
+    send_mc(100, 20, 15, 15, 0, 0, 0, 0);
+    wait_idle();
+
+    // the same with 9 descriptor packets, then a command that misses
+    row_low_left = 60;
+    for (int slot = 0; slot < 8; slot++) begin
+      send_desc(slot, 240 - slot, 136, 0);
+    end
+    send_desc(0, 240, 136, 0);
+    send_mc(100, 20, 15, 15, 0, 0, 0, 0);
+    wait_idle();
+
+    // every opcode and packets between commands, descriptors changing under traffic
+    row_mode      = 1;
+    row_ready_pct = 70;
+    for (int i = 0; i < 200; i++) begin
+      case (urand(0, 9))
+        0: send_desc(urand(0, 1), urand(60, 240),
+                     urand(30, 136), urand(0, 241));
+        1: send(other_word(urand(3, 15), take_id(), {32'(urand(0, 32'h7fff_ffff)), 32'(urand(0, 32'h7fff_ffff))}));
+        2: send_subpic(urand(0, 15), urand(0, 3),
+                       urand(0, 60), urand(0, 30),
+                       urand(1, 40), urand(1, 30));
+        default: send_random_mc(urand(0, 1), urand(0, 1),
+                                0, 900, 0, 500, 20);
+      endcase
+      if (i % 10 == 9) begin
+        row_low_left = urand(0, 60);
+        wait_idle_queue(40);
+      end
+    end
+    for (int op = 0; op < 16; op++) begin
+      if (op == 0) begin
+        send_mc(10, 10, 3, 3, 0, 0, 0, 0);
+      end else begin
+        send(other_word(op, take_id(), 64'h0));
+      end
+    end
+    wait_idle();
+  endtask
+
+  // DR-7: reset with eight misses outstanding, stale beats, offers during reset
+  task automatic reset_engine(input int low_cycles, input bit [CMD_W-1:0] offer);
+    beat_t stale;
+
+    // the word on the link stays until it is taken; the packet follows it
+    if (cmd_valid) begin
+      while (cmd_queue.size() > 1) begin
+        void'(cmd_queue.pop_back());
+      end
+    end else begin
+      cmd_queue.delete();
+    end
+    cmd_queue.push_back(offer);
+
+    // every port offered a transfer through reset
+    row_low_left  = 0;
+    miss_low_left = 0;
+    row_mode      = 0;
+    miss_mode     = 0;
+    cmd_gap_pct   = 0;
+    fab_gap_pct   = 0;
+    fab_pause     = 0;
+    fab_stale     = 1;
+    for (int i = 0; i < 3; i++) begin
+      stale.entry = urand(0, TRK_ENTRIES - 1);
+      stale.beat  = urand(0, 3);
+      stale.ready = 0;
+      stale.stale = 1;
+      stale.data  = {LINE_W / 32 {32'hdead_beef}};
+      beats.push_back(stale);
+    end
+    core_rst_n    = 1'b0;
+    wait_cycles(low_cycles);
+    core_rst_n    = 1'b1;
+    // stale beats go first, before any new miss can take their entries
+    while (beats.size() > 0 || fill_valid || cmd_queue.size() > 0 || expected.size() > 0) begin
+      @(negedge core_clk);
+    end
+    fab_stale = 0;
+  endtask
+
+  task automatic run_reset();
+    int wait_count;
+
+    // the first command after the initial reset: descriptors are zero
+    send_mc(50, 50, 15, 15, 3, 3, 0, 0);
+    send_mc(50, 50, 7, 7, 3, 3, 0, 1);
+    wait_idle();
+    send_desc(0, 240, 136, 0);
+    send_desc(1, 130, 60, 130);
+    send_mc(100, 20, 15, 15, 0, 0, 0, 0);
+    wait_idle();
+
+    // eight misses held in the fabric, rows streaming, then reset for 4 cycles
+    row_mode      = 1;
+    row_ready_pct = 50;
+    fab_pause     = 1;
+    for (int i = 0; i < 6; i++) begin
+      send_mc(100, 20, 15, 15, 0, 0, 0, 0);
+      send_mc(300 + 40 * i, 200, 15, 15, 0, 0, 0, 0);
+    end
+    wait_count = 0;
+    while (busy_count < TRK_ENTRIES && wait_count < 3000) begin
+      @(negedge core_clk);
+      wait_count++;
+    end
+    if (busy_count < TRK_ENTRIES) begin
+      fail(where_head(), $sformatf("only %0d misses outstanding before reset", busy_count));
+    end
+    stale_taken = 0;
+    reset_engine(4, desc_word(0, 240, 136, 0, 1, take_id()));
+    if (stale_taken == 0) begin
+      fail("command - row - lane -", "no stale beat was accepted after reset");
+    end
+    send_desc(1, 130, 60, 130);
+    for (int i = 0; i < 6; i++) begin
+      send_mc(100, 20, 15, 15, 0, 0, 0, 0);
+      send_mc(300 + 40 * i, 200, 15, 15, 0, 0, 0, 0);
+    end
+    send_mc(0, 30, 15, 15, -19, 0, 1, 0);
+    wait_idle();
+
+    // reset of one cycle with the output FIFO full, the command offered throughout
+    row_low_left = 80;
+    for (int i = 0; i < 4; i++) begin
+      send_mc(100, 20, 15, 15, 0, 0, 0, 0);
+    end
+    wait_cycles(60);
+    reset_engine(1, desc_word(3, 10, 10, 0, 1, take_id()));
+    send_desc(0, 240, 136, 0);
+    send_mc(100, 20, 15, 15, 0, 0, 0, 0);
+    wait_idle();
+
+    // reset while a packet waits behind misses
+    fab_lat_min = 40;
+    fab_lat_max = 80;
+    send_mc(600, 300, 15, 15, 0, 0, 0, 0);
+    send_desc(2, 100, 100, 0);
+    wait_cycles(20);
+    reset_engine(2, desc_word(0, 240, 136, 0, 1, take_id()));
+    send_mc(600, 300, 15, 15, 0, 0, 0, 0);
+    send_mc(700, 300, 15, 15, 0, 0, 0, 1);
+    wait_idle();
+  endtask
+
+  // Second review, case 1: a slot reused for a new picture
+  task automatic run_slot_reuse();
+    send_desc(2, 120, 68, 0);
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int i = 0; i < 8; i++) begin
+        send_mc(40 + 50 * i, 30, 15, 15, 0, 0, 2, int'(i % 4 == 3));
+      end
+      case (pass)
+        0: send_desc(2, 120, 68, 0);    // same slot, same size, new picture
+        1: send_desc(5, 120, 68, 0);    // another slot: cache cleared, same picture
+        2: send_desc(2, 60, 34, 60);    // same slot, new size with wraparound
+        default: ;
+      endcase
+    end
+    wait_idle();
+    // descriptors of the slot between commands, no waiting
+    row_mode      = 1;
+    row_ready_pct = 60;
+    for (int i = 0; i < 60; i++) begin
+      send_mc(urand(0, 400), urand(0, 200), 15, 15, 0, 0, 2,
+              urand(0, 1));
+      if (i % 6 == 5) begin
+        send_desc(2, urand(60, 120), 68, urand(0, 1) * 60);
+      end
+    end
+    wait_idle();
+  endtask
+
+  // Random: descriptors, layouts, opcodes, positions to the limits, link settings
+  task automatic run_random();
+    for (int block = 0; block < 6; block++) begin
+      links_random();
+      for (int slot = 0; slot < 8; slot++) begin
+        if (urand(0, 3) != 0) begin
+          send(desc_word(slot, urand(0, 1023) >> urand(0, 9),
+                         urand(0, 1023) >> urand(0, 9),
+                         urand(0, 1023) >> urand(0, 9),
+                         urand(0, 1), take_id()));
+        end
+      end
+      if (urand(0, 1) == 1) begin
+        for (int i = 0; i < 4; i++) begin
+          send_subpic(i, urand(0, 5), urand(0, 100),
+                      urand(0, 60), urand(1, 100),
+                      urand(1, 60));
+        end
+      end
+      for (int i = 0; i < 60; i++) begin
+        case (urand(0, 11))
+          0: send(other_word(urand(3, 15), take_id(), {32'(urand(0, 32'h7fff_ffff)), 32'(urand(0, 32'h7fff_ffff))}));
+          1: send(mc_word(urand(0, 8191), urand(0, 8191),
+                          urand(0, 15), urand(0, 15),
+                          urand(0, 16383) - 8192,
+                          urand(0, 16383) - 8192,
+                          urand(0, 7), urand(0, 1), take_id()));
+          2: send_mc((urand(0, 1) == 1) ? 8191 : 0,
+                     (urand(0, 1) == 1) ? 8191 : 0, 15, 15,
+                     (urand(0, 1) == 1) ? 8191 : -8192,
+                     (urand(0, 1) == 1) ? 8191 : -8192,
+                     urand(0, 7), urand(0, 1));
+          default: send_random_mc(urand(0, 7), urand(0, 1),
+                                  0, 1200, 0, 700, 80);
+        endcase
+      end
+      wait_idle();
+      if (block == 3) begin
+        reset_engine(urand(1, 3), other_word(3, take_id(), 64'h0));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  // Every bench variable set here, since gate-level runs start them at random
+  task automatic init_state();
+    cycle            = 0;
+    errors           = 0;
+    accepted         = 0;
+    next_id          = 0;
+    last_progress    = 0;
+    row_low_left     = 0;
+    miss_low_left    = 0;
+    busy_count       = 0;
+    busy_most        = 0;
+    miss_count       = 0;
+    stale_taken      = 0;
+    no_miss_expected = 0;
+    reset_seen       = 0;
+    rst_prev1        = 0;
+    rst_prev2        = 0;
+    row_held         = 0;
+    miss_held        = 0;
+    offered.stale    = 1;
+    for (int e = 0; e < TRK_ENTRIES; e++) begin
+      entry_busy[e] = 0;
+      entry_left[e] = 0;
+      entry_key[e]  = 0;
+      entry_cmd[e]  = -1;
+    end
+    expected.delete();
+    pending.delete();
+    cmd_queue.delete();
+    beats.delete();
+    outstanding.delete();
+  endtask
+
+  initial begin
+    init_state();
+    model = new(RFE_READS);
+    links_default();
+    core_rst_n = 1'b0;
+    repeat (6) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (2) @(negedge core_clk);
+
+    case (test)
+      "workload":     run_workload();
+      "wrap":         run_wrap();
+      "subpic":       run_subpic();
+      "chroma":       run_chroma();
+      "cold":         run_cold();
+      "tracker":      run_tracker();
+      "backpressure": run_backpressure();
+      "config":       run_config();
+      "reset":        run_reset();
+      "slot_reuse":   run_slot_reuse();
+      "random":       run_random();
+      default:        fail("command - row - lane -", $sformatf("unknown test %s", test));
+    endcase
+    wait_idle();
+
+    $display("BENCH: test %s seed %0d: %0d words, %0d misses, most %0d outstanding, %0d cycles",
+             test, seed, accepted, miss_count, busy_most, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
