@@ -1,0 +1,313 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl : outline, macros, rows, M7 reservation, grid, pins, scan
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+read_kit
+read_verilog $netlist_file
+link_design rfe
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc dbu {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Standard-cell area of the scan netlist: each flop counts as its scan twin,
+# since the swap below comes after the outline is fixed.
+set cell_area 0.0
+set macro_area 0.0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+    continue
+  }
+  if {[regsub {^DFFHQN(x[0-9])} [$master getName] {SDFH\1} twin_name]} {
+    set master [$db findMaster $twin_name]
+  }
+  set cell_area [expr {$cell_area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+}
+
+# Core area = (cells + macros) / 0.46, 1.25:1 wide. The core is a whole number
+# of 2.7 x 2.16 um units, so that the ratio is exact, rows (0.27 um) and sites
+# (0.054 um) fit, and the core's corner keeps the M1 and M2 track grid.
+set target_utilisation 0.46
+set aspect_ratio       1.25
+set unit_x             2.7
+set unit_y             2.16
+set core_target [expr {($cell_area + $macro_area) / $target_utilisation}]
+set units       [expr {round(sqrt($core_target / ($unit_x * $unit_y)))}]
+set core_width  [expr {$units * $unit_x}]
+set core_height [expr {$units * $unit_y}]
+
+# One unit of margin round the core keeps the die at 1.25:1 too and leaves
+# the pins room away from the first row.
+set core_x0 $unit_x
+set core_y0 $unit_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1  [expr {$core_x1 + $unit_x}]
+set die_y1  [expr {$core_y1 + $unit_y}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site $site_name
+source [file join $platform_dir openRoad make_tracks.tcl]
+read_constraints
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# Instances of a macro master, ordered by the first index in their names
+# (the bank or tag number of the generate loops).
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      if {![regexp {\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+        set index 0
+      }
+      lappend found [list $index [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -index 0 -integer [lsort -index 1 $found]] {lindex $entry 2}]
+}
+
+# Places a macro with its lower-left corner at (x, y) in um. A mirrored
+# macro is moved up by up to one M4 pitch, so that its M4 pins sit on
+# M4 tracks (R0 pins do at any multiple of 0.048 um).
+proc place_macro_at {inst x y orient} {
+  set m4_pitch 0.048
+  set master [$inst getMaster]
+  set height [dbu [$master getHeight]]
+  if {$orient in {MX R180}} {
+    set pin_offset [expr {fmod($height - 0.060, $m4_pitch)}]
+    set y [expr {$y + fmod($m4_pitch + 0.012 - $pin_offset, $m4_pitch)}]
+  }
+  $inst setOrient $orient
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+}
+
+set data_low  [macros_of fakeram_256x128]
+set data_high [macros_of fakeram7_256x32]
+set tags      [macros_of fakeregfile_32x46]
+if {[llength $data_low] != 8 || [llength $data_high] != 8 || [llength $tags] != 8} {
+  puts "Error: expected 8 macros of each kind, found [llength $data_low],\
+        [llength $data_high] and [llength $tags]"
+  exit 1
+}
+
+# Data banks: bank b = {parity, column}. North row holds parity 0 and south
+# row parity 1, flush with the core edges; columns run west to east from the
+# west strip. The 256x128 is mirrored, so that its pins face those of the
+# 256x32 across one channel. The south row is mirrored about x as well, so
+# that both rows turn their read data pins towards the centre channel.
+set west_strip   15.0
+set bank_channel 10.0
+set low_width    [dbu [[[lindex $data_low 0] getMaster] getWidth]]
+set low_height   [dbu [[[lindex $data_low 0] getMaster] getHeight]]
+set high_width   [dbu [[[lindex $data_high 0] getMaster] getWidth]]
+set high_height  [dbu [[[lindex $data_high 0] getMaster] getHeight]]
+set pair_width   [expr {$low_width + $bank_channel + $high_width}]
+
+for {set bank 0} {$bank < 8} {incr bank} {
+  set column [expr {$bank % 4}]
+  set parity [expr {$bank / 4}]
+  set x_low  [expr {$core_x0 + $west_strip + $column * $pair_width}]
+  set x_high [expr {$x_low + $low_width + $bank_channel}]
+  if {$parity == 0} {
+    place_macro_at [lindex $data_low $bank]  $x_low  [expr {$core_y1 - $low_height}]  MY
+    place_macro_at [lindex $data_high $bank] $x_high [expr {$core_y1 - $high_height}] R0
+  } else {
+    place_macro_at [lindex $data_low $bank]  $x_low  $core_y0 R180
+    place_macro_at [lindex $data_high $bank] $x_high $core_y0 MX
+  }
+}
+set banks_east [expr {$core_x0 + $west_strip + 4 * $pair_width}]
+
+# Tag banks: north-east corner, two rows of facing pairs, row 0 (parity 0)
+# flush with the north edge. Tag t serves bank t. Each pair's channel opens
+# south, towards tag lookup and the miss tracker.
+set tag_channel 10.0
+set tag_width   [dbu [[[lindex $tags 0] getMaster] getWidth]]
+set tag_height  [dbu [[[lindex $tags 0] getMaster] getHeight]]
+set tag_pair    [expr {2 * $tag_width + $tag_channel}]
+set tags_west   [expr {$core_x1 - 2 * $tag_pair}]
+
+for {set tag 0} {$tag < 8} {incr tag} {
+  set column [expr {$tag % 4}]
+  set row    [expr {$tag / 4}]
+  set x [expr {$tags_west + ($column / 2) * $tag_pair + ($column % 2) * ($tag_width + $tag_channel)}]
+  set y [expr {$core_y1 - ($row + 1) * $tag_height}]
+  if {$column % 2 == 0} {
+    place_macro_at [lindex $tags $tag] $x $y MY
+  } else {
+    place_macro_at [lindex $tags $tag] $x $y R0
+  }
+}
+set tags_south [expr {$core_y1 - 2 * $tag_height}]
+
+# -----------------------------------------------------------------------------
+# Rows and taps
+# -----------------------------------------------------------------------------
+
+# Rows stop 1 um short of each macro: keeps the M4 pins reachable and the
+# cells out of the macros' M1-M4 obstructions. Taps every 25 um hold every
+# cell within sign-off's 30 um; row pieces too short for a tap are dropped.
+set halo_x 1.08
+set halo_y 1.08
+tapcell \
+  -distance 25 \
+  -tapcell_master $tap_master \
+  -endcap_master $tap_master \
+  -halo_width_x $halo_x \
+  -halo_width_y $halo_y
+
+# -----------------------------------------------------------------------------
+# M7 reservation
+# -----------------------------------------------------------------------------
+
+# The top takes every third M7 track over the whole block.
+source [file join $project_dir scripts m7_reserve.tcl]
+set reserved_tracks [reserve_m7_tracks $block]
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Supply pins are the M9 straps, for the top's bumps.
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
+
+# Cell rails
+add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
+
+# M5 straps also cross the macros' M4 supply stripes
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 carries single-track straps on the two free tracks between reserved
+# ones: VDD on the first, VSS on the second, every 5.76 um (30 tracks).
+set m7_grid    [$block findTrackGrid [$tech findLayer M7]]
+set m7_origin  [dbu [lindex [$m7_grid getGridX] 0]]
+set m7_pitch   0.064
+set m7_first   [expr {$m7_origin + $m7_pitch * (3 * ceil(($core_x0 + 1.0 - $m7_origin) / (3 * $m7_pitch)) + 1)}]
+add_pdn_stripe -grid core_grid -layer M7 -width 0.032 -spacing 0.032 -pitch 5.76 \
+  -offset [expr {$m7_first - 0.016 - $core_x0}] -starts_with POWER
+
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
+
+# Cut pitches: V6 and V8 arrays at the default pitch break the deck's spacing.
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
+add_pdn_connect -grid core_grid -layers {M5 M6}
+add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core_grid -layers {M7 M8}
+add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
+
+# Macros take the M5 straps on their M4 supply stripes.
+define_pdn_grid -name macro_grid -voltage_domains CORE -macro \
+  -cells $macro_masters -halo [list $halo_x $halo_y]
+add_pdn_connect -grid macro_grid -layers {M4 M5}
+
+pdngen
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# North: command link, reset and clock, between the north banks and the tags.
+set north_pins [concat [ports_matching cmd_*] core_rst_n core_clk]
+set_io_pin_constraint -pin_names $north_pins \
+  -region top:[format %.3f $banks_east]-[format %.3f $tags_west]
+
+# East: rows out at mid-height, beside the output stage.
+set east_span 80.0
+set mid_y     [expr {($core_y0 + $core_y1) / 2}]
+set_io_pin_constraint -pin_names [ports_matching row_*] \
+  -region right:[format %.3f [expr {$mid_y - $east_span / 2}]]-[format %.3f [expr {$mid_y + $east_span / 2}]]
+
+# West: fill in and miss out, beside the fill buffer and the miss queue.
+set_io_pin_constraint -pin_names [concat [ports_matching fill_*] [ports_matching miss_*]] \
+  -region left:*
+
+# South: chain i's input and output in the i-th eighth of the edge, where its
+# flops are stitched.
+set eighth [expr {$die_x1 / 8}]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
+    -region bottom:[format %.3f [expr {$chain * $eighth + 1}]]-[format %.3f [expr {($chain + 1) * $eighth - 1}]]
+}
+set_io_pin_constraint -pin_names scan_en -region bottom:*
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+
+source [file join $project_dir scripts scan_swap.tcl]
+set swapped [swap_scan_flops $block]
+global_connect
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+set report [open [file join $report_dir floorplan.rpt] w]
+puts $report "die_um            [format %.3f $die_x1] x [format %.3f $die_y1]"
+puts $report "core_um           [format %.3f $core_width] x [format %.3f $core_height]"
+puts $report "core_area_um2     [format %.1f [expr {$core_width * $core_height}]]"
+puts $report "cell_area_um2     [format %.1f $cell_area] (scan netlist, before placement)"
+puts $report "macro_area_um2    [format %.1f $macro_area]"
+puts $report "utilisation_pct   [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"
+puts $report "banks_east_um     [format %.3f $banks_east]"
+puts $report "east_region_um    [format %.3f [expr {$core_x1 - $banks_east}]]"
+puts $report "centre_channel_um [format %.3f [expr {$core_height - 2 * $low_height}]]"
+puts $report "tag_cluster_um    [format %.3f [expr {2 * $tag_pair}]] x [format %.3f [expr {2 * $tag_height}]]"
+puts $report "reserved_m7       $reserved_tracks tracks"
+puts $report "scan_swapped      $swapped flops"
+puts $report ""
+puts $report "macro placement"
+foreach inst [concat $data_low $data_high $tags] {
+  set box [$inst getBBox]
+  puts $report [format "  %-44s %-18s %-5s %9.3f %9.3f" [$inst getName] \
+    [[$inst getMaster] getName] [$inst getOrient] [dbu [$box xMin]] [dbu [$box yMin]]]
+}
+close $report
+
+report_design_area
+write_db [file join $build_dir floorplan.odb]
+write_def [file join $build_dir floorplan.def]

@@ -1,0 +1,107 @@
+# -----------------------------------------------------------------------------
+# place.tcl : global placement, spares, scan chains, repair, legalisation
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+read_kit
+read_db [file join $build_dir floorplan.odb]
+read_constraints
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# First global placement
+# -----------------------------------------------------------------------------
+
+# Timing-driven with ideal clocks. A density of 0.6 leaves the channels room
+# for the hold buffers of the macro inputs and for the clock tree.
+set place_density 0.60
+global_placement -timing_driven -density $place_density
+
+# -----------------------------------------------------------------------------
+# Spare cells and scan chains
+# -----------------------------------------------------------------------------
+
+# Denser beside each bank's fill claim and the acknowledgement path, the
+# logic that the two ECOs change.
+source [file join $project_dir scripts spare_cells.tcl]
+set spares [add_spare_cells $block {*u_dbank*claim* *ack*}]
+global_connect
+
+source [file join $project_dir scripts scan_stitch.tcl]
+set chains [stitch_scan_chains $block 8]
+
+# Again from the placed state, with the chains and spares in.
+global_placement -timing_driven -incremental -density $place_density
+
+# -----------------------------------------------------------------------------
+# Repair and legalisation
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_file [file join $report_dir place.rpt]
+set report [open $report_file w]
+
+set cell_count 0
+set cell_area  0.0
+set flop_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cell_count
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match SDFH* [$master getName]]} {
+    incr flop_count
+  }
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_count
+  }
+}
+
+puts $report "cells             $cell_count (no taps, no macros)"
+puts $report "cell_area_um2     [format %.1f $cell_area]"
+puts $report "scan_flops        $flop_count"
+puts $report "slvt_pct          [format %.2f [expr {100.0 * $slvt_count / $cell_count}]]"
+puts $report "spare_islands     [lindex $spares 0] ([lindex $spares 1] cells)"
+puts $report "worst_slack_ns    [format %.3f [expr {[sta::worst_slack_cmd max] / 1e-9}]] (SS, ideal clocks)"
+puts $report "total_neg_slack_ns [format %.3f [expr {[sta::total_negative_slack_cmd max] / 1e-9}]]"
+puts $report ""
+puts $report "scan chains (chain, flops, first, last)"
+foreach chain $chains {
+  puts $report "  $chain"
+}
+close $report
+
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3 > [file join $report_dir place_paths.rpt]
+report_checks -path_delay max -digits 3 >> [file join $report_dir place_paths.rpt]
+
+# Congestion estimate: a global route of a copy, changing nothing.
+set routable [check_routability -report_file [file join $report_dir place_congestion.rpt]]
+set report [open $report_file a]
+puts $report "routable          $routable (global route of a copy, M2-M7)"
+close $report
+
+write_db [file join $build_dir place.odb]
+write_def [file join $build_dir place.def]
+
+# Picture
+exec klayout -zz -r [file join $project_dir scripts layout_picture.py] \
+  -rd def=[file join $build_dir place.def] \
+  -rd png=[file join $report_dir place.png] >& [file join $report_dir place_picture.log]
