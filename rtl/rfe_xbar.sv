@@ -33,32 +33,15 @@ module rfe_xbar
   output logic                          idle
 );
 
+  localparam int BANK_W = $clog2(BANKS);
+
   typedef logic [LINE_SAMPLES-1:0][SAMPLE_W-1:0] line_t;
-
-  // ---------------------------------------------------------------------------
-  // E6 and E7: issue slot beside the macro read
-  // ---------------------------------------------------------------------------
-
-  issue_t iss6;
-  issue_t iss7;
-
-  always_ff @(posedge clk) begin
-    iss6 <= iss;
-    iss7 <= iss6;
-    if (rst) begin
-      iss6.valid <= 1'b0;
-      iss7.valid <= 1'b0;
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Lane map table
   // ---------------------------------------------------------------------------
 
-  // Lane selects and, with fewer reads than bank columns, the column of each
-  // port. Both are read at E8, by the slot beside the read registers.
   lane_sel_t [MAP_ENTRIES-1:0][LANES-1:0] lane_table;
-  lane_sel_t [LANES-1:0]                  lane7;
   logic      [MAP_ENTRIES-1:0]            map_clk;
 
   for (genvar e = 0; e < MAP_ENTRIES; e++) begin : g_map
@@ -78,33 +61,30 @@ module rfe_xbar
     assign lane_table[e] = entry_lane;
   end
 
-  assign lane7 = lane_table[iss7.map_idx];
+  // ---------------------------------------------------------------------------
+  // E6: issue slot at the macro edge
+  // ---------------------------------------------------------------------------
 
-  // The splitter may rewrite the entry once the command's last row has been
-  // registered past the table read.
+  issue_t iss6;
+
   always_ff @(posedge clk) begin
+    iss6 <= iss;
     if (rst) begin
-      map_free <= 1'b0;
-    end else begin
-      map_free <= iss7.valid & ~iss7.ack & iss7.last_slot & iss7.sb[2];
+      iss6.valid <= 1'b0;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // E8: bank line of each crossbar port
-  // ---------------------------------------------------------------------------
-
-  line_t [RFE_READS-1:0] port_line;
+  // bank read by each crossbar port in this slot
+  logic [RFE_READS-1:0][BANK_W-1:0] port_bank;
 
   if (RFE_READS == BANK_COLS) begin : g_port_fixed
     // port p is bank column p; the tile-row parity picks north or south
     for (genvar p = 0; p < RFE_READS; p++) begin : g_port
-      assign port_line[p] = iss7.parity ? bank_rd_data[BANK_COLS + p] : bank_rd_data[p];
+      assign port_bank[p] = {iss6.parity, 2'(p)};
     end
   end else begin : g_port_mapped
     // port p reads the column that the lane map names for this slot
     logic [MAP_ENTRIES-1:0][1:0][RFE_READS-1:0][1:0] col_table;
-    logic [1:0][RFE_READS-1:0][1:0]                  col7;
 
     for (genvar e = 0; e < MAP_ENTRIES; e++) begin : g_map
       logic [1:0][RFE_READS-1:0][1:0] entry_col;
@@ -116,17 +96,80 @@ module rfe_xbar
       assign col_table[e] = entry_col;
     end
 
-    assign col7 = col_table[iss7.map_idx];
-
     for (genvar p = 0; p < RFE_READS; p++) begin : g_port
-      assign port_line[p] = bank_rd_data[{iss7.parity, col7[iss7.slot][p]}];
+      assign port_bank[p] = {iss6.parity, col_table[iss6.map_idx][iss6.slot][p]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // E7: beside the bank read registers
+  // ---------------------------------------------------------------------------
+
+  // Each port's bank select is its own register, so that one select drives one
+  // port's 160 multiplexers at E8. The lane map entry is therefore read from
+  // E6 on and must be written by the first row's E6 edge.
+  logic                             valid7;
+  logic                             ack7;
+  logic [1:0]                       map_idx7;
+  logic                             slot7;
+  logic                             last7;
+  logic [SB_W-1:0]                  sb7;
+  logic [RFE_READS-1:0][BANK_W-1:0] bank7;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid7 <= 1'b0;
+    end else begin
+      valid7 <= iss6.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ack7     <= iss6.ack;
+    map_idx7 <= iss6.map_idx;
+    slot7    <= iss6.slot;
+    last7    <= iss6.last_slot;
+    sb7      <= iss6.sb;
+    bank7    <= port_bank;
+  end
+
+  // The splitter may rewrite the entry once the command's last row has been
+  // registered past the table read.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_free <= 1'b0;
+    end else begin
+      map_free <= valid7 & ~ack7 & last7 & sb7[2];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // E8: bank line of each crossbar port
+  // ---------------------------------------------------------------------------
+
+  line_t [RFE_READS-1:0] port_line;
+
+  for (genvar p = 0; p < RFE_READS; p++) begin : g_line
+    assign port_line[p] = bank_rd_data[bank7[p]];
+  end
+
+  // An acknowledgement reads no bank: every lane becomes a zero lane here,
+  // which keeps the acknowledgement off the E9 select path.
+  lane_sel_t [LANES-1:0] lane7;
+  lane_sel_t [LANES-1:0] lane_next;
+
+  assign lane7 = lane_table[map_idx7];
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_next
+    always_comb begin
+      lane_next[i] = lane7[i];
+      lane_next[i].zero = lane7[i].zero | ack7;
     end
   end
 
   logic                  valid8;
   line_t [RFE_READS-1:0] line8;
   lane_sel_t [LANES-1:0] lane8;
-  logic                  ack8;
   logic                  slot8;
   logic                  last8;
   logic [SB_W-1:0]       sb8;
@@ -136,41 +179,37 @@ module rfe_xbar
     if (rst) begin
       valid8 <= 1'b0;
     end else begin
-      valid8 <= iss7.valid;
+      valid8 <= valid7;
     end
   end
 
   rfe_icg u_icg_stage8 (
     .clk     (clk),
-    .en      (iss7.valid),
+    .en      (valid7),
     .scan_en (scan_en),
     .gclk    (stage8_clk)
   );
 
   always_ff @(posedge stage8_clk) begin
     line8 <= port_line;
-    lane8 <= lane7;
-    ack8  <= iss7.ack;
-    slot8 <= iss7.slot;
-    last8 <= iss7.last_slot;
-    sb8   <= iss7.sb;
+    lane8 <= lane_next;
+    slot8 <= slot7;
+    last8 <= last7;
+    sb8   <= sb7;
   end
 
   // ---------------------------------------------------------------------------
   // E9: port samples to output lanes
   // ---------------------------------------------------------------------------
 
-  // A lane is written in the slot that its map names. Zero lanes are written
-  // on the row's last slot, and an acknowledgement writes every lane as zero.
+  // A lane is written in the slot that its map names; zero lanes are written
+  // on the row's last slot.
   logic [LANES-1:0][SAMPLE_W-1:0] lane_data;
   logic [LANES-1:0]               lane_mask;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    logic lane_zero;
-
-    assign lane_zero    = ack8 | lane8[i].zero;
-    assign lane_data[i] = lane_zero ? '0 : line8[lane8[i].port][lane8[i].offset];
-    assign lane_mask[i] = ack8 | (lane8[i].zero ? last8 : (lane8[i].slot == slot8));
+    assign lane_data[i] = lane8[i].zero ? '0 : line8[lane8[i].port][lane8[i].offset];
+    assign lane_mask[i] = lane8[i].zero ? last8 : (lane8[i].slot == slot8);
   end
 
   logic stage9_clk;
@@ -201,7 +240,7 @@ module rfe_xbar
   // Status
   // ---------------------------------------------------------------------------
 
-  assign idle = ~iss6.valid & ~iss7.valid & ~valid8 & ~xo_valid;
+  assign idle = ~iss6.valid & ~valid7 & ~valid8 & ~xo_valid;
 
   // ---------------------------------------------------------------------------
   // Protocol
