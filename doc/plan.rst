@@ -1,0 +1,237 @@
+==============================================
+Reference fetch engine: specification and plan
+==============================================
+
+.. plan.rst : specification, floorplan and clocking of the engine
+
+1. Design
+=========
+
+The reference fetch engine (RFE) turns motion-compensation commands of a VVC
+decoder into rows of reference samples for the interpolation filter. It is a
+read-only cache of 32,768 samples in tiles of 16 x 4 samples, with its own
+miss tracker and a reassembly crossbar that wraps, clamps and pads each row.
+Each of the decoder's two pipelines has one engine.
+
+The engine is one flat block, ``rfe``, in ASAP7. It holds about 50,000 cells
+and 24 SRAM macros as placed, and runs at 943 ps (1.06 GHz) at the SS corner.
+
+The ports, link formats, footprint arithmetic and ordering rules are specified
+in the interface document (Reference fetch engine: interface). This document
+gives the organisation of the block, its clocking and its floorplan.
+
+2. Operation
+============
+
+A command names a block of up to 16 x 16 samples (8 x 8 pairs for chroma), an
+integer motion vector, a reference slot and a component. The front end adds
+the interpolation margins (3 left and top and 4 right and bottom for luma, 1
+and 2 pairs for chroma), resolves the bounds of the picture or subpicture and
+hands the footprint to the splitter. The splitter emits one footprint row per
+cycle. Each row touches at most four tiles, taken from at most two pieces
+when the columns wrap.
+
+Every tile of a row is looked up in the tag bank of its data bank. A hit goes
+straight to issue; a miss allocates one of eight tracker entries, sends a
+48-bit miss to the memory fabric and waits for the four fill beats. Rows
+issue in order, one per cycle, when their tiles are resident. The data banks
+are read in the issue cycle, the crossbar steers 64 samples to 32 lanes, and
+the output stage sends the 320-bit row with its sideband.
+
+On hits the engine delivers one row per cycle. A 16 x 16 luma command takes
+23 cycles of the row link, and 46 when its two pieces share a bank.
+
+3. Clocks, modes and reset
+==========================
+
+The engine has one clock, ``core_clk``. Its timing modes are given in the
+table below.
+
+======= ========= ============= ============================================
+Mode    Period    scan_en       Purpose
+======= ========= ============= ============================================
+func    943 ps    0 (case)      functional operation, port budgets apply
+shift   10 ns     free, timed   scan shift through 8 chains
+======= ========= ============= ============================================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. Setup is
+signed off at SS (0.63 V, 100 C), hold at SS and FF, with 5% OCV on cells and
+nets and 10% on the macros, whose timing views are typical only.
+
+``shift`` leaves ``scan_en`` free rather than holding it at 1. A clock gate
+whose test enable is held at 1 passes no edge in the timer, which would leave
+the gated flops untimed in ``shift`` and their hold unrepaired.
+
+``core_rst_n`` is synchronous and active low. It is registered once at the
+north edge before it fans out. The handshake flops of the four links take it
+directly, so that no link moves in any cycle of reset. No flop has an
+asynchronous reset, since the ASAP7 scan flops have none. Datapath registers
+carry no reset; every valid, state and counter bit does.
+
+4. Units
+========
+
+The units, their jobs and the edges at which their registers are loaded are
+given in the table below. Edges count from the edge that accepts a command
+(E0).
+
+=================== =========== ================================================ =========
+Unit                Module      Job                                              Edges
+=================== =========== ================================================ =========
+command front end   rfe_cmd     input register, decode, descriptor select,       E0, E1,
+                                subpicture search, configuration flops,          E2
+                                footprint and bounds
+footprint splitter  rfe_split   one lookup per cycle: row, tiles, banks, issue   E3
+                                slots; lane map of each command
+tag lookup          rfe_tag     tag macro read, compare beside each macro,       E4, E5
+                                valid and replacement bits
+miss tracker        rfe_mtrk    8 outstanding tiles, victim choice, miss queue   E5
+row queue, issue    rfe_issue   in-order queue, one-cycle issue loop, credits    E6
+fill path           rfe_fill    4-beat buffer at the west edge, bank requests    \-
+data bank (x8)      rfe_dbank   macro pair, fill claim, read register            E7
+crossbar            rfe_xbar    parity select, lanes, padding                    E8, E9
+output              rfe_out     row register, FIFO, skid buffer, credits         E10
+=================== =========== ================================================ =========
+
+The units are specified in the unit sections below.
+
+.. include:: unit_front.rst
+.. include:: unit_back.rst
+.. include:: unit_data.rst
+
+5. First-row latency
+====================
+
+The first row of a command whose tiles hit, on an idle engine, takes the
+edges given in the table below.
+
+====== ======================================================================
+Edge   Event
+====== ======================================================================
+E0     command accepted into the input register
+E1     decode, descriptor and subpicture selected
+E2     footprint and bounds registered
+E3     first lookup registered (tiles, banks, slots)
+E4     tag macros take the set addresses
+E5     hit and way registered beside the tag macros
+E6     data macros take the row's addresses (queue bypassed)
+E7     read data registered beside each bank
+E8     per-port parity select registered
+E9     32 lanes registered
+E10    row register loaded (FIFO bypassed)
+E11    row transferred with ``row_ready`` high
+====== ======================================================================
+
+A row that needs two issue slots is complete one edge later, at E11, and is
+transferred at E12. The limit is 13 edges.
+
+6. Memories
+===========
+
+The engine holds the 24 macros of the table below. The project's own
+behavioural models carry the pins of the kit's views.
+
+=============== ==================== ===== ============== ============================
+Role            Macro                Count Size (um)      Ports
+=============== ==================== ===== ============== ============================
+tag bank        fakeregfile_32x46    8     6.08 x 16.8    1 read, 1 write
+data bank, low  fakeram_256x128      8     16.72 x 84.0   1 shared read/write
+data bank, high fakeram7_256x32      8     8.36 x 42.0    1 shared read/write
+=============== ==================== ===== ============== ============================
+
+A data bank stores 256 tile lines of 160 bits at address
+``{set[4:0], way, line[1:0]}``. The bank of a tile is
+``{tile_y[0], tile_x[1:0]}``, its set ``{tile_y[3:1], tile_x[3:2]}`` and its
+tag ``{slot, comp, tile_x[8:4], tile_y[10:4]}``, 16 of the 23 bits of each way
+of a tag word.
+
+Each macro's clock-to-output is 218 ps in its typical view, taken as 240 ps
+with the 10% derate. A read result is used only in the cycle after its read,
+and ``ce_in`` is low on idle cycles.
+
+7. Sizing parameter
+===================
+
+``RFE_READS`` in the package sets the tile reads per cycle, 4 or 3. At 3, a
+row that touches four tiles takes two issue slots. Both values are synthesised
+and taken through placement with the clock tree and hold repair, and the value
+whose placed cell count is nearer 50,000 is kept. The counts are recorded in
+the run records.
+
+8. Floorplan
+============
+
+The block is a rectangle of 1.25:1, wide, with a starting utilisation of 46%
+(standard cells of the scan netlist plus 14,857 um2 of macros, over the core).
+The outline is fixed at RTL freeze.
+
+- Data banks stand in two rows of four bank pairs, flush with the north and
+  south core edges: north holds tile-row parity 0 and south parity 1. Tile
+  columns 0 to 3 run west to east. In each pair the 256x128 macro is mirrored,
+  so that its pins and those of the 256x32 face one shared channel.
+- The centre channel between the rows is free of macros. It holds the bank
+  read registers, the parity select and the fill write data running west to
+  east.
+- The eight tag macros stand in the north-east corner as two rows of facing
+  pairs, with their pin channels open towards tag lookup and the tracker. The
+  front end and splitter sit beside them, below the ``cmd_*`` pins.
+- The east region holds the crossbar and the output stage, with the ``row_*``
+  pins at mid-height on the east edge.
+- The west edge holds the fill input registers and the miss queue's last
+  stage, with the ``fill_*`` and ``miss_*`` pins. Scan ports are on the south
+  edge.
+
+Signals route on M2 to M7. Every third M7 track (pitch 64 nm) is reserved for
+the decoder's reconstruction buses and carries a routing obstruction over the
+whole block. M8 and M9 carry power, with the supply pins on M9.
+
+9. Power
+========
+
+The grid has M1 and M2 rails, M5 and M6 straps (M5 over the macros' M4 supply
+pins), M7 vias off the reserved tracks, and M8 and M9 straps. Static drop is
+held to 3% per rail with each 256x128 macro at 6 mW, each 256x32 at 2 mW and
+each 32x46 at 1 mW.
+
+10. Scan and clock gating
+=========================
+
+Every flop becomes a scan flop after the floorplan, and 8 chains are stitched
+by location after the first global placement. The ASAP7 scan flop has only an
+inverted output, so chains invert. Clock gates (``rfe_icg``, an ICG cell)
+enable the descriptor and subpicture flops, the lane map table, the crossbar
+stages, the output FIFO and the bank read registers. Their test enable is
+``scan_en``.
+
+11. Bench figures
+=================
+
+The workload run of the bench prints the figures of the table below, each
+measured on commands whose tiles all hit, with ``row_ready`` high and no fill
+beat waiting for their banks.
+
+=========================== ===== ==========================================
+Figure                      Limit Definition
+=========================== ===== ==========================================
+luma16_cycles               23    most cycles that a 16 x 16 luma command
+                                  with one-slot rows occupies the row link,
+                                  back to back with the next
+luma16_shared_cycles        46    the same for a command whose two pieces
+                                  share a bank
+first_row_latency           13    most edges from the accepting edge to the
+                                  edge that transfers the first row, on an
+                                  idle engine, one-slot and two-slot rows
+=========================== ===== ==========================================
+
+12. Changes by ECO
+==================
+
+Two functional changes are planned as ECOs on the routed database. The base
+design carries their hooks.
+
+- Fill priority (ECO 1): a fill beat that has waited four cycles claims its
+  bank ahead of a row read. The claim condition stands in one place in each
+  data bank, and a row's second issue slot already checks its banks' claims.
+- Missing descriptor (ECO 2): a command to an unloaded slot returns rows of
+  zeros and sets a sticky flag, which the next acknowledgement reports in
+  status bit 0. The footprint carries the slot's enable bit for it.
