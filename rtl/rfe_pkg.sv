@@ -33,8 +33,11 @@ package rfe_pkg;
   localparam int SB_W         = 16;
   localparam int SCAN_CHAINS  = 8;
 
-  // Rows in flight from issue to the row link: issue-to-output latency plus two.
-  localparam int OUT_CREDITS  = 6;
+  // Rows in flight from issue to the row link. A credit spent for the E6 edge
+  // is counted again at issue seven edges later (transfer at E11, credit pulse
+  // registered there, count updated at the next edge), so seven credits keep
+  // one row a cycle.
+  localparam int OUT_CREDITS  = 7;
 
   // ---------------------------------------------------------------------------
   // Coordinates

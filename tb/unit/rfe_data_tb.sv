@@ -175,6 +175,7 @@ module rfe_data_tb;
 
   row_lanes_t  part_exp;
   int          credits;
+  logic        credit_back;
   int          cycle;
   int          errors;
   int          cmd_count;
@@ -531,13 +532,9 @@ module rfe_data_tb;
       fail($sformatf("claim %b, expected %b", bank_claim, exp_claim));
     end
 
-    // credits come back one per transfer
-    if (out_credit) begin
-      credits++;
-    end
-    if (credits > OUT_CREDITS) begin
-      fail($sformatf("credits %0d above %0d", credits, OUT_CREDITS));
-    end
+    // credits come back one per transfer; issue counts a pulse at the edge
+    // that ends it, so it is spent from the next cycle on
+    credit_back = out_credit;
 
     // lane map entries come free three cycles after their last row issued
     if (free_q.size() > 0 && int'(free_q[0].last_cycle) + 3 == cycle) begin
@@ -661,6 +658,7 @@ module rfe_data_tb;
     reach_q.delete();
     map_busy = '0;
     credits = OUT_CREDITS;
+    credit_back = 1'b0;
     rows_in_out = 0;
     last_issue = -100;
     first_q.delete();
@@ -810,6 +808,12 @@ module rfe_data_tb;
         new_command();
       end
       issue_step();
+      if (credit_back) begin
+        credits++;
+      end
+      if (credits > OUT_CREDITS) begin
+        fail($sformatf("credits %0d above %0d", credits, OUT_CREDITS));
+      end
 
       // claim expected after the coming edge
       exp_claim = bank_wr_req & ~bank_next_use & ~bank_claim;
