@@ -99,8 +99,7 @@ module rfe_out
   logic                  up_fire;
   row_t                  up_row;
 
-  assign fifo_empty = (count == '0);
-  assign fifo_full  = (count == COUNT_W'(FIFO_DEPTH));
+  assign fifo_full = (count == COUNT_W'(FIFO_DEPTH));
 
   assign up_valid = fifo_empty ? in_valid : 1'b1;
   assign up_row   = fifo_empty ? in_row : fifo_row[rd_ptr];
@@ -127,11 +126,18 @@ module rfe_out
     assign fifo_row[e] = entry_row;
   end
 
+  // The empty flag is a register of its own: it selects the bypass for all
+  // 336 bits, and a compare of the count would sit before that fan-out.
+  logic [COUNT_W-1:0] count_next;
+
+  assign count_next = count + COUNT_W'(fifo_push) - COUNT_W'(fifo_pop);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_ptr <= '0;
-      rd_ptr <= '0;
-      count  <= '0;
+      wr_ptr     <= '0;
+      rd_ptr     <= '0;
+      count      <= '0;
+      fifo_empty <= 1'b1;
     end else begin
       if (fifo_push) begin
         wr_ptr <= (wr_ptr == PTR_W'(FIFO_DEPTH - 1)) ? '0 : wr_ptr + 1'b1;
@@ -139,7 +145,8 @@ module rfe_out
       if (fifo_pop) begin
         rd_ptr <= (rd_ptr == PTR_W'(FIFO_DEPTH - 1)) ? '0 : rd_ptr + 1'b1;
       end
-      count <= count + COUNT_W'(fifo_push) - COUNT_W'(fifo_pop);
+      count      <= count_next;
+      fifo_empty <= (count_next == '0);
     end
   end
 
