@@ -103,9 +103,19 @@ write_netlist -flat -paths $out/rfe.v
 
 report_results > $out/results.rpt
 report_cell_usage > $out/cells_by_module.rpt
-report_estimate -path_count 4 > $out/estimate.rpt
-report_checks -path_count 10 -digits 1 > $out/worst_paths.rpt
-report_checks -path_count 200 -format end -digits 1 > $out/endpoints.rpt
+
+# The estimate buffers wide nets and builds a clock tree, as layout will; the
+# timer's own paths leave wide nets unbuffered, so they only rank logic depth.
+report_estimate -path_count 4 > $out/worst_paths.rpt
+report_checks -path_count 10 -digits 1 > $out/ideal_paths.rpt
+report_checks -path_count 200 -format end -digits 1 > $out/ideal_endpoints.rpt
+
+set estimate [open $out/worst_paths.rpt]
+set estimate_slack {}
+foreach {match slack} [regexp -all -inline {slack (-?[0-9.]+)} [read $estimate]] {
+    lappend estimate_slack $slack
+}
+close $estimate
 
 # totals by kind and threshold voltage
 set count(all) 0
@@ -142,11 +152,27 @@ foreach cell [get_cells *] {
     }
 }
 
+# cells and flops by unit, from the instance paths of the flat netlist; cells
+# that optimisation moved across a unit's border count at the top
+set netlist [open $out/rfe.v]
+foreach line [split [read $netlist] "\n"] {
+    if {![regexp {^\s+(\S+)\s+\\?(\S+)\s+\($} $line -> master instance]} {
+        continue
+    }
+    set unit (top)
+    if {[regexp {^([^.]+)\.} $instance -> path]} {
+        regsub {\[[0-9]+\]$} $path {[*]} unit
+    }
+    dict incr unit_cells $unit
+    dict incr unit_flops $unit [string match DFF* $master]
+}
+close $netlist
+
 set summary [open $out/summary.rpt w]
 puts $summary "package    $package"
-puts $summary "period_ps  943 (func, SS 0.63 V 100 C)"
-puts $summary "worst_slack_ps [format %.1f [worst_slack -max]]"
-puts $summary "tns_ps     [format %.1f [total_negative_slack -max]]"
+puts $summary "period     943 ps, func, SS 0.63 V 100 C"
+puts $summary "setup slack, layout estimate: [format %.1f [lindex [lsort -real $estimate_slack] 0]] ps"
+puts $summary "setup slack, ideal clock, unbuffered wide nets: [format %.1f [worst_slack -max]] ps"
 puts $summary ""
 puts $summary [format "%-12s %8s %12s" kind cells area_um2]
 foreach kind {flop clock_gate buffer inverter tie logic macro} {
@@ -158,5 +184,10 @@ set standard [expr {$count(all) - $count(macro)}]
 foreach vt {R L SL} {
     set share [expr {$standard > 0 ? 100.0 * $count($vt) / $standard : 0.0}]
     puts $summary [format "vt_%-9s %8d %11.1f%%" $vt $count($vt) $share]
+}
+puts $summary ""
+puts $summary [format "%-12s %8s %8s" unit cells flops]
+foreach unit [lsort [dict keys $unit_cells]] {
+    puts $summary [format "%-12s %8d %8d" $unit [dict get $unit_cells $unit] [dict get $unit_flops $unit]]
 }
 close $summary
