@@ -71,6 +71,7 @@ module rfe_tb;
 
   string   test;
   int      seed;
+  bit      trace;                  // print every transfer
   int      max_cycles;
   real     period_ns;
   real     high_ns;
@@ -85,6 +86,7 @@ module rfe_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
     rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 1);
   end
 
@@ -245,6 +247,9 @@ module rfe_tb;
       fail("command - row - lane -", "bench: word on the command link is not the head of the queue");
     end
     model.accept(word, accepted);
+    if (trace) begin
+      $display("TRACE cycle %0d: command %0d accepted: 0x%032h", cycle, accepted, word);
+    end
     foreach (model.faults[i]) begin
       fail($sformatf("command %0d (id 0x%02h) row - lane -", accepted, word[111:104]),
            $sformatf("model: %s", model.faults[i]));
@@ -274,6 +279,10 @@ module rfe_tb;
       return;
     end
     entry = expected.pop_front();
+    if (trace) begin
+      $display("TRACE cycle %0d: %s: row_sb 0x%04h, slots %0d, tiles %0d", cycle,
+               where_entry(entry, -1), row_sb, entry.slots, entry.tiles);
+    end
 
     if (row_sb !== entry.sb) begin
       fail(where_entry(entry, -1), $sformatf("row_sb 0x%04h, model 0x%04h", row_sb, entry.sb));
@@ -339,6 +348,9 @@ module rfe_tb;
       end
     end
     miss_count++;
+    if (trace) begin
+      $display("TRACE cycle %0d: miss entry %0d for %s", cycle, entry, tile_text(key));
+    end
 
     // link checks
     if (owner == null) begin
@@ -723,6 +735,7 @@ module rfe_tb;
     most = 0;
     wait_idle();
     row_mode         = 0;
+    cmd_gap_pct      = 0;
     no_miss_expected = 1;
     first            = accepted;
     foreach (words[i]) begin
@@ -742,6 +755,7 @@ module rfe_tb;
     foreach (words[i]) begin
       wait_idle();
       row_mode         = 0;
+      cmd_gap_pct      = 0;
       no_miss_expected = 1;
       send(words[i]);
       wait_idle();
@@ -1186,19 +1200,22 @@ module rfe_tb;
     send_mc(100, 20, 15, 15, 0, 0, 0, 0);
     wait_idle();
 
-    // eight misses held in the fabric, rows streaming, then reset for 4 cycles
+    // eight misses outstanding in a slow fabric, rows streaming, then reset for
+    // 4 cycles. Rows of three tiles, first row at line 3.
     row_mode      = 1;
     row_ready_pct = 50;
-    fab_pause     = 1;
-    for (int i = 0; i < 6; i++) begin
+    fab_lat_min   = 150;
+    fab_lat_max   = 250;
+    for (int i = 0; i < 12; i++) begin
       send_mc(100, 20, 15, 15, 0, 0, 0, 0);
-      send_mc(300 + 40 * i, 200, 15, 15, 0, 0, 0, 0);
+      send_mc(16 * (20 + 4 * i) + 13, 206 + 24 * (i % 3), 15, 15, 0, 0, 0, 0);
     end
     wait_count = 0;
-    while (busy_count < TRK_ENTRIES && wait_count < 3000) begin
+    while (busy_count < TRK_ENTRIES && wait_count < 20000) begin
       @(negedge core_clk);
       wait_count++;
     end
+    fab_pause = 1;
     if (busy_count < TRK_ENTRIES) begin
       fail(where_head(), $sformatf("only %0d misses outstanding before reset", busy_count));
     end
@@ -1210,7 +1227,7 @@ module rfe_tb;
     send_desc(1, 130, 60, 130);
     for (int i = 0; i < 6; i++) begin
       send_mc(100, 20, 15, 15, 0, 0, 0, 0);
-      send_mc(300 + 40 * i, 200, 15, 15, 0, 0, 0, 0);
+      send_mc(16 * (20 + 4 * i) + 13, 206, 15, 15, 0, 0, 0, 0);
     end
     send_mc(0, 30, 15, 15, -19, 0, 1, 0);
     wait_idle();
