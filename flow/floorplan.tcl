@@ -180,14 +180,6 @@ tapcell \
   -halo_width_y $halo_y
 
 # -----------------------------------------------------------------------------
-# M7 reservation
-# -----------------------------------------------------------------------------
-
-# The top takes every third M7 track over the whole block.
-source [file join $project_dir scripts m7_reserve.tcl]
-set reserved_tracks [reserve_m7_tracks $block]
-
-# -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
 
@@ -208,13 +200,14 @@ add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 carries single-track straps on the two free tracks between reserved
-# ones: VDD on the first, VSS on the second, every 5.76 um (30 tracks).
+# ones: VDD on the first, VSS on the second, every 5.76 um (30 tracks). The
+# offset places the first strap's centre line.
 set m7_grid    [$block findTrackGrid [$tech findLayer M7]]
 set m7_origin  [dbu [lindex [$m7_grid getGridX] 0]]
 set m7_pitch   0.064
 set m7_first   [expr {$m7_origin + $m7_pitch * (3 * ceil(($core_x0 + 1.0 - $m7_origin) / (3 * $m7_pitch)) + 1)}]
 add_pdn_stripe -grid core_grid -layer M7 -width 0.032 -spacing 0.032 -pitch 5.76 \
-  -offset [expr {$m7_first - 0.016 - $core_x0}] -starts_with POWER
+  -offset [expr {$m7_first - $core_x0}] -starts_with POWER
 
 add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
@@ -233,6 +226,16 @@ define_pdn_grid -name macro_grid -voltage_domains CORE -macro \
 add_pdn_connect -grid macro_grid -layers {M4 M5}
 
 pdngen
+
+# -----------------------------------------------------------------------------
+# M7 reservation
+# -----------------------------------------------------------------------------
+
+# The top takes every third M7 track over the whole block. The obstructions
+# come after the grid: pdngen drops an M7 strap beside one even at the
+# minimum spacing.
+source [file join $project_dir scripts m7_reserve.tcl]
+set reserved_tracks [reserve_m7_tracks $block]
 
 # -----------------------------------------------------------------------------
 # Pins

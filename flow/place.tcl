@@ -10,6 +10,9 @@ read_db [file join $build_dir floorplan.odb]
 read_constraints
 set block [ord::get_db_block]
 
+# Repair buffers need no SLVT; its share is capped at 35% of cells.
+set_dont_use *_ASAP7_75t_SL
+
 # -----------------------------------------------------------------------------
 # First global placement
 # -----------------------------------------------------------------------------
