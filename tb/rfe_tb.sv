@@ -839,8 +839,47 @@ module rfe_tb;
     end
   endtask
 
+  // The model against lane maps of the review's cases, worked by hand. Pieces
+  // are quadruples: first lane, last lane, column of the first lane, step.
+  task automatic check_model_case(input string name, input int width8, input int wrap8,
+                                  input int blk_x, input int mv_x, input int pieces[$],
+                                  input int slots, input int tiles);
+    ref_model probe;
+    int       column;
+    probe = new(RFE_READS);
+    probe.accept(desc_word(0, width8, 100, wrap8, 1, 0), 0);
+    probe.accept(mc_word(blk_x, 40, 15, 15, mv_x, 0, 0, 0, 0), 1);
+    for (int p = 0; p + 3 < pieces.size(); p += 4) begin
+      for (int lane = pieces[p]; lane <= pieces[p + 1]; lane++) begin
+        column = pieces[p + 2] + pieces[p + 3] * (lane - pieces[p]);
+        if (probe.command.columns[lane] != column) begin
+          fail($sformatf("model case %s row 0 lane %0d", name, lane),
+               $sformatf("column %0d, worked by hand %0d", probe.command.columns[lane], column));
+        end
+      end
+    end
+    if (probe.entries[0].slots != slots || probe.entries[0].tiles != tiles) begin
+      fail($sformatf("model case %s row 0 lane -", name),
+           $sformatf("%0d slots and %0d tiles, worked by hand %0d and %0d",
+                     probe.entries[0].slots, probe.entries[0].tiles, slots, tiles));
+    end
+  endtask
+
   // Plain and padded ERP: DR-1, DR-2 and DR-8, cold then warm
   task automatic run_wrap();
+    // DR-1 width 4000: tiles 248 (lanes 0-2), 249 (3-18), 0 (19-22)
+    check_model_case("DR-1 plain", 500, 500, 3984, 0, '{0, 18, 3981, 1, 19, 22, 0, 1}, 2, 3);
+    // DR-1 width 3840, offset 3784: tiles 235 (lanes 0-2), 236 (3-10), 0 (11-22)
+    check_model_case("DR-1 padded", 480, 473, 0, -8, '{0, 10, 3773, 1, 11, 22, 0, 1}, 2, 3);
+    // DR-8 width 1040, x = -19: tiles 63 (lanes 0-5), 64 (6-21), 0 (22)
+    check_model_case("DR-8", 130, 130, 0, -19, '{0, 21, 1018, 1, 22, 22, 0, 1}, 2, 3);
+    // DR-2 width 1104, x = -19: tiles 67 (lanes 0-5), 68 (6-21), 0 (22)
+    check_model_case("DR-2 1104", 138, 138, 0, -19, '{0, 21, 1082, 1, 22, 22, 0, 1}, 2, 3);
+    // no wraparound below an offset of 4: x = -10 clamps lanes 0-13 to column 0
+    check_model_case("offset 3", 130, 3, 0, -10, '{0, 13, 0, 0, 14, 22, 1, 1}, 1, 1);
+    // one piece, three tiles: 16k + 10 to 16k + 32
+    check_model_case("three tiles", 130, 0, 333, 0, '{0, 22, 330, 1}, 1, 3);
+
     send_desc(0, 500, 100, 500);    // plain ERP, width 4000
     send_desc(1, 480, 100, 473);    // padded ERP, width 3840, offset 3784
     send_desc(2, 130, 60, 130);     // width 1040
