@@ -161,6 +161,8 @@ module rfe
   logic                               trk_stall;
   logic [BANK_COLS-1:0]               trk_alloc;
   logic [BANK_COLS-1:0]               trk_way;
+  logic [BANK_COLS-1:0]               trk_alloc_way;
+  logic                               trk_ready;
   logic [BANK_COLS-1:0][SET_W-1:0]    trk_set;
   logic                               trk_enter;
   logic [TRK_ENTRIES-1:0]             trk_wait;
@@ -208,6 +210,7 @@ module rfe
     .c_repl       (cmp_repl),
     .stall        (trk_stall),
     .alloc        (trk_alloc),
+    .alloc_way    (trk_alloc_way),
     .col_way      (trk_way),
     .cpl_valid    (cpl_valid),
     .cpl_bank     (cpl_bank),
@@ -235,8 +238,10 @@ module rfe
     .stall        (trk_stall),
     .alloc        (trk_alloc),
     .col_way      (trk_way),
+    .alloc_way    (trk_alloc_way),
     .col_set      (trk_set),
     .ns_valid     (trk_enter),
+    .ns_ready     (trk_ready),
     .ns_wait      (trk_wait),
     .cpl_now      (cpl_now),
     .cpl_valid    (cpl_valid),
@@ -260,6 +265,8 @@ module rfe
   rfe_issue u_issue (
     .clk           (core_clk),
     .rst           (rst),
+    .c_valid       (cmp_valid),
+    .ns_ready      (trk_ready),
     .ns_valid      (trk_enter),
     .ns_ack        (cmp_lk.ack),
     .ns_sb         (cmp_lk.sb),

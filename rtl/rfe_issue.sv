@@ -9,6 +9,8 @@ module rfe_issue
   input  logic                               rst,
 
   // new slot from the tracker (stage C)
+  input  logic                               c_valid,
+  input  logic                               ns_ready,
   input  logic                               ns_valid,
   input  logic                               ns_ack,
   input  logic [SB_W-1:0]                    ns_sb,
@@ -66,7 +68,6 @@ module rfe_issue
   // ---------------------------------------------------------------------------
 
   slot_t ns;
-  logic  ns_ready;
 
   always_comb begin
     ns.ack       = ns_ack;
@@ -80,8 +81,6 @@ module rfe_issue
     ns.set       = ns_set;
     ns.way       = ns_way;
   end
-
-  assign ns_ready = ~(|ns_wait);
 
   // ---------------------------------------------------------------------------
   // Row queue (shift register, head at 0)
@@ -122,7 +121,9 @@ module rfe_issue
   // ---------------------------------------------------------------------------
 
   // The head is the queue's first slot, or the new slot when the queue is
-  // empty. The next candidate is the slot behind it.
+  // empty. The next candidate is the slot behind it. A new slot that is ready
+  // never stalls while the queue has room, so c_valid stands for ns_valid
+  // there and keeps the stall decision out of this loop.
   logic [CREDIT_W-1:0] credits;
   logic                credit_ok;
   logic                second_pending;
@@ -142,12 +143,12 @@ module rfe_issue
   assign q_empty   = ~rq_vld[0];
 
   assign head       = q_empty ? ns : rq[0];
-  assign head_valid = q_empty ? ns_valid : 1'b1;
+  assign head_valid = q_empty ? c_valid : 1'b1;
   assign head_ready = q_empty ? ns_ready : rq_ready[0];
 
   assign next_parity = rq_vld[1] ? rq[1].parity : ns.parity;
   assign next_cols   = rq_vld[1] ? rq[1].cols : ns.cols;
-  assign next_valid = rq_vld[1] | (rq_vld[0] & ns_valid);
+  assign next_valid = rq_vld[1] | (rq_vld[0] & c_valid);
   assign next_ready = rq_vld[1] ? rq_ready[1] : ns_ready;
 
   assign go = head_valid & head_ready &
@@ -194,10 +195,13 @@ module rfe_issue
   // Queue update
   // ---------------------------------------------------------------------------
 
+  // The new slot is written into the first free place whether or not it is
+  // pushed: only the valid bit waits for the stall decision.
   slot_t [ROWQ_DEPTH-1:0]                     base;
   logic  [ROWQ_DEPTH-1:0][TRK_ENTRIES-1:0]    base_wait;
   logic  [ROWQ_DEPTH-1:0]                     base_vld;
   logic  [ROWQ_DEPTH-1:0]                     put;
+  logic  [ROWQ_DEPTH-1:0]                     free;
 
   always_comb begin
     for (int i = 0; i < ROWQ_DEPTH; i++) begin
@@ -212,7 +216,8 @@ module rfe_issue
       end
     end
     for (int i = 0; i < ROWQ_DEPTH; i++) begin
-      put[i] = push & ~base_vld[i] & ((i == 0) || base_vld[i-1]);
+      free[i] = ~base_vld[i] & ((i == 0) || base_vld[i-1]);
+      put[i]  = push & free[i];
     end
   end
 
@@ -223,14 +228,14 @@ module rfe_issue
     end else begin
       for (int i = 0; i < ROWQ_DEPTH; i++) begin
         rq_vld[i]  <= base_vld[i] | put[i];
-        rq_wait[i] <= (put[i] ? ns_wait : base_wait[i]) & ~cpl_now;
+        rq_wait[i] <= (free[i] ? ns_wait : base_wait[i]) & ~cpl_now;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ROWQ_DEPTH; i++) begin
-      rq[i] <= put[i] ? ns : base[i];
+      rq[i] <= free[i] ? ns : base[i];
     end
   end
 
@@ -270,5 +275,12 @@ module rfe_issue
   // a two-slot row issues its slots back to back, in order
   a_slot_order: assert property (@(posedge clk) disable iff (rst)
     go |-> (head.slot == second_pending));
+
+  // a ready new slot is never stalled while the queue has room
+  a_ready_enters: assert property (@(posedge clk) disable iff (rst)
+    (c_valid && ns_ready && !q_full) |-> ns_valid);
+
+  a_ready_wait: assert property (@(posedge clk) disable iff (rst)
+    ns_valid |-> (ns_ready == (ns_wait == '0)));
 
 endmodule

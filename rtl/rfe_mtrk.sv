@@ -29,8 +29,10 @@ module rfe_mtrk
   output logic                               stall,
   output logic [BANK_COLS-1:0]               alloc,
   output logic [BANK_COLS-1:0]               col_way,
+  output logic [BANK_COLS-1:0]               alloc_way,
   output logic [BANK_COLS-1:0][SET_W-1:0]    col_set,
   output logic                               ns_valid,
+  output logic                               ns_ready,
   output logic [TRK_ENTRIES-1:0]             ns_wait,
 
   // completion, seen by lookups and queued rows in the same cycle
@@ -87,6 +89,7 @@ module rfe_mtrk
   logic [BANK_COLS-1:0]                     need;
   logic [BANK_COLS-1:0]                     no_way;
   logic [BANK_COLS-1:0]                     victim;
+  logic [BANK_COLS-1:0]                     resident;
 
   for (genvar c = 0; c < BANK_COLS; c++) begin : g_col
     logic [WAYS-1:0] held;
@@ -113,6 +116,9 @@ module rfe_mtrk
     assign pend[c]   = c_cols[c] & ~c_hit[c] & (|match[c]);
     assign need[c]   = c_cols[c] & ~c_hit[c] & ~(|match[c]);
     assign no_way[c] = need[c] & ~(|avail);
+
+    // resident now: a hit, or a pending tile that completes in this cycle
+    assign resident[c] = ~c_cols[c] | c_hit[c] | (|(match[c] & cpl_now));
 
     // victim: an empty way first, then the replacement bit's way, never a held one
     always_comb begin
@@ -181,9 +187,14 @@ module rfe_mtrk
     end
   end
 
-  assign stall    = c_valid & (q_full | (|no_way) | ~(&rank_ok));
-  assign ns_valid = c_valid & ~stall;
-  assign alloc    = need & {BANK_COLS{ns_valid}};
+  assign stall     = c_valid & (q_full | (|no_way) | ~(&rank_ok));
+  assign ns_valid  = c_valid & ~stall;
+  assign alloc     = need & {BANK_COLS{ns_valid}};
+  assign alloc_way = victim;
+
+  // A lookup whose tiles are all resident allocates nothing, so it stalls only
+  // on a full queue; issue takes it without waiting for the stall decision.
+  assign ns_ready = &resident;
 
   always_comb begin
     alloc_any   = '0;

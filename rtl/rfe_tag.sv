@@ -27,6 +27,7 @@ module rfe_tag
   // tracker decision on the compared lookup
   input  logic                               stall,
   input  logic [BANK_COLS-1:0]               alloc,
+  input  logic [BANK_COLS-1:0]               alloc_way,
   input  logic [BANK_COLS-1:0]               col_way,
 
   // fill completion
@@ -137,7 +138,7 @@ module rfe_tag
   for (genvar c = 0; c < BANK_COLS; c++) begin : g_untrust
     for (genvar w = 0; w < WAYS; w++) begin : g_way
       assign b_untrust[c][w] = b_coll[c] |
-                               (enter & alloc[c] & (col_way[c] == 1'(w)) &
+                               (enter & alloc[c] & (alloc_way[c] == 1'(w)) &
                                 (c_lk.tile_y[0] == b_lk.tile_y[0]) &
                                 (c_set[c] == b_set[c]));
     end
@@ -182,27 +183,53 @@ module rfe_tag
     assign c_hit_way[c]   = ~way_hit[0];
   end
 
-  // Every tile of an entering lookup makes its way the most recent one.
+  // The valid and replacement bits change one cycle after the decision, which
+  // keeps the stall off their 768 enables. The lookup behind sees the victim's
+  // way as untrusted in that cycle, and the tracker entry holds it.
+  logic                                upd_valid;
+  logic                                upd_parity;
+  logic [BANK_COLS-1:0]                upd_cols;
+  logic [BANK_COLS-1:0]                upd_alloc;
+  logic [BANK_COLS-1:0][SET_W-1:0]     upd_set;
+  logic [BANK_COLS-1:0]                upd_way;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      upd_valid <= 1'b0;
+    end else begin
+      upd_valid <= enter;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upd_parity <= c_lk.tile_y[0];
+    upd_cols   <= c_lk.col_valid;
+    upd_alloc  <= alloc;
+    upd_set    <= c_set;
+    upd_way    <= col_way;
+  end
+
+  // every tile of an entering lookup makes its way the most recent one
   always_ff @(posedge clk) begin
     if (rst) begin
       repl_q <= '0;
     end else begin
       for (int c = 0; c < BANK_COLS; c++) begin
-        if (enter && c_lk.col_valid[c]) begin
-          repl_q[c_bank[c]][c_set[c]] <= ~col_way[c];
+        if (upd_valid && upd_cols[c]) begin
+          repl_q[{upd_parity, 2'(c)}][upd_set[c]] <= ~upd_way[c];
         end
       end
     end
   end
 
-  // Allocation clears the victim's valid bit; the fourth beat sets it.
+  // allocation clears the victim's valid bit, the fourth beat sets it
   always_ff @(posedge clk) begin
     if (rst || cache_inval) begin
       valid_q <= '0;
     end else begin
       for (int c = 0; c < BANK_COLS; c++) begin
-        if (enter && alloc[c]) begin
-          valid_q[c_bank[c]][c_set[c]][col_way[c]] <= 1'b0;
+        if (upd_valid && upd_alloc[c]) begin
+          valid_q[{upd_parity, 2'(c)}][upd_set[c]][upd_way[c]] <= 1'b0;
         end
       end
       if (cpl_valid) begin
@@ -221,7 +248,7 @@ module rfe_tag
 
     assign mem_wen[b]   = enter & alloc[C] & (c_lk.tile_y[0] == P);
     assign mem_waddr[b] = c_set[C];
-    assign mem_wway[b]  = col_way[C];
+    assign mem_wway[b]  = alloc_way[C];
     assign mem_wtag[b]  = tile_tag(c_lk.slot, c_lk.comp, c_lk.tile_x[C], c_lk.tile_y);
   end
 
