@@ -152,26 +152,33 @@ package rfe_pkg;
   // ---------------------------------------------------------------------------
 
   // Columns and pairs below are in the component's own units (luma samples or
-  // chroma pairs). Bounds are inclusive.
+  // chroma pairs). Bounds are inclusive. The wrap test is made in the front
+  // end: the columns of a row fall into at most two pieces, each a run of raw
+  // columns clamped to [left, right]. Column j < piece0_cols is
+  // clamp(piece0_base + j), every later column is clamp(piece1_base + j).
   typedef struct packed {
-    logic                ack;       // configuration acknowledgement, no reads
-    logic [3:0]          status;    // acknowledgement status
-    logic [2:0]          op;        // acknowledged opcode, low bits
+    logic                ack;          // configuration acknowledgement, no reads
+    logic [3:0]          status;       // acknowledgement status
+    logic [2:0]          op;           // acknowledged opcode, low bits
     logic [7:0]          id;
-    logic                slot_en;   // descriptor enabled (for the missing-descriptor case)
+    logic                slot_en;      // descriptor enabled (for the missing-descriptor case)
     logic [2:0]          slot;
     logic                comp;
-    coord_t              x0;        // first footprint column
-    coord_t              y0;        // first footprint row
-    logic [NCOL_W-1:0]   ncols;     // footprint columns
-    logic [ROWIDX_W-1:0] nrows;     // footprint rows
-    coord_t              left;      // column bounds after subpicture selection
-    coord_t              right;
-    coord_t              top;       // row bounds
+    coord_t              y0;           // first footprint row
+    logic [ROWIDX_W-1:0] nrows;        // footprint rows
+    coord_t              top;          // row bounds
     coord_t              bottom;
-    logic                wrap;      // columns wrap by wrap_off before clamping
-    coord_t              wrap_off;
-    coord_t              pic_right; // picture's last column, for the wrap test
+    logic [NCOL_W-1:0]   ncols;        // footprint columns
+    coord_t              left;         // column bounds after subpicture selection
+    coord_t              right;
+    logic [NCOL_W-1:0]   piece0_cols;  // columns in the first piece
+    coord_t              piece0_base;  // raw column of footprint column 0, first piece
+    coord_t              piece1_base;  // the same for the second piece
+    logic                piece1;       // a second piece exists
+    coord_t              piece0_first; // clamped first and last column of each piece
+    coord_t              piece0_last;
+    coord_t              piece1_first;
+    coord_t              piece1_last;
   } fp_t;
 
   // ---------------------------------------------------------------------------
