@@ -49,9 +49,11 @@ signoff-bench:
 # Bench
 # -----------------------------------------------------------------------------
 
-# Built and run as sign-off runs it: Verilator with timing, one run for each
-# plusargs entry of design.json, the first clock's period added last, and a
-# run passes when its last line is BENCH PASS.
+# Built and run as sign-off runs it: Verilator with timing and random start
+# values, one run for each plusargs entry of design.json, the first clock's
+# period added last. A run passes when the last line that it prints itself
+# (Verilator's closing report aside) is BENCH PASS, with no error or failed
+# assertion.
 bench:
 	@mkdir -p $(BENCH)
 	jq -e .bench.top design.json > /dev/null
@@ -60,7 +62,8 @@ bench:
 	mapfile -t defines < <(jq -r '((.defines // []) + (.bench.defines // []))[] | "-D" + .' design.json)
 	timescale=$$(jq -r '.bench.timescale // "1ns/1ps"' design.json)
 	top=$$(jq -r '.bench.top' design.json)
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale $$timescale \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	    --timescale $$timescale --x-initial unique --x-assign unique \
 	    --top-module $$top -Mdir $(BENCH)/obj -o bench \
 	    "$${includes[@]}" "$${defines[@]}" "$${sources[@]}" > $(BENCH)/build.log 2>&1 \
 	    || { tail -40 $(BENCH)/build.log; exit 1; }
@@ -70,14 +73,15 @@ bench:
 	failed=0
 	for index in "$${!runs[@]}"; do
 	    log=$(BENCH)/run$$index.log
-	    if timeout 120 $(BENCH)/obj/bench $${runs[$$index]} +period_ns=$$period > $$log 2>&1 \
-	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then
+	    timeout 120 $(BENCH)/obj/bench +verilator+seed+1 $${runs[$$index]} +period_ns=$$period > $$log 2>&1 || true
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+	        && ! grep -q -e "BENCH FAIL" -e "%Error" $$log; then
 	        passed=$$((passed + 1))
 	        echo "pass  $${runs[$$index]}"
 	    else
 	        failed=$$((failed + 1))
 	        echo "FAIL  $${runs[$$index]} ($$log)"
-	        tail -n 5 $$log
+	        grep -m 3 -e "BENCH FAIL" -e "%Error" $$log || true
 	    fi
 	done
 	echo "$$passed passed, $$failed failed"
