@@ -170,7 +170,6 @@ module rfe_tb;
   bit              entry_busy[TRK_ENTRIES];
   int              entry_key[TRK_ENTRIES];
   int              entry_left[TRK_ENTRIES];
-  int              entry_cmd[TRK_ENTRIES];
   int              outstanding[int];  // tile key to entry
   int              busy_count;
   int              busy_most;
@@ -196,7 +195,7 @@ module rfe_tb;
     string lane_text;
     lane_text = (lane < 0) ? "-" : $sformatf("%0d", lane);
     if (entry.kind == ENTRY_ACK) begin
-      return $sformatf("command %0d (id 0x%02h) acknowledgement, lane %s", entry.cmd_index,
+      return $sformatf("command %0d (id 0x%02h) acknowledgement row - lane %s", entry.cmd_index,
                        entry.id, lane_text);
     end
     return $sformatf("command %0d (id 0x%02h) row %0d lane %s", entry.cmd_index, entry.id,
@@ -271,7 +270,7 @@ module rfe_tb;
   task automatic on_row();
     ref_entry_t entry;
     int         shown;
-    bit [9:0]   got;
+    logic [9:0] got;
     bit [9:0]   want;
 
     if (expected.size() == 0) begin
@@ -291,7 +290,7 @@ module rfe_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       got  = row_data[lane*SAMPLE_W +: SAMPLE_W];
       want = entry.data[lane*SAMPLE_W +: SAMPLE_W];
-      if (row_data[lane*SAMPLE_W +: SAMPLE_W] !== want && shown < 4) begin
+      if (got !== want && shown < 4) begin
         fail(where_entry(entry, lane), $sformatf("row_data 0x%03h, model 0x%03h", got, want));
         shown++;
       end
@@ -357,7 +356,10 @@ module rfe_tb;
       fail("command - row - lane -", $sformatf("miss for %s, which no pending command reads",
                                                tile_text(key)));
     end
-    if (miss_data[47:27] != '0) begin
+    if ($isunknown(miss_data)) begin
+      fail(where_command(owner, key), $sformatf("miss_data unknown: %h", miss_data));
+    end
+    if (miss_data[47:27] !== '0) begin
       fail(where_command(owner, key), $sformatf("miss_data reserved bits 0x%06h", miss_data[47:27]));
     end
     if (outstanding.exists(key)) begin
@@ -389,7 +391,6 @@ module rfe_tb;
     entry_busy[entry] = 1;
     entry_key[entry]  = key;
     entry_left[entry] = 4;
-    entry_cmd[entry]  = (owner == null) ? -1 : owner.index;
     outstanding[key]  = entry;
     busy_count++;
     if (busy_count > busy_most) begin
@@ -1393,7 +1394,6 @@ module rfe_tb;
       entry_busy[e] = 0;
       entry_left[e] = 0;
       entry_key[e]  = 0;
-      entry_cmd[e]  = -1;
     end
     expected.delete();
     pending.delete();
