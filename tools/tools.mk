@@ -54,8 +54,9 @@ equiv_reference = gatesyn ref --top rfe $(addprefix --lib ,$(LIBERTY)) -o $(1) -
 
 # $(call equiv_job,FOLDER): the job file. The checker refuses a path through a
 # link and inputs in its own folder, so FOLDER is a real path and the inputs
-# lie in FOLDER/in. Registers pair by name (policy keep in synthesis); x in
-# the RTL is free, as the macros' models hold x after an idle cycle.
+# lie in FOLDER/in. Both designs start from core_rst_n held low for two edges,
+# since the reset is registered once before it fans out. An x of the RTL (a
+# read past the end of a table) may take any value in the netlist.
 define equiv_job
 {
     echo "input_paths:"
@@ -65,7 +66,9 @@ define equiv_job
     echo "verilog_design2_top: 'rfe'"
     echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(LIBERTY)))]"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: dont_care"
+    echo "reset: {core_rst_n: 0}"
+    echo "reset_cycles: 2"
     echo "coarse_cells: true"
     echo "clock: ['core_clk']"
     echo "hints: ['in/stages']"
