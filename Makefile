@@ -40,7 +40,7 @@ FORCE:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: bench signoff-bench synth signoff-early
+ci: bench signoff-bench synth equiv signoff-early
 
 signoff-bench:
 	signoff run signoff/rfe.toml --only lock,design,bench
