@@ -159,7 +159,7 @@ module rfe
 
   // tracker decision
   logic                               trk_stall;
-  logic [BANK_COLS-1:0]               trk_alloc;
+  logic [BANK_COLS-1:0]               trk_alloc_req;
   logic [BANK_COLS-1:0]               trk_way;
   logic [BANK_COLS-1:0]               trk_alloc_way;
   logic                               trk_ready;
@@ -209,7 +209,7 @@ module rfe
     .c_way_valid  (cmp_way_valid),
     .c_repl       (cmp_repl),
     .stall        (trk_stall),
-    .alloc        (trk_alloc),
+    .alloc_req    (trk_alloc_req),
     .alloc_way    (trk_alloc_way),
     .col_way      (trk_way),
     .cpl_valid    (cpl_valid),
@@ -236,7 +236,7 @@ module rfe
     .q_full       (rq_full),
     .q_held       (rq_held),
     .stall        (trk_stall),
-    .alloc        (trk_alloc),
+    .alloc_req    (trk_alloc_req),
     .col_way      (trk_way),
     .alloc_way    (trk_alloc_way),
     .col_set      (trk_set),

@@ -27,7 +27,7 @@ module rfe_mtrk
 
   // decision on the compared lookup
   output logic                               stall,
-  output logic [BANK_COLS-1:0]               alloc,
+  output logic [BANK_COLS-1:0]               alloc_req,
   output logic [BANK_COLS-1:0]               col_way,
   output logic [BANK_COLS-1:0]               alloc_way,
   output logic [BANK_COLS-1:0][SET_W-1:0]    col_set,
@@ -87,6 +87,7 @@ module rfe_mtrk
   logic [BANK_COLS-1:0][TRK_ENTRIES-1:0]    match;
   logic [BANK_COLS-1:0]                     pend;
   logic [BANK_COLS-1:0]                     need;
+  logic [BANK_COLS-1:0]                     alloc;
   logic [BANK_COLS-1:0]                     no_way;
   logic [BANK_COLS-1:0]                     victim;
   logic [BANK_COLS-1:0]                     resident;
@@ -190,6 +191,7 @@ module rfe_mtrk
   assign stall     = c_valid & (q_full | (|no_way) | ~(&rank_ok));
   assign ns_valid  = c_valid & ~stall;
   assign alloc     = need & {BANK_COLS{ns_valid}};
+  assign alloc_req = need;
   assign alloc_way = victim;
 
   // A lookup whose tiles are all resident allocates nothing, so it stalls only
@@ -268,9 +270,11 @@ module rfe_mtrk
     mq_data.tile_y = {ent_tag[mq_head][6:0], ent_set[mq_head][4:2], ent_bank[mq_head][2]};
   end
 
+  // Written before the stall is known: a place below the count of free
+  // entries is free in the queue too, and the count moves only on alloc.
   always_ff @(posedge clk) begin
     for (int c = 0; c < BANK_COLS; c++) begin
-      if (alloc[c]) begin
+      if (need[c] && free_have[rank[c]]) begin
         mq_id[mq_wr + TRK_W'(rank[c])] <= free_id[rank[c]];
       end
     end

@@ -26,7 +26,7 @@ module rfe_tag
 
   // tracker decision on the compared lookup
   input  logic                               stall,
-  input  logic [BANK_COLS-1:0]               alloc,
+  input  logic [BANK_COLS-1:0]               alloc_req,
   input  logic [BANK_COLS-1:0]               alloc_way,
   input  logic [BANK_COLS-1:0]               col_way,
 
@@ -50,9 +50,11 @@ module rfe_tag
   logic    b_valid;
   lookup_t b_lk;
   logic    enter;
+  logic [BANK_COLS-1:0] alloc;
 
   assign lk_ready = ~stall;
   assign enter    = c_valid & ~stall;
+  assign alloc    = alloc_req & {BANK_COLS{enter}};
 
   // ---------------------------------------------------------------------------
   // Tag macro read (address at E4)
@@ -129,7 +131,9 @@ module rfe_tag
 
   // A way is untrusted when its set was written at the edge of the read (whole
   // word unknown) or at the edge that moves the lookup into stage C (that way
-  // holds a new tag, which only the tracker entry shows).
+  // holds a new tag, which only the tracker entry shows). Stage C loads only
+  // when the lookup ahead enters, so its allocation request stands for the
+  // allocation here.
   logic [BANK_COLS-1:0][WAYS-1:0]    c_eq;
   logic [BANK_COLS-1:0][WAYS-1:0]    c_untrust;
   logic [BANK_COLS-1:0][WAYS-1:0]    b_untrust;
@@ -138,7 +142,7 @@ module rfe_tag
   for (genvar c = 0; c < BANK_COLS; c++) begin : g_untrust
     for (genvar w = 0; w < WAYS; w++) begin : g_way
       assign b_untrust[c][w] = b_coll[c] |
-                               (enter & alloc[c] & (alloc_way[c] == 1'(w)) &
+                               (c_valid & alloc_req[c] & (alloc_way[c] == 1'(w)) &
                                 (c_lk.tile_y[0] == b_lk.tile_y[0]) &
                                 (c_set[c] == b_set[c]));
     end

@@ -64,7 +64,7 @@ module rfe_back_tb;
   logic [BANK_COLS-1:0][WAYS-1:0]     cmp_way_valid;
   logic [BANK_COLS-1:0]               cmp_repl;
   logic                               trk_stall;
-  logic [BANK_COLS-1:0]               trk_alloc;
+  logic [BANK_COLS-1:0]               trk_alloc_req;
   logic [BANK_COLS-1:0]               trk_way;
   logic [BANK_COLS-1:0]               trk_alloc_way;
   logic                               trk_ready;
@@ -108,7 +108,7 @@ module rfe_back_tb;
     .c_way_valid  (cmp_way_valid),
     .c_repl       (cmp_repl),
     .stall        (trk_stall),
-    .alloc        (trk_alloc),
+    .alloc_req    (trk_alloc_req),
     .alloc_way    (trk_alloc_way),
     .col_way      (trk_way),
     .cpl_valid    (cpl_valid),
@@ -135,7 +135,7 @@ module rfe_back_tb;
     .q_full       (rq_full),
     .q_held       (rq_held),
     .stall        (trk_stall),
-    .alloc        (trk_alloc),
+    .alloc_req    (trk_alloc_req),
     .col_way      (trk_way),
     .alloc_way    (trk_alloc_way),
     .col_set      (trk_set),
@@ -654,6 +654,30 @@ module rfe_back_tb;
             end
           end
         end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Control outputs known after reset (four-state simulator)
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!rst && rst_n) begin
+      if ($isunknown({lk_ready, trk_stall, iss.valid, bank_rd_en, bank_next_use, bank_wr_req,
+                      miss_valid, fill_ready, back_idle})) begin
+        fail("control output unknown");
+      end
+      if (iss.valid && $isunknown(iss)) begin
+        fail("issue fields unknown");
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_rd_en[b] && $isunknown(bank_rd_addr[b])) begin
+          fail($sformatf("bank %0d: read address unknown", b));
+        end
+      end
+      if ((bank_wr_req != '0) && $isunknown({bank_wr_addr, bank_wr_data})) begin
+        fail("fill write address or data unknown");
       end
     end
   end

@@ -1,0 +1,8 @@
+../../rtl/rfe_pkg.sv
+../../rtl/macros/fakeregfile_32x46.sv
+../../rtl/rfe_tagmem.sv
+../../rtl/rfe_tag.sv
+../../rtl/rfe_mtrk.sv
+../../rtl/rfe_issue.sv
+../../rtl/rfe_fill.sv
+rfe_back_tb.sv
