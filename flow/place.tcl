@@ -35,6 +35,10 @@ global_connect
 source [file join $project_dir scripts scan_stitch.tcl]
 set chains [stitch_scan_chains $block 8]
 
+# Sign-off wants a buffer at each port that switches; scan_out needs one
+# since the stitch.
+buffer_ports -inputs -outputs
+
 # Again from the placed state, with the chains and spares in.
 global_placement -timing_driven -incremental -density $place_density
 
@@ -44,6 +48,12 @@ global_placement -timing_driven -incremental -density $place_density
 
 estimate_parasitics -placement
 repair_design
+set design_slack [sta::worst_slack_cmd max]
+
+# Setup repair with ideal clocks: the trial netlist is judged on placed
+# slack. Reset gates stay, so that the reset check can still follow them.
+set_opt_config -keep_reset_gates 1
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -80,7 +90,8 @@ puts $report "cell_area_um2     [format %.1f $cell_area]"
 puts $report "scan_flops        $flop_count"
 puts $report "slvt_pct          [format %.2f [expr {100.0 * $slvt_count / $cell_count}]]"
 puts $report "spare_islands     [lindex $spares 0] ([lindex $spares 1] cells)"
-puts $report "worst_slack_ns    [format %.3f [expr {[sta::worst_slack_cmd max] / 1e-9}]] (SS, ideal clocks)"
+puts $report "worst_slack_ns    [format %.3f [expr {$design_slack / 1e-9}]] (SS, ideal clocks, after repair_design)"
+puts $report "worst_slack_ns    [format %.3f [expr {[sta::worst_slack_cmd max] / 1e-9}]] (SS, ideal clocks, after repair_timing)"
 puts $report "total_neg_slack_ns [format %.3f [expr {[sta::total_negative_slack_cmd max] / 1e-9}]]"
 puts $report ""
 puts $report "scan chains (chain, flops, first, last)"
