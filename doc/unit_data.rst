@@ -139,8 +139,7 @@ only, the port columns of both slots. The entries are clock-gated groups.
 --------------
 
 - ``ack_one_slot``: an acknowledgement is one slot, with ``last_slot`` high.
-- ``slots_back_to_back``: a slot that is not the last of its row is followed
-  in the next cycle by the row's second slot.
+- ``second_slot_last``: a row's second slot is its last.
 
 3. Output stage
 ===============
@@ -152,6 +151,11 @@ The row register holds the lanes of a row's first slot. A slot that is not
 the last writes its masked lanes there. The last slot merges its masked lanes
 with the row register and so completes the row on ``xo_last``. A one-slot row
 has every lane masked and passes without the row register.
+
+The plan issues the two slots of a row back to back. The output stage also
+accepts idle cycles between them, because the row register holds the first
+slot until the last arrives. No slot of another row may come between them
+(assertion ``nothing_between_slots``).
 
 3.2 FIFO and link
 -----------------
@@ -189,8 +193,7 @@ Issue spends one credit for each row or acknowledgement and starts with
 register, for each transfer on ``row_*``. The link register, the skid register
 and the FIFO hold ``OUT_CREDITS`` complete rows together, beside the row being
 assembled, so the FIFO is never written when full (assertion
-``fifo_not_full``). The assertion ``slot_follows`` holds that a row's second
-slot follows its first.
+``fifo_not_full``).
 
 The credit loop sets ``OUT_CREDITS``, as given in the table below for a row
 whose slot is decided in cycle n.
@@ -246,6 +249,7 @@ shadow of every bank and a model of issue with its credit count, and checks:
 - every lane and ``row_sb`` of every row on ``row_*``, in order;
 - the claim of every bank after every edge;
 - ``map_free`` exactly three cycles after a command's last slot;
+- second slots issued at once or after idle cycles;
 - the credit count, never above ``OUT_CREDITS`` and full after the run;
 - both ``idle`` outputs in every cycle.
 

@@ -250,8 +250,8 @@ module rfe_xbar
   ack_one_slot: assert property (@(posedge clk) disable iff (rst)
     iss6.valid && iss6.ack |-> iss6.last_slot && !iss6.slot);
 
-  // a row's second slot follows its first, with nothing between them
-  slots_back_to_back: assert property (@(posedge clk) disable iff (rst)
-    iss6.valid && !iss6.last_slot |=> iss6.valid && iss6.slot && iss6.last_slot);
+  // a row has at most two slots
+  second_slot_last: assert property (@(posedge clk) disable iff (rst)
+    iss6.valid && iss6.slot |-> iss6.last_slot);
 
 endmodule

@@ -172,6 +172,7 @@ module rfe_data_tb;
   map_wait_t   free_q [$];
   logic [31:0] reach_q [$];   // cycles at which rows' last slots issued
   logic [31:0] first_q [$];   // cycles at which first slots of two issued
+  logic [31:0] second_q [$];  // cycles at which their second slots issued
 
   row_lanes_t  part_exp;
   int          credits;
@@ -435,6 +436,9 @@ module rfe_data_tb;
     end else begin
       first_q.push_back(32'(cycle));
     end
+    if (rec.slot) begin
+      second_q.push_back(32'(cycle));
+    end
   endtask
 
   task automatic issue_step();
@@ -448,11 +452,13 @@ module rfe_data_tb;
     if (slot_q.size() > 0 && !in_reset) begin
       rec = slot_q[0];
       if (rec.slot) begin
-        // second slot: next_use kept fills off its banks
+        // Second slot: next_use has kept fills off its banks. It may wait,
+        // as a second slot that waits for its tile does; nothing else goes
+        // in between.
         if ((slot_banks(rec) & bank_claim) != '0) begin
           fail($sformatf("cmd %0d row %0d: second slot finds a claimed bank", rec.cmd, rec.row));
         end
-        go = 1'b1;
+        go = pick(100) < issue_percent;
       end else if (credits > 0 && pick(100) < issue_percent && (slot_banks(rec) & bank_claim) == '0) begin
         go = 1'b1;
         credits--;
@@ -579,11 +585,13 @@ module rfe_data_tb;
       max_rows_in_out = rows_in_out;
     end
 
-    // a first slot is in the row register five cycles after its issue
-    while (first_q.size() > 0 && int'(first_q[0]) + 5 < cycle) begin
+    // a first slot is in the row register from five cycles after its issue
+    // until its second slot reaches the crossbar output
+    while (second_q.size() > 0 && int'(second_q[0]) + 4 < cycle) begin
       void'(first_q.pop_front());
+      void'(second_q.pop_front());
     end
-    part_held = first_q.size() > 0 && int'(first_q[0]) + 5 == cycle;
+    part_held = first_q.size() > 0 && int'(first_q[0]) + 5 <= cycle;
 
     // idle flags
     if (xbar_idle !== (last_issue + 4 < cycle)) begin
@@ -662,6 +670,7 @@ module rfe_data_tb;
     rows_in_out = 0;
     last_issue = -100;
     first_q.delete();
+    second_q.delete();
     part_exp = '0;
   endtask
 
