@@ -134,6 +134,10 @@ module rfe_tb;
   int              errors;
   int              last_progress;
 
+  int              rows_one_slot;   // rows of the model, by issue slots
+  int              rows_two_slot;
+  int              tiles_most;      // most tiles in one row
+
   int              accept_cycle[int];
   int              first_row_cycle[int];
   int              last_row_cycle[int];
@@ -256,6 +260,15 @@ module rfe_tb;
     model.faults.delete();
     foreach (model.entries[i]) begin
       expected.push_back(model.entries[i]);
+      if (model.entries[i].slots == 1) begin
+        rows_one_slot++;
+      end
+      if (model.entries[i].slots == 2) begin
+        rows_two_slot++;
+      end
+      if (model.entries[i].tiles > tiles_most) begin
+        tiles_most = model.entries[i].tiles;
+      end
     end
     pending.push_back(model.command);
     accept_cycle[accepted] = cycle;
@@ -1061,6 +1074,19 @@ module rfe_tb;
       end
       wait_idle();
     end
+    // fills into banks that top-edge rows read in every cycle: rows go first
+    send_mc(40, 0, 15, 15, 0, -20, 0, 0);
+    wait_idle();
+    fab_lat_min = 0;
+    fab_lat_max = 0;
+    fab_order   = 0;
+    fab_pick    = 0;
+    for (int i = 0; i < 8; i++) begin
+      send_mc(40, 0, 15, 15, 0, -20, 0, 0);
+      send_mc(40 + 64 * (i + 1), 0, 15, 15, 0, -20, 0, 0);
+    end
+    wait_idle();
+
     // the same with random row_ready
     row_mode      = 1;
     row_ready_pct = 70;
@@ -1381,6 +1407,9 @@ module rfe_tb;
     miss_low_left    = 0;
     busy_count       = 0;
     busy_most        = 0;
+    rows_one_slot    = 0;
+    rows_two_slot    = 0;
+    tiles_most       = 0;
     miss_count       = 0;
     stale_taken      = 0;
     no_miss_expected = 0;
@@ -1429,6 +1458,8 @@ module rfe_tb;
 
     $display("BENCH: test %s seed %0d: %0d words, %0d misses, most %0d outstanding, %0d cycles",
              test, seed, accepted, miss_count, busy_most, cycle);
+    $display("BENCH: rows of one issue slot %0d, of two %0d, most tiles in a row %0d",
+             rows_one_slot, rows_two_slot, tiles_most);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
