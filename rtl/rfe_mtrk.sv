@@ -87,7 +87,6 @@ module rfe_mtrk
   logic [BANK_COLS-1:0][TRK_ENTRIES-1:0]    match;
   logic [BANK_COLS-1:0]                     pend;
   logic [BANK_COLS-1:0]                     need;
-  logic [BANK_COLS-1:0]                     alloc;
   logic [BANK_COLS-1:0]                     no_way;
   logic [BANK_COLS-1:0]                     victim;
   logic [BANK_COLS-1:0]                     resident;
@@ -156,9 +155,10 @@ module rfe_mtrk
   logic [BANK_COLS-1:0]                     free_have;
   logic [BANK_COLS-1:0][RANK_W-1:0]         rank;
   logic [BANK_COLS-1:0]                     rank_ok;
+  logic [BANK_COLS-1:0][TRK_ENTRIES-1:0]    need_pick;
   logic [BANK_COLS-1:0][TRK_ENTRIES-1:0]    alloc_pick;
   logic [TRK_ENTRIES-1:0]                   alloc_any;
-  logic [RANK_W:0]                          alloc_count;
+  logic [RANK_W:0]                          need_count;
 
   always_comb begin
     logic [TRK_ENTRIES-1:0] left;
@@ -190,7 +190,6 @@ module rfe_mtrk
 
   assign stall     = c_valid & (q_full | (|no_way) | ~(&rank_ok));
   assign ns_valid  = c_valid & ~stall;
-  assign alloc     = need & {BANK_COLS{ns_valid}};
   assign alloc_req = need;
   assign alloc_way = victim;
 
@@ -199,12 +198,13 @@ module rfe_mtrk
   assign ns_ready = &resident;
 
   always_comb begin
-    alloc_any   = '0;
-    alloc_count = '0;
+    alloc_any  = '0;
+    need_count = '0;
     for (int c = 0; c < BANK_COLS; c++) begin
-      alloc_pick[c] = alloc[c] ? free_pick[rank[c]] : '0;
+      need_pick[c]  = need[c] ? free_pick[rank[c]] : '0;
+      alloc_pick[c] = ns_valid ? need_pick[c] : '0;
       alloc_any     = alloc_any | alloc_pick[c];
-      alloc_count   = alloc_count + (RANK_W+1)'(alloc[c]);
+      need_count    = need_count + (RANK_W+1)'(need[c]);
     end
   end
 
@@ -271,7 +271,7 @@ module rfe_mtrk
   end
 
   // Written before the stall is known: a place below the count of free
-  // entries is free in the queue too, and the count moves only on alloc.
+  // entries is free in the queue too, and the count moves only on entry.
   always_ff @(posedge clk) begin
     for (int c = 0; c < BANK_COLS; c++) begin
       if (need[c] && free_have[rank[c]]) begin
@@ -280,6 +280,15 @@ module rfe_mtrk
     end
   end
 
+  // Both outcomes of the stall decision are summed ahead of it.
+  logic [TRK_W-1:0] mq_wr_taken;
+  logic [TRK_W:0]   mq_count_kept;
+  logic [TRK_W:0]   mq_count_taken;
+
+  assign mq_wr_taken    = mq_wr + TRK_W'(need_count);
+  assign mq_count_kept  = mq_count - (TRK_W+1)'(mq_send);
+  assign mq_count_taken = mq_count_kept + (TRK_W+1)'(need_count);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mq_wr    <= '0;
@@ -287,9 +296,9 @@ module rfe_mtrk
       mq_count <= '0;
       mq_busy  <= 1'b0;
     end else begin
-      mq_wr    <= mq_wr + TRK_W'(alloc_count);
+      mq_wr    <= ns_valid ? mq_wr_taken : mq_wr;
       mq_rd    <= mq_rd + TRK_W'(mq_send);
-      mq_count <= mq_count + (TRK_W+1)'(alloc_count) - (TRK_W+1)'(mq_send);
+      mq_count <= ns_valid ? mq_count_taken : mq_count_kept;
       mq_busy  <= mq_send | (mq_busy & ~miss_xfer_q);
     end
   end
@@ -357,10 +366,12 @@ module rfe_mtrk
     end
   end
 
+  // Fields of a free entry are written before the stall is known; only its
+  // valid bit waits for the decision.
   always_ff @(posedge clk) begin
     for (int c = 0; c < BANK_COLS; c++) begin
       for (int e = 0; e < TRK_ENTRIES; e++) begin
-        if (alloc_pick[c][e]) begin
+        if (need_pick[c][e]) begin
           ent_bank[e] <= col_bank[c];
           ent_set[e]  <= col_set[c];
           ent_way[e]  <= victim[c];
@@ -381,7 +392,7 @@ module rfe_mtrk
     wr_fire |-> ent_valid[wr_id] && ent_sent[wr_id] && !ent_beats[wr_id][wr_beat]);
 
   a_mq_room: assert property (@(posedge clk) disable iff (rst)
-    (mq_count + (TRK_W+1)'(alloc_count)) <= (TRK_W+1)'(TRK_ENTRIES));
+    ns_valid |-> (mq_count_taken <= (TRK_W+1)'(TRK_ENTRIES)));
 
   // no second miss for a tile that is pending
   for (genvar i = 0; i < TRK_ENTRIES; i++) begin : g_dup

@@ -60,10 +60,6 @@ module rfe_tag
   // Tag macro read (address at E4)
   // ---------------------------------------------------------------------------
 
-  logic                              src_valid;
-  logic [BANK_COLS-1:0]              src_cols;
-  logic [TILE_Y_W-1:0]               src_tile_y;
-  logic [BANK_COLS-1:0][TILE_X_W-1:0] src_tile_x;
   logic [BANKS-1:0]                  mem_ren;
   logic [BANKS-1:0][SET_W-1:0]       mem_raddr;
   logic [BANKS-1:0][WAYS-1:0][TAG_WAY_W-1:0] mem_rword;
@@ -72,17 +68,23 @@ module rfe_tag
   logic [BANKS-1:0]                  mem_wway;
   logic [BANKS-1:0][TAG_W-1:0]       mem_wtag;
 
-  assign src_valid  = stall ? b_valid : lk_valid;
-  assign src_cols   = stall ? b_lk.col_valid : lk.col_valid;
-  assign src_tile_y = stall ? b_lk.tile_y : lk.tile_y;
-  assign src_tile_x = stall ? b_lk.tile_x : lk.tile_x;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_mem
     localparam int C = b % BANK_COLS;
     localparam bit P = (b / BANK_COLS) != 0;
 
-    assign mem_ren[b]   = src_valid & src_cols[C] & (src_tile_y[0] == P);
-    assign mem_raddr[b] = tile_set(src_tile_x[C], src_tile_y);
+    logic             lk_ren;
+    logic             b_ren;
+    logic [SET_W-1:0] lk_raddr;
+    logic [SET_W-1:0] b_raddr;
+
+    // both sources ready before the late stall picks one
+    assign lk_ren       = lk_valid & lk.col_valid[C] & (lk.tile_y[0] == P);
+    assign b_ren        = b_valid & b_lk.col_valid[C] & (b_lk.tile_y[0] == P);
+    assign lk_raddr     = tile_set(lk.tile_x[C], lk.tile_y);
+    assign b_raddr      = tile_set(b_lk.tile_x[C], b_lk.tile_y);
+    assign mem_ren[b]   = stall ? b_ren : lk_ren;
+    assign mem_raddr[b] = stall ? b_raddr : lk_raddr;
 
     rfe_tagmem u_tagmem (
       .clk   (clk),
