@@ -48,7 +48,8 @@ set_dont_use {DFFHQx4_ASAP7_75t_* SDF*}
 # No asynchronous set or reset, no latch, no falling edge in this design
 set_dont_use {DFFASRHQN* DHL* DLL* DFFL*}
 
-# The half-drive cells crowd their pins on M1 and congest the router
+# Drives below x1 (xp, x1p) are barred, as in the kit's own flow settings, to
+# ease routing congestion
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
