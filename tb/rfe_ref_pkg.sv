@@ -169,9 +169,6 @@ package rfe_ref_pkg;
     bit          wrap;
     int          wrap_off;
     int          subpic;       // subpicture that bounds it, -1 for the picture
-    int          max_slots;    // most issue slots of any of its rows
-    int          max_tiles;    // most tiles of any of its rows
-    int          max_pieces;   // most column pieces of any of its rows
     int          columns[REF_MAX_COLS];
     int          rows[REF_MAX_ROWS];
     int          tiles[int];   // every tile it reads, by tile_key: first row and lane
@@ -193,7 +190,7 @@ package rfe_ref_pkg;
     int          desc_width8[REF_SLOTS];
     int          desc_height8[REF_SLOTS];
     int          desc_wrap8[REF_SLOTS];
-    bit          desc_enable[REF_SLOTS];
+    bit          desc_enable[REF_SLOTS];   // kept only: no footprint reads it in this revision
 
     // subpicture layout
     int          sub_left8[REF_SUBPICS];
@@ -402,9 +399,6 @@ package rfe_ref_pkg;
       end
 
       // expected rows
-      command.max_slots  = 0;
-      command.max_tiles  = 0;
-      command.max_pieces = 0;
       for (int r = 0; r < command.nrows; r++) begin
         entries.push_back(make_row(r));
       end
@@ -511,15 +505,6 @@ package rfe_ref_pkg;
           faults.push_back($sformatf("command %0d row %0d reads %0d tiles in bank column %0d",
                                      command.index, r, per_bank[b], b));
         end
-      end
-      if (slots > command.max_slots) begin
-        command.max_slots = slots;
-      end
-      if (tile_list.size() > command.max_tiles) begin
-        command.max_tiles = tile_list.size();
-      end
-      if (pieces > command.max_pieces) begin
-        command.max_pieces = pieces;
       end
       return entry;
     endfunction
