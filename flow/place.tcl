@@ -107,15 +107,53 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 3 > [file 
 report_checks -path_delay max -digits 3 >> [file join $report_dir place_paths.rpt]
 
 # Congestion estimate: a global route of a copy, changing nothing.
-set routable [check_routability -report_file [file join $report_dir place_congestion.rpt]]
+tee -variable routability_text {
+  check_routability -report_file [file join $report_dir place_congestion.rpt]
+}
 set report [open $report_file a]
-puts $report "routable          $routable (global route of a copy, M2-M7)"
+puts $report ""
+puts $report "congestion (global route of a copy, M2-M7)"
+puts $report [string trim $routability_text]
 close $report
 
 write_db [file join $build_dir place.odb]
 write_def [file join $build_dir place.def]
 
+# -----------------------------------------------------------------------------
+# Stage checks
+# -----------------------------------------------------------------------------
+
+# The stage fails on an unclocked or unconstrained endpoint, a loop, a cell
+# supply pin on no net or a supply net in pieces. check_placement above has
+# already stopped it on an illegal cell or macro.
+set setup_report [file join $report_dir place_check_setup.rpt]
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $setup_report
+set stage_misses 0
+if {[file size $setup_report] > 0} {
+  puts "Error: check_setup finds gaps in the constraints, see $setup_report"
+  incr stage_misses
+}
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  puts "Error: $open_supplies supply pins of cells or macros are on no net"
+  incr stage_misses
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # Picture
 exec klayout -zz -r [file join $project_dir scripts layout_picture.py] \
   -rd def=[file join $build_dir place.def] \
   -rd png=[file join $report_dir place.png] >& [file join $report_dir place_picture.log]
+
+if {$stage_misses > 0} {
+  exit 1
+}
