@@ -744,9 +744,11 @@ module rfe_tb;
   // ---------------------------------------------------------------------------
 
   // Most cycles between the last rows of consecutive commands of a burst
-  task automatic measure_burst(input bit [CMD_W-1:0] words[$], output int most);
+  task automatic measure_burst(input bit [CMD_W-1:0] words[$], output int most,
+                               output int worst);
     int first;
-    most = 0;
+    most  = 0;
+    worst = -1;
     wait_idle();
     row_mode         = 0;
     cmd_gap_pct      = 0;
@@ -759,13 +761,15 @@ module rfe_tb;
     no_miss_expected = 0;
     for (int k = first + 1; k < first + words.size(); k++) begin
       if (last_row_cycle[k] - last_row_cycle[k - 1] > most) begin
-        most = last_row_cycle[k] - last_row_cycle[k - 1];
+        most  = last_row_cycle[k] - last_row_cycle[k - 1];
+        worst = k;
       end
     end
   endtask
 
   // Most edges from acceptance into an idle engine to the first row
-  task automatic measure_first_row(input bit [CMD_W-1:0] words[$], inout int most);
+  task automatic measure_first_row(input bit [CMD_W-1:0] words[$], inout int most,
+                                   inout int worst);
     foreach (words[i]) begin
       wait_idle();
       row_mode         = 0;
@@ -775,7 +779,8 @@ module rfe_tb;
       wait_idle();
       no_miss_expected = 0;
       if (first_row_cycle[accepted - 1] - accept_cycle[accepted - 1] > most) begin
-        most = first_row_cycle[accepted - 1] - accept_cycle[accepted - 1];
+        most  = first_row_cycle[accepted - 1] - accept_cycle[accepted - 1];
+        worst = accepted - 1;
       end
     end
   endtask
@@ -792,6 +797,9 @@ module rfe_tb;
     int             luma16;
     int             luma16_shared;
     int             first_row;
+    int             luma16_worst;
+    int             shared_worst;
+    int             first_row_worst;
 
     send_desc(0, 240, 136, 0);      // 1920x1088, no wraparound
     send_desc(1, 500, 250, 500);    // plain ERP, width 4000
@@ -832,18 +840,34 @@ module rfe_tb;
     end
     wait_idle();
 
-    measure_burst(one_slot, luma16);
-    measure_burst(two_slot, luma16_shared);
-    first_row = 0;
+    measure_burst(one_slot, luma16, luma16_worst);
+    measure_burst(two_slot, luma16_shared, shared_worst);
+    first_row       = 0;
+    first_row_worst = -1;
     first_rows.push_back(one_slot[0]);
     first_rows.push_back(one_slot[4]);
     first_rows.push_back(two_slot[0]);
     first_rows.push_back(two_slot[1]);
-    measure_first_row(first_rows, first_row);
+    measure_first_row(first_rows, first_row, first_row_worst);
 
     $display("FIGURE luma16_cycles %0d", luma16);
     $display("FIGURE luma16_shared_cycles %0d", luma16_shared);
     $display("FIGURE first_row_latency %0d", first_row);
+
+    // the requirements' throughput and latency bounds
+    if (luma16 > 23) begin
+      fail($sformatf("command %0d row - lane -", luma16_worst),
+           $sformatf("16x16 luma command held the row link %0d cycles, bound 23", luma16));
+    end
+    if (luma16_shared > 46) begin
+      fail($sformatf("command %0d row - lane -", shared_worst),
+           $sformatf("16x16 luma command with a shared bank held the row link %0d cycles, bound 46",
+                     luma16_shared));
+    end
+    if (first_row > 13) begin
+      fail($sformatf("command %0d row 0 lane -", first_row_worst),
+           $sformatf("first row %0d edges after acceptance, bound 13", first_row));
+    end
   endtask
 
   // keep the queue short so that traffic stays close to the link
