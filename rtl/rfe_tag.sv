@@ -47,9 +47,9 @@ module rfe_tag
 
   // A stalled lookup holds both stages; the held lookup in stage B reads its
   // sets again, because a macro output is never held across a stall.
-  logic    b_valid;
-  lookup_t b_lk;
-  logic    enter;
+  logic                 b_valid;
+  lookup_t              b_lk;
+  logic                 enter;
   logic [BANK_COLS-1:0] alloc;
 
   assign lk_ready = ~stall;
@@ -60,14 +60,13 @@ module rfe_tag
   // Tag macro read (address at E4)
   // ---------------------------------------------------------------------------
 
-  logic [BANKS-1:0]                  mem_ren;
-  logic [BANKS-1:0][SET_W-1:0]       mem_raddr;
+  logic [BANKS-1:0]                          mem_ren;
+  logic [BANKS-1:0][SET_W-1:0]               mem_raddr;
   logic [BANKS-1:0][WAYS-1:0][TAG_WAY_W-1:0] mem_rword;
-  logic [BANKS-1:0]                  mem_wen;
-  logic [BANKS-1:0][SET_W-1:0]       mem_waddr;
-  logic [BANKS-1:0]                  mem_wway;
-  logic [BANKS-1:0][TAG_W-1:0]       mem_wtag;
-
+  logic [BANKS-1:0]                          mem_wen;
+  logic [BANKS-1:0][SET_W-1:0]               mem_waddr;
+  logic [BANKS-1:0]                          mem_wway;
+  logic [BANKS-1:0][TAG_W-1:0]               mem_wtag;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_mem
     localparam int C = b % BANK_COLS;
@@ -114,7 +113,8 @@ module rfe_tag
   for (genvar b = 0; b < BANKS; b++) begin : g_cmp
     localparam int C = b % BANK_COLS;
     for (genvar w = 0; w < WAYS; w++) begin : g_way
-      assign bank_eq[b][w] = mem_rword[b][w] == TAG_WAY_W'(tile_tag(b_lk.slot, b_lk.comp, b_lk.tile_x[C], b_lk.tile_y));
+      assign bank_eq[b][w] = mem_rword[b][w] ==
+                             TAG_WAY_W'(tile_tag(b_lk.slot, b_lk.comp, b_lk.tile_x[C], b_lk.tile_y));
     end
   end
 
