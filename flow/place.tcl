@@ -93,6 +93,22 @@ puts $report "spare_islands     [lindex $spares 0] ([lindex $spares 1] cells)"
 puts $report "worst_slack_ns    [format %.3f [expr {$design_slack / 1e-9}]] (SS, ideal clocks, after repair_design)"
 puts $report "worst_slack_ns    [format %.3f [expr {[sta::worst_slack_cmd max] / 1e-9}]] (SS, ideal clocks, after repair_timing)"
 puts $report "total_neg_slack_ns [format %.3f [expr {[sta::total_negative_slack_cmd max] / 1e-9}]]"
+# Design review DR-10: bank-to-crossbar runs start and end on a register and
+# are at most 150 um. Each run is the net from a bank's read register.
+set longest_run 0.0
+set longest_net ""
+foreach inst [$block getInsts] {
+  if {[string match {*u_dbank.rd_data*} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm QN] getNet]
+    set box [$net getTermBBox]
+    set run [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    if {$run > $longest_run} {
+      set longest_run $run
+      set longest_net [$net getName]
+    }
+  }
+}
+puts $report "bank_run_um       [format %.1f $longest_run] (longest net from a bank read register, $longest_net)"
 puts $report ""
 puts $report "scan chains (chain, flops, first, last)"
 foreach chain $chains {
