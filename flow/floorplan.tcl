@@ -46,10 +46,15 @@ foreach inst [$block getInsts] {
 # (0.054 um) fit, and the core's corner keeps the M1 and M2 track grid.
 set target_utilisation 0.46
 set aspect_ratio       1.25
-set unit_x             2.7
 set unit_y             2.16
+set unit_x             [expr {$aspect_ratio * $unit_y}]
 set core_target [expr {($cell_area + $macro_area) / $target_utilisation}]
 set units       [expr {round(sqrt($core_target / ($unit_x * $unit_y)))}]
+
+# From RTL freeze the outline is fixed: CORE_UNITS then gives the unit count.
+if {[info exists ::env(CORE_UNITS)]} {
+  set units $::env(CORE_UNITS)
+}
 set core_width  [expr {$units * $unit_x}]
 set core_height [expr {$units * $unit_y}]
 
@@ -291,7 +296,7 @@ global_connect
 
 set report [open [file join $report_dir floorplan.rpt] w]
 puts $report "die_um            [format %.3f $die_x1] x [format %.3f $die_y1]"
-puts $report "core_um           [format %.3f $core_width] x [format %.3f $core_height]"
+puts $report "core_um           [format %.3f $core_width] x [format %.3f $core_height] ($units units)"
 puts $report "core_area_um2     [format %.1f [expr {$core_width * $core_height}]]"
 puts $report "cell_area_um2     [format %.1f $cell_area] (scan netlist, before placement)"
 puts $report "macro_area_um2    [format %.1f $macro_area]"
