@@ -417,51 +417,72 @@ module rfe_cmd
   assign first_above = e1_q.x_first > wide_t'(e1_q.pic_right);
   assign last_above  = e1_q.x_last > wide_t'(e1_q.pic_right);
 
+  // Every candidate end of a piece is clamped beside the wrap test, and the
+  // test only selects among the clamped values: a clamp after the selection
+  // would put two comparisons in series on this path.
+  coord_t clamped_first;
+  coord_t clamped_first_plus;
+  coord_t clamped_first_minus;
+  coord_t clamped_last;
+  coord_t clamped_last_plus;
+  coord_t clamped_last_minus;
+  coord_t clamped_wrap_last;
+  coord_t clamped_wrap_gap;
+
+  assign clamped_first       = clamp(e1_q.x_first, bound_left, bound_right);
+  assign clamped_first_plus  = clamp(first_plus, bound_left, bound_right);
+  assign clamped_first_minus = clamp(first_minus, bound_left, bound_right);
+  assign clamped_last        = clamp(e1_q.x_last, bound_left, bound_right);
+  assign clamped_last_plus   = clamp(last_plus, bound_left, bound_right);
+  assign clamped_last_minus  = clamp(last_minus, bound_left, bound_right);
+  assign clamped_wrap_last   = clamp(wide_t'(e1_q.wrap_last), bound_left, bound_right);
+  assign clamped_wrap_gap    = clamp(wide_t'(e1_q.wrap_gap), bound_left, bound_right);
+
   logic [NCOL_W-1:0] piece0_cols;
   wide_t             piece0_base;
   wide_t             piece1_base;
   logic              piece1;
-  wide_t             piece0_first_raw;
-  wide_t             piece0_last_raw;
-  wide_t             piece1_first_raw;
-  wide_t             piece1_last_raw;
+  coord_t            piece0_first;
+  coord_t            piece0_last;
+  coord_t            piece1_first;
+  coord_t            piece1_last;
 
   always_comb begin
-    piece0_cols      = e1_q.ncols;
-    piece0_base      = e1_q.x_first;
-    piece1_base      = e1_q.x_first;
-    piece1           = 1'b0;
-    piece0_first_raw = e1_q.x_first;
-    piece0_last_raw  = e1_q.x_last;
-    piece1_first_raw = e1_q.x_first;
-    piece1_last_raw  = e1_q.x_last;
+    piece0_cols  = e1_q.ncols;
+    piece0_base  = e1_q.x_first;
+    piece1_base  = e1_q.x_first;
+    piece1       = 1'b0;
+    piece0_first = clamped_first;
+    piece0_last  = clamped_last;
+    piece1_first = clamped_first;
+    piece1_last  = clamped_last;
     if (wrap) begin
       if (last_below) begin
         // whole footprint left of the picture
-        piece0_base      = first_plus;
-        piece0_first_raw = first_plus;
-        piece0_last_raw  = last_plus;
+        piece0_base  = first_plus;
+        piece0_first = clamped_first_plus;
+        piece0_last  = clamped_last_plus;
       end else if (first_below) begin
         // left part wraps to the right edge; the right part starts at 0
-        piece0_cols      = NCOL_W'(-e1_q.x_first);
-        piece0_base      = first_plus;
-        piece0_first_raw = first_plus;
-        piece0_last_raw  = wide_t'(e1_q.wrap_last);
-        piece1           = 1'b1;
-        piece1_first_raw = '0;
+        piece0_cols  = NCOL_W'(-e1_q.x_first);
+        piece0_base  = first_plus;
+        piece0_first = clamped_first_plus;
+        piece0_last  = clamped_wrap_last;
+        piece1       = 1'b1;
+        piece1_first = bound_left;
       end else if (first_above) begin
         // whole footprint right of the picture
-        piece0_base      = first_minus;
-        piece0_first_raw = first_minus;
-        piece0_last_raw  = last_minus;
+        piece0_base  = first_minus;
+        piece0_first = clamped_first_minus;
+        piece0_last  = clamped_last_minus;
       end else if (last_above) begin
-        // right part wraps back by the offset
-        piece0_cols      = NCOL_W'(wide_t'(e1_q.pic_right) + wide_t'(1) - e1_q.x_first);
-        piece0_last_raw  = wide_t'(e1_q.pic_right);
-        piece1           = 1'b1;
-        piece1_base      = first_minus;
-        piece1_first_raw = wide_t'(e1_q.wrap_gap);
-        piece1_last_raw  = last_minus;
+        // right part wraps back by the offset; its first part ends at the
+        // picture's last column, which is also the clamp of x_last
+        piece0_cols  = NCOL_W'(wide_t'(e1_q.pic_right) + wide_t'(1) - e1_q.x_first);
+        piece1       = 1'b1;
+        piece1_base  = first_minus;
+        piece1_first = clamped_wrap_gap;
+        piece1_last  = clamped_last_minus;
       end
     end
   end
@@ -488,10 +509,10 @@ module rfe_cmd
     fp_new.piece0_base  = coord_t'(piece0_base);
     fp_new.piece1_base  = coord_t'(piece1_base);
     fp_new.piece1       = piece1;
-    fp_new.piece0_first = clamp(piece0_first_raw, bound_left, bound_right);
-    fp_new.piece0_last  = clamp(piece0_last_raw, bound_left, bound_right);
-    fp_new.piece1_first = clamp(piece1_first_raw, bound_left, bound_right);
-    fp_new.piece1_last  = clamp(piece1_last_raw, bound_left, bound_right);
+    fp_new.piece0_first = piece0_first;
+    fp_new.piece0_last  = piece0_last;
+    fp_new.piece1_first = piece1_first;
+    fp_new.piece1_last  = piece1_last;
   end
 
   always_ff @(posedge clk) begin

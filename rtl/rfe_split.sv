@@ -48,8 +48,7 @@ module rfe_split
     logic [BANK_COLS-1:0][TILE_X_W-1:0] tile_x;
   } tiles_t;
 
-  // Command (or acknowledgement) held by the splitter; row and half advance
-  // per lookup, the rest stays for the whole command.
+  // Command (or acknowledgement) held by the splitter
   typedef struct packed {
     logic                ack;
     logic [3:0]          status;
@@ -59,14 +58,18 @@ module rfe_split
     logic                comp;
     logic [1:0]          map_idx;
     logic [ROWIDX_W-1:0] last_row;
-    logic [ROWIDX_W-1:0] row;
-    logic                half;
     logic                two_halves;
-    wide_t               y;
     coord_t              top;
     coord_t              bottom;
     tiles_t [1:0]        tiles;
-  } state_t;
+  } command_t;
+
+  // Row and half of the command's next lookup
+  typedef struct packed {
+    logic [ROWIDX_W-1:0] row;
+    logic                half;
+    wide_t               y;
+  } position_t;
 
   function automatic tile_x_t tile_of(input coord_t col, input logic comp);
     return comp ? col[TILE_X_W+2:3] : col[TILE_X_W+3:4];
@@ -163,18 +166,20 @@ module rfe_split
   // ---------------------------------------------------------------------------
 
   logic         cur_valid;
-  state_t       cur;
-  state_t       fresh;
-  state_t       src;
-  state_t       advanced;
+  command_t     cur_command;
+  position_t    cur_position;
+  command_t     fresh_command;
+  position_t    fresh_position;
+  command_t     src_command;
+  position_t    src_position;
+  position_t    advanced;
   logic         have;
   logic         fp_take;
   logic         lk_load;
+  logic         step;
   logic         more;
-  logic         first_row;
   logic         last_row;
   logic         last_half;
-  coord_t       row_y;
   lookup_t      lk_new;
 
   logic [2:0]   map_count;
@@ -188,80 +193,99 @@ module rfe_split
   assign alloc    = fp_take & ~fp.ack;
   assign lk_load  = ~lk_valid | lk_ready;
   assign have     = cur_valid | fp_take;
+  assign step     = lk_load & have;
 
   always_comb begin
-    fresh.ack        = fp.ack;
-    fresh.status     = fp.status;
-    fresh.op         = fp.op;
-    fresh.id         = fp.id;
-    fresh.slot       = fp.slot;
-    fresh.comp       = fp.comp;
-    fresh.map_idx    = alloc_idx;
-    fresh.last_row   = fp.nrows - ROWIDX_W'(1);
-    fresh.row        = '0;
-    fresh.half       = 1'b0;
-    fresh.two_halves = |second_slot;
-    fresh.y          = wide_t'(fp.y0);
-    fresh.top        = fp.top;
-    fresh.bottom     = fp.bottom;
-    fresh.tiles      = new_tiles;
+    fresh_command.ack        = fp.ack;
+    fresh_command.status     = fp.status;
+    fresh_command.op         = fp.op;
+    fresh_command.id         = fp.id;
+    fresh_command.slot       = fp.slot;
+    fresh_command.comp       = fp.comp;
+    fresh_command.map_idx    = alloc_idx;
+    fresh_command.last_row   = fp.nrows - ROWIDX_W'(1);
+    fresh_command.two_halves = |second_slot;
+    fresh_command.top        = fp.top;
+    fresh_command.bottom     = fp.bottom;
+    fresh_command.tiles      = new_tiles;
+    fresh_position.row       = '0;
+    fresh_position.half      = 1'b0;
+    fresh_position.y         = wide_t'(fp.y0);
   end
 
-  assign src = cur_valid ? cur : fresh;
-
-  // lookup of the source's current row and half
-  assign row_y     = clamp(src.y, src.top, src.bottom);
-  assign first_row = src.row == '0;
-  assign last_row  = src.row == src.last_row;
-  assign last_half = src.ack | ~src.two_halves | src.half;
-
-  always_comb begin
-    lk_new.ack       = src.ack;
-    lk_new.map_idx   = src.map_idx;
-    lk_new.half      = src.half;
-    lk_new.last_half = last_half;
-    lk_new.slot      = src.slot;
-    lk_new.comp      = src.comp;
-    lk_new.tile_y    = row_y[TILE_Y_W+1:2];
-    lk_new.line      = row_y[1:0];
-    lk_new.col_valid = src.ack ? '0 : src.tiles[src.half].valid;
-    lk_new.tile_x    = src.tiles[src.half].tile_x;
-    if (src.ack) begin
-      lk_new.sb = {src.id, src.status, src.op, 1'b1};
+  // The lookup is built from the command register and from a new footprint
+  // side by side; cur_valid selects at the end, after the tile logic.
+  function automatic lookup_t lookup_of(input command_t command, input position_t position);
+    lookup_t look;
+    coord_t  y;
+    logic    first;
+    logic    last;
+    y              = clamp(position.y, command.top, command.bottom);
+    first          = position.row == '0;
+    last           = position.row == command.last_row;
+    look.ack       = command.ack;
+    look.map_idx   = command.map_idx;
+    look.half      = position.half;
+    look.last_half = command.ack | ~command.two_halves | position.half;
+    look.slot      = command.slot;
+    look.comp      = command.comp;
+    look.tile_y    = y[TILE_Y_W+1:2];
+    look.line      = y[1:0];
+    look.col_valid = command.ack ? '0 : command.tiles[position.half].valid;
+    look.tile_x    = command.tiles[position.half].tile_x;
+    if (command.ack) begin
+      look.sb = {command.id, command.status, command.op, 1'b1};
     end else begin
-      lk_new.sb = {src.id, src.row, last_row, first_row, 1'b0};
+      look.sb = {command.id, position.row, last, first, 1'b0};
     end
-  end
+    return look;
+  endfunction
 
-  // next half, or next row
+  assign lk_new = cur_valid ? lookup_of(cur_command, cur_position)
+                            : lookup_of(fresh_command, fresh_position);
+
+  // next half or next row of the command that the lookup came from
+  assign src_command  = cur_valid ? cur_command : fresh_command;
+  assign src_position = cur_valid ? cur_position : fresh_position;
+  assign last_row     = src_position.row == src_command.last_row;
+  assign last_half    = src_command.ack | ~src_command.two_halves | src_position.half;
+
   always_comb begin
-    advanced = src;
-    if (~src.ack & src.two_halves & ~src.half) begin
+    advanced = src_position;
+    if (~last_half) begin
       advanced.half = 1'b1;
     end else begin
       advanced.half = 1'b0;
-      advanced.row  = src.row + ROWIDX_W'(1);
-      advanced.y    = src.y + wide_t'(1);
+      advanced.row  = src_position.row + ROWIDX_W'(1);
+      advanced.y    = src_position.y + wide_t'(1);
     end
   end
 
-  assign more = ~(last_half & (src.ack | last_row));
+  assign more = ~(last_half & (src_command.ack | last_row));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cur_valid <= 1'b0;
-    end else if (lk_load & have) begin
+    end else if (step) begin
       cur_valid <= more;
     end else if (fp_take) begin
       cur_valid <= 1'b1;
     end
   end
 
+  // Only the position waits on lk_ready; the command loads with the
+  // footprint, which keeps lk_ready's fanout to the position and lk.
   always_ff @(posedge clk) begin
-    if (lk_load & have) begin
-      cur <= advanced;
+    if (fp_take) begin
+      cur_command <= fresh_command;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      cur_position <= advanced;
     end else if (fp_take) begin
-      cur <= fresh;
+      cur_position <= fresh_position;
     end
   end
 
@@ -274,7 +298,7 @@ module rfe_split
   end
 
   always_ff @(posedge clk) begin
-    if (lk_load & have) begin
+    if (step) begin
       lk <= lk_new;
     end
   end
@@ -297,17 +321,25 @@ module rfe_split
   end
 
   // ---------------------------------------------------------------------------
-  // Lane map, stage 1: clamped column of every footprint column
+  // Lane map, stage 1: piece limits of the command
   // ---------------------------------------------------------------------------
 
-  // The lane map is needed at the crossbar five edges after the first lookup,
-  // so it is computed in two stages beside the lookups.
-  logic                  stage1_valid;
-  logic [1:0]            stage1_idx;
-  logic                  stage1_comp;
-  logic [NCOL_W-1:0]     stage1_ncols;
-  logic [MAX_COLS-1:0][COL_W-1:0] stage1_col;
-  tiles_t [1:0]          stage1_tiles;
+  // The crossbar reads the lane map at E8, five edges after the first lookup
+  // register, so the map takes three stages beside the lookups. Here each
+  // piece gets the column indexes at which its raw column leaves [left,
+  // right], so that the next stage compares indexes with constants.
+  logic              stage1_valid;
+  logic [1:0]        stage1_idx;
+  logic              stage1_comp;
+  logic [NCOL_W-1:0] stage1_ncols;
+  logic [NCOL_W-1:0] stage1_piece0_cols;
+  logic [1:0][COL_W-1:0] stage1_base;
+  wide_t [1:0]       stage1_below;
+  wide_t [1:0]       stage1_above;
+  logic [COL_W-1:0]  stage1_left;
+  logic [COL_W-1:0]  stage1_right;
+  logic              stage1_empty;
+  tiles_t [1:0]      stage1_tiles;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -317,22 +349,64 @@ module rfe_split
     end
   end
 
+  // Column j of piece p is below left when j < left - base, above right
+  // when j > right - base.
   always_ff @(posedge clk) begin
-    stage1_idx   <= alloc_idx;
-    stage1_comp  <= fp.comp;
-    stage1_ncols <= fp.ncols;
-    stage1_tiles <= new_tiles;
+    stage1_idx         <= alloc_idx;
+    stage1_comp        <= fp.comp;
+    stage1_ncols       <= fp.ncols;
+    stage1_piece0_cols <= fp.piece0_cols;
+    stage1_base[0]     <= COL_W'(fp.piece0_base);
+    stage1_base[1]     <= COL_W'(fp.piece1_base);
+    stage1_below[0]    <= wide_t'(fp.left) - wide_t'(fp.piece0_base);
+    stage1_below[1]    <= wide_t'(fp.left) - wide_t'(fp.piece1_base);
+    stage1_above[0]    <= wide_t'(fp.right) - wide_t'(fp.piece0_base);
+    stage1_above[1]    <= wide_t'(fp.right) - wide_t'(fp.piece1_base);
+    stage1_left        <= COL_W'(fp.left);
+    stage1_right       <= COL_W'(fp.right);
+    stage1_empty       <= fp.right < fp.left;
+    stage1_tiles       <= new_tiles;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane map, stage 2: clamped column of every footprint column
+  // ---------------------------------------------------------------------------
+
+  logic                  stage2_valid;
+  logic [1:0]            stage2_idx;
+  logic                  stage2_comp;
+  logic [NCOL_W-1:0]     stage2_ncols;
+  logic [MAX_COLS-1:0][COL_W-1:0] stage2_col;
+  tiles_t [1:0]          stage2_tiles;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_idx   <= stage1_idx;
+    stage2_comp  <= stage1_comp;
+    stage2_ncols <= stage1_ncols;
+    stage2_tiles <= stage1_tiles;
     for (int j = 0; j < MAX_COLS; j++) begin
-      if (NCOL_W'(j) < fp.piece0_cols) begin
-        stage1_col[j] <= COL_W'(clamp(wide_t'(fp.piece0_base) + wide_t'(j), fp.left, fp.right));
+      int piece;
+      piece = (NCOL_W'(j) < stage1_piece0_cols) ? 0 : 1;
+      if (stage1_empty || ($signed(stage1_below[piece]) > wide_t'(j))) begin
+        stage2_col[j] <= stage1_left;
+      end else if ($signed(stage1_above[piece]) < wide_t'(j)) begin
+        stage2_col[j] <= stage1_right;
       end else begin
-        stage1_col[j] <= COL_W'(clamp(wide_t'(fp.piece1_base) + wide_t'(j), fp.left, fp.right));
+        stage2_col[j] <= stage1_base[piece] + COL_W'(j);
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Lane map, stage 2: slot, port and offset of every lane
+  // Lane map, stage 3: slot, port and offset of every lane
   // ---------------------------------------------------------------------------
 
   // Crossbar port of a bank column: with four reads the column itself, with
@@ -361,8 +435,8 @@ module rfe_split
       end
       if (RFE_READS != BANK_COLS) begin
         for (int c = BANK_COLS - 1; c >= 0; c--) begin
-          if (stage1_tiles[s].valid[c]) begin
-            map_new.port_col[s][port_of(stage1_tiles[s].valid, 2'(c))] = 2'(c);
+          if (stage2_tiles[s].valid[c]) begin
+            map_new.port_col[s][port_of(stage2_tiles[s].valid, 2'(c))] = 2'(c);
           end
         end
       end
@@ -374,21 +448,21 @@ module rfe_split
       tile_x_t          tile;
       logic [1:0]       column;
       logic             slot;
-      if (stage1_comp) begin
-        col    = stage1_col[i / 2];
-        present = NCOL_W'(i / 2) < stage1_ncols;
+      if (stage2_comp) begin
+        col     = stage2_col[i / 2];
+        present = NCOL_W'(i / 2) < stage2_ncols;
       end else begin
-        col    = (i < MAX_COLS) ? stage1_col[i] : '0;
-        present = (i < MAX_COLS) && (NCOL_W'(i) < stage1_ncols);
+        col     = (i < MAX_COLS) ? stage2_col[i] : '0;
+        present = (i < MAX_COLS) && (NCOL_W'(i) < stage2_ncols);
       end
-      tile   = tile_of(coord_t'(col), stage1_comp);
+      tile   = tile_of(coord_t'(col), stage2_comp);
       column = tile[1:0];
-      slot   = stage1_tiles[1].valid[column] & (stage1_tiles[1].tile_x[column] == tile);
+      slot   = stage2_tiles[1].valid[column] & (stage2_tiles[1].tile_x[column] == tile);
       if (present) begin
         map_new.lane[i].zero   = 1'b0;
         map_new.lane[i].slot   = slot;
-        map_new.lane[i].port   = port_of(stage1_tiles[slot].valid, column);
-        map_new.lane[i].offset = stage1_comp ? {col[2:0], 1'(i % 2)} : col[3:0];
+        map_new.lane[i].port   = port_of(stage2_tiles[slot].valid, column);
+        map_new.lane[i].offset = stage2_comp ? {col[2:0], 1'(i % 2)} : col[3:0];
       end else begin
         map_new.lane[i] = '{zero: 1'b1, slot: 1'b0, port: 2'd0, offset: 4'd0};
       end
@@ -399,16 +473,16 @@ module rfe_split
     if (rst) begin
       map_we <= 1'b0;
     end else begin
-      map_we <= stage1_valid;
+      map_we <= stage2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    map_widx  <= stage1_idx;
+    map_widx  <= stage2_idx;
     map_wdata <= map_new;
   end
 
-  assign idle = ~cur_valid & ~lk_valid & ~stage1_valid & ~map_we;
+  assign idle = ~cur_valid & ~lk_valid & ~stage1_valid & ~stage2_valid & ~map_we;
 
   // ---------------------------------------------------------------------------
   // Assertions

@@ -936,6 +936,7 @@ module rfe_front_tb;
 
     // reset in mid-traffic, then a command in the first cycle after
     $display("run: reset mid-stream");
+    stimulus_q.push_back(desc(5, 300, 200, 300, new_id()));
     for (int k = 0; k < 20; k++) begin
       stimulus_q.push_back(random_mc(0));
     end
@@ -943,6 +944,7 @@ module rfe_front_tb;
     reset_engine(4);
     stimulus_q.push_back(desc(0, 100, 100, 100, new_id()));
     stimulus_q.push_back(mc(790, 10, 16, 16, 0, 0, 0, 0, new_id()));
+    stimulus_q.push_back(mc(200, 100, 16, 16, 0, 0, 5, 0, new_id()));
     drain();
 
     if (expect_map_q.size() != 0) begin
