@@ -89,33 +89,35 @@ module rfe_cmd
   logic  in_valid;
   in_t   in_q;
   logic  in_go;
-  logic  in_valid_next;
-  logic  accept;
+  logic  in_leaving;
 
-  assign accept        = cmd_valid & cmd_ready;
-  assign in_valid_next = accept | (in_valid & ~in_go);
+  assign in_leaving = ~in_valid | in_go;
 
+  // Ready is raised only for a cycle in which the input register is empty,
+  // so a word is captured whenever ready is high: cmd_valid and cmd_data
+  // pass one gate before their flops.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
-    end else begin
-      in_valid <= in_valid_next;
+    end else if (cmd_ready) begin
+      in_valid <= cmd_valid;
+    end else if (in_go) begin
+      in_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (cmd_ready) begin
       in_q.op      <= cmd_data[127:124];
       in_q.id      <= cmd_data[111:104];
       in_q.payload <= cmd_data[PAYLOAD_W-1:0];
     end
   end
 
-  // Ready is low after every edge that samples the port reset low and after
-  // the first edge that samples it high (rst is still set then). It is only
-  // raised when the input register will be empty, so it needs no input.
+  // Low after every edge that samples the port reset low and after the first
+  // edge that samples it high (rst is still set then).
   always_ff @(posedge clk) begin
-    cmd_ready <= rst_port_n & ~rst & ~in_valid_next;
+    cmd_ready <= rst_port_n & ~rst & (cmd_ready ? ~cmd_valid : in_leaving);
   end
 
   // ---------------------------------------------------------------------------
@@ -534,6 +536,9 @@ module rfe_cmd
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+
+  // Ready is high only while the input register is empty.
+  assert property (@(posedge clk) disable iff (rst) cmd_ready |-> ~in_valid);
 
   // A wrapping footprint never crosses both picture edges.
   assert property (@(posedge clk) disable iff (rst)
