@@ -917,6 +917,10 @@ module rfe_tb;
     check_model_case("offset 3", 130, 3, 0, -10, '{0, 13, 0, 0, 14, 22, 1, 1}, 1, 1);
     // one piece, three tiles: 16k + 10 to 16k + 32
     check_model_case("three tiles", 130, 0, 333, 0, '{0, 22, 330, 1}, 1, 3);
+    // width 1048, offset 1008, x = 1039: columns 1036-1047, then 40-50; tiles
+    // 64, 65, 2 and 3, each in its own bank column
+    check_model_case("four tiles", 131, 126, 1039, 0, '{0, 11, 1036, 1, 12, 22, 40, 1},
+                     (RFE_READS < 4) ? 2 : 1, 4);
 
     send_desc(0, 500, 100, 500);    // plain ERP, width 4000
     send_desc(1, 480, 100, 473);    // padded ERP, width 3840, offset 3784
@@ -964,6 +968,23 @@ module rfe_tb;
       wait_idle();
       row_mode      = 1;
       row_ready_pct = 60;
+    end
+
+    // four tiles: width 1048 (16k + 8) wraps at the right edge into column 8 or 40.
+    // Offset 1008 gives tiles 64, 65, 2, 3 in four banks; offset 1040 tiles
+    // 64, 65, 0, 1 in two.
+    send_desc(5, 131, 40, 126);
+    send_desc(6, 131, 40, 130);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int x = 1048 - 22; x <= 1048 - 1; x++) begin
+        send_mc(x, 20 + (x & 7), 15, 15, 0, 0, 5, 0);
+        send_mc(x, 60 - (x & 7), 15, 15, 0, 0, 6, 0);
+      end
+      for (int x = 524 - 11; x <= 524 - 1; x++) begin
+        send_mc(x, 10 + (x & 3), 7, 7, 0, 0, 5, 1);
+        send_mc(x, 30 - (x & 3), 7, 7, 0, 0, 6, 1);
+      end
+      wait_idle();
     end
 
     // wrap limits: offsets 4 and width8, below 4, above the width, far positions
@@ -1168,6 +1189,7 @@ module rfe_tb;
     miss_ready_pct = 70;
     fab_lat_min    = 0;
     fab_lat_max    = 80;
+    fab_gap_pct    = 20;
     for (int i = 0; i < 400; i++) begin
       case (urand(0, 5))
         0: send_random_mc(1, urand(0, 1), 0, 1039, 0, 400, 30);
