@@ -556,6 +556,9 @@ module rfe_tb;
       end
       on_reset();
       reset_seen = 1;
+      if (trace) begin
+        $display("TRACE cycle %0d: core_rst_n sampled low", cycle);
+      end
     end else begin
       // command link
       if (cmd_valid && cmd_ready === 1'b1) begin
