@@ -822,7 +822,7 @@ module rfe_front_tb;
     stimulus_q.push_back(mc(64, 64, 16, 16, 0, 0, 0, 0, new_id()));
     drain();
     latency = first_lookup_cycle[first_command] - accept_cycle[first_command];
-    $display("FIGURE front_first_lookup_edges %0d", latency - 1);
+    $display("latency: first lookup register at E%0d", latency - 1);
     if (latency - 1 > 3) begin
       $error("latency: command %0d row 0: first lookup register at E%0d, expected E3", first_command, latency - 1);
       errors++;
@@ -842,7 +842,7 @@ module rfe_front_tb;
         errors++;
       end
     end
-    $display("FIGURE front_luma16_cycles %0d",
+    $display("throughput: %0d cycles per 16x16 luma command",
              (last_lookup_cycle[first_command + 7] - first_lookup_cycle[first_command] + 1) / 8);
 
     // wrap cases of the design review
