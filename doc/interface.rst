@@ -200,6 +200,9 @@ component: a chroma tile line holds 8 pairs, Cb at even samples. For column
 ``s = 2c + k`` (``k`` = 0 Cb, 1 Cr); then ``tile_x = s >> 4``, the sample in
 the line is ``s & 15``, ``tile_y = y >> 2`` and the line is ``y & 3``.
 
+A subpicture is expected to lie inside every picture that its commands
+reference. A column at or above 8192 gives ``tile_x`` modulo 512.
+
 ``miss_data`` is given in the table below.
 
 =========== ========= ==========================================================
@@ -229,8 +232,9 @@ Case                                   Outcome
 ====================================== =========================================
 row read and fill write on one bank    the row reads first; the fill writes in a
                                        cycle that no issuing row uses
-two tiles of a row in one bank         two issue slots, back to back; no other
-                                       row issues between them
+two tiles of a row in one bank         two issue slots in order; no other row
+                                       issues between them, and the second
+                                       waits while its bank is claimed
 two lookups of one tile while missing  one miss; the later row waits on it
 a fill beat for a free entry           accepted and dropped
 beats of one fill                      any order; the tile is resident after

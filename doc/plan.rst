@@ -114,7 +114,8 @@ E2     footprint and bounds registered
 E3     first lookup registered (tiles, banks, slots)
 E4     tag macros take the set addresses
 E5     hit and way registered beside the tag macros
-E6     data macros take the row's addresses (queue bypassed)
+E6     data macros take the row's addresses (queue bypassed); the
+       command's lane map entry is written
 E7     read data registered beside each bank
 E8     per-port parity select registered
 E9     32 lanes registered

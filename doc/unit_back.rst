@@ -273,7 +273,7 @@ waits one cycle.
 3.4 Credits
 -----------
 
-Issue starts with ``OUT_CREDITS`` (6) credits. A first slot or an
+Issue starts with ``OUT_CREDITS`` (7) credits. A first slot or an
 acknowledgement spends one; each ``out_credit`` pulse returns one. Credits
 never exceed ``OUT_CREDITS`` (assertion ``a_credits``).
 
