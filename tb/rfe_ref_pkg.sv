@@ -446,6 +446,8 @@ package rfe_ref_pkg;
       for (int lane = 0; lane < REF_LANES; lane++) begin
         s = lane_sample(lane);
         if (s >= 0) begin
+          // a column at or above 8192 names tile_x modulo 512
+          s = s % 8192;
           entry.data[lane*REF_SAMPLE_W +: REF_SAMPLE_W] =
             ref_sample(command.slot, command.picture, command.comp, s, y);
           seen = 0;

@@ -1063,6 +1063,15 @@ module rfe_tb;
     send_subpic(1, 1, 0, 0, 10, 10);        // entry 0 still holds 0..479
     send_mc(40, 40, 15, 15, 480, 0, 1, 0);
     wait_idle();
+
+    // a subpicture past column 8191: tile_x modulo 512
+    send_desc(2, 1023, 40, 0);
+    send_subpic(0, 1, 1016, 0, 20, 40);     // luma 8128..8287
+    send_mc(8180, 40, 15, 15, 100, 0, 2, 0);
+    send_mc(4090, 20, 7, 7, 60, 0, 2, 1);
+    send_mc(8150, 60, 15, 15, 0, 0, 2, 0);
+    send_subpic(0, 0, 0, 0, 0, 0);
+    wait_idle();
   endtask
 
   // Chroma: every size, interleaved pairs, wraparound and clamps
@@ -1306,9 +1315,11 @@ module rfe_tb;
   task automatic run_reset();
     int wait_count;
 
-    // the first command after the initial reset: descriptors are zero
-    send_mc(50, 50, 15, 15, 3, 3, 0, 0);
-    send_mc(50, 50, 7, 7, 3, 3, 0, 1);
+    // the first commands after the initial reset: every descriptor is zero
+    for (int slot = 0; slot < 8; slot++) begin
+      send_mc(50, 50, 15, 15, 3, 3, slot, 0);
+      send_mc(50, 50, 7, 7, 3, 3, slot, 1);
+    end
     wait_idle();
     send_desc(0, 240, 136, 0);
     send_desc(1, 130, 60, 130);
