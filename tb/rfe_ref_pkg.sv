@@ -197,6 +197,7 @@ package rfe_ref_pkg;
     int          sub_top8[REF_SUBPICS];
     int          sub_width8[REF_SUBPICS];
     int          sub_height8[REF_SUBPICS];
+    bit          sub_written[REF_SUBPICS];   // entries hold no reset value
     int          layout_size;
 
     // picture held in each slot; kept across a reset, since memory keeps it
@@ -230,6 +231,7 @@ package rfe_ref_pkg;
         sub_top8[i]    = 0;
         sub_width8[i]  = 0;
         sub_height8[i] = 0;
+        sub_written[i] = 0;
       end
       layout_size = 0;
     endfunction
@@ -276,6 +278,7 @@ package rfe_ref_pkg;
         sub_top8[index]     = int'(word[28:19]);
         sub_width8[index]   = int'(word[38:29]);
         sub_height8[index]  = int'(word[48:39]);
+        sub_written[index]  = 1;
         layout_size         = (count > REF_SUBPICS) ? REF_SUBPICS : count;
       end
 
@@ -349,6 +352,10 @@ package rfe_ref_pkg;
       // bounds: first subpicture holding the block's luma position
       command.subpic = -1;
       for (int i = 0; i < layout_size; i++) begin
+        if (command.subpic < 0 && !sub_written[i]) begin
+          faults.push_back($sformatf("command %0d: the layout reaches entry %0d, which no packet wrote since reset",
+                                     command.index, i));
+        end
         if (command.subpic < 0
             && pos_x >= 8 * sub_left8[i]
             && pos_x <  8 * (sub_left8[i] + sub_width8[i])

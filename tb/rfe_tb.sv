@@ -134,6 +134,7 @@ module rfe_tb;
   int              errors;
   int              last_progress;
 
+  bit              subpic_written[REF_SUBPICS];  // entries sent since reset
   int              rows_one_slot;   // rows of the model, by issue slots
   int              rows_two_slot;
   int              tiles_most;      // most tiles in one row
@@ -683,9 +684,18 @@ module rfe_tb;
     send(desc_word(slot, width8, height8, wrap8, 1, take_id()));
   endtask
 
+  // The layout size is kept within the entries written since reset, which hold
+  // no reset value.
   task automatic send_subpic(input int index, input int count, input int left8, input int top8,
                              input int width8, input int height8);
-    send(subpic_word(index, count, left8, top8, width8, height8, take_id()));
+    int size;
+    subpic_written[index] = 1;
+    size = 0;
+    while (size < count && size < REF_SUBPICS && subpic_written[size]) begin
+      size++;
+    end
+    send(subpic_word(index, (count > size && size < REF_SUBPICS) ? size : count, left8, top8,
+                     width8, height8, take_id()));
   endtask
 
   // every packet and row has left and the fabric is quiet
@@ -1302,6 +1312,9 @@ module rfe_tb;
       stale.data  = {LINE_W / 32 {32'hdead_beef}};
       beats.push_back(stale);
     end
+    for (int i = 0; i < REF_SUBPICS; i++) begin
+      subpic_written[i] = 0;
+    end
     core_rst_n    = 1'b0;
     wait_cycles(low_cycles);
     core_rst_n    = 1'b1;
@@ -1483,6 +1496,9 @@ module rfe_tb;
       entry_busy[e] = 0;
       entry_left[e] = 0;
       entry_key[e]  = 0;
+    end
+    for (int i = 0; i < REF_SUBPICS; i++) begin
+      subpic_written[i] = 0;
     end
     expected.delete();
     pending.delete();
