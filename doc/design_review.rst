@@ -104,7 +104,7 @@ listed in the table below. The state names the run that last showed it.
      - O
      - The specification requires a descriptor packet whenever a slot's
        picture changes; the packet clears the cache.
-     - bench run ``reuse``, with a picture number in the reference hash
+     - bench run ``slot_reuse``, with a picture number in the reference hash
      - open
    * - R2-2
      - In ECO 1 a fill can claim the bank of a row's second slot after the

@@ -123,7 +123,8 @@ in order with the rows.
 - A descriptor packet writes the slot's width, height, wraparound offset and
   enable, and clears every valid bit of the cache, whatever slot it names.
 - A subpicture packet writes entry ``index`` and sets the layout size to
-  ``count``.
+  ``count``. Entries that no packet has written since reset hold no defined
+  edges, so the layout size must not reach them.
 - A slot's picture may change only with a descriptor packet for that slot, sent
   after the new picture is in memory and before its first use. Since the packet
   clears the cache, no command returns samples of the slot's previous picture.

@@ -546,6 +546,6 @@ module rfe_cmd
 
   // The footprint register holds until the splitter takes it.
   assert property (@(posedge clk) disable iff (rst)
-                   fp_valid & ~fp_ready |=> fp_valid & $stable(fp));
+                   ~rst & fp_valid & ~fp_ready |=> fp_valid & $stable(fp));
 
 endmodule

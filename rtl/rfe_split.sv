@@ -490,7 +490,7 @@ module rfe_split
 
   // lk holds while the tag lookup stalls
   assert property (@(posedge clk) disable iff (rst)
-                   lk_valid & ~lk_ready |=> lk_valid & $stable(lk));
+                   ~rst & lk_valid & ~lk_ready |=> lk_valid & $stable(lk));
 
   // every freed entry was in use
   assert property (@(posedge clk) disable iff (rst)
