@@ -162,7 +162,11 @@ $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).odb.sha256
 $(1): $(LAYOUT)/$(1).odb
 endef
 
-$(eval $(call layout_rule,floorplan,$(SYN)/rfe.v))
+# Netlist of the floorplan; LAYOUT=build/layout-r3 LAYOUT_NETLIST=$(OTHER)/rfe.v
+# lays out the other RFE_READS value beside the first.
+LAYOUT_NETLIST ?= $(SYN)/rfe.v
+
+$(eval $(call layout_rule,floorplan,$(LAYOUT_NETLIST)))
 $(eval $(call layout_rule,place,$(LAYOUT)/floorplan.odb))
 $(eval $(call layout_rule,cts,$(LAYOUT)/place.odb))
 $(eval $(call layout_rule,route,$(LAYOUT)/cts.odb))

@@ -28,6 +28,7 @@ if {[info exists ::env(SDC)]} {
 } else {
   set sdc_file [file join $project_dir constraints rfe_func.sdc]
 }
+set shift_sdc_file [file join $project_dir constraints rfe_shift.sdc]
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -60,12 +61,20 @@ foreach master $macro_masters {
   lappend slow_libs [file join $lib_dir $master.lib]
 }
 
+# Hold is judged at SS and FF (0.77 V, 0 C). The macros' typical view stands
+# in both corners.
+set fast_libs [lmap lib $slow_libs {string map {_SS_nldm _FF_nldm} $lib}]
+
 # -----------------------------------------------------------------------------
 # Values
 # -----------------------------------------------------------------------------
 
-# At most 8 threads per run on the shared machine.
+# At most 8 threads per run on the shared machine; two runs side by side take
+# 4 each (make's THREADS).
 set thread_count 8
+if {[info exists ::env(THREADS)]} {
+  set thread_count [expr {min(8, $::env(THREADS))}]
+}
 
 set site_name   asap7sc7p5t
 set tap_master  TAPCELL_ASAP7_75t_R
@@ -96,9 +105,82 @@ proc read_kit {} {
   }
 }
 
+# From the clock tree on, every step times four scenes: func and shift, each
+# at SS and FF. Libraries read later replace delays of the same cells, so the
+# scenes name their files.
+proc read_kit_scenes {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach master $::macro_masters {
+    read_lef [file join $::lef_dir $master.lef]
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  foreach lib $::fast_libs {
+    if {$lib ni $::slow_libs} {
+      read_liberty $lib
+    }
+  }
+}
+
+proc read_constraints_scenes {} {
+  read_sdc -mode func $::sdc_file
+  read_sdc -mode shift $::shift_sdc_file
+  define_scene func_ss  -mode func  -liberty $::slow_libs
+  define_scene func_ff  -mode func  -liberty $::fast_libs
+  define_scene shift_ss -mode shift -liberty $::slow_libs
+  define_scene shift_ff -mode shift -liberty $::fast_libs
+  set_mode func
+  source [file join $::platform_dir setRC.tcl]
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# After the tree both modes read their constraints again, so that the port
+# budgets count from the mean clock arrival of the built tree.
+proc reread_constraints_scenes {} {
+  set ::clock_tree_built 1
+  read_sdc -mode func $::sdc_file
+  read_sdc -mode shift $::shift_sdc_file
+  set_mode func
+}
+
 proc read_constraints {} {
   read_sdc $::sdc_file
   source [file join $::platform_dir setRC.tcl]
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# -----------------------------------------------------------------------------
+# Counts
+# -----------------------------------------------------------------------------
+
+# Standard cells as the size target counts them: no macros, taps or fill.
+proc standard_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc standard_cell_count {block} {
+  return [llength [standard_cells $block]]
+}
+
+proc standard_cell_area {block} {
+  set area 0.0
+  foreach inst [standard_cells $block] {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
 }
