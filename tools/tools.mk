@@ -25,8 +25,8 @@ synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) >
 # -----------------------------------------------------------------------------
 
 # $(call layout_stage,STAGE,BUILD): runs flow/STAGE.tcl on BUILD/<previous>.odb
-# and writes BUILD/STAGE.odb.
-layout_stage = BUILD=$(2) laypnr -exit -no_splash -threads $(THREADS) -log $(2)/$(1).log flow/$(1).tcl > /dev/null || { tail -40 $(2)/$(1).log; exit 1; }
+# and writes BUILD/STAGE.odb; the floorplan reads LAYOUT_NETLIST.
+layout_stage = BUILD=$(2) NETLIST=$(LAYOUT_NETLIST) THREADS=$(THREADS) laypnr -exit -no_splash -threads $(THREADS) -log $(2)/$(1).log flow/$(1).tcl > /dev/null || { tail -40 $(2)/$(1).log; exit 1; }
 
 # $(call odb_to_def,ODB,DEF): the placed database as DEF, for the early sign-off,
 # which does not read the layout tool's database.
@@ -55,8 +55,8 @@ equiv_reference = gatesyn ref --top rfe $(addprefix --lib ,$(LIBERTY)) -o $(1) -
 # $(call equiv_job,FOLDER): the job file. The checker refuses a path through a
 # link and inputs in its own folder, so FOLDER is a real path and the inputs
 # lie in FOLDER/in. Both designs start from core_rst_n held low for two edges,
-# since the reset is registered once before it fans out. An x of the RTL (a
-# read past the end of a table) may take any value in the netlist.
+# since the reset is registered once before it fans out. The RTL reads no
+# table past its end, so no x of the RTL is taken as a don't-care.
 define equiv_job
 {
     echo "input_paths:"
@@ -66,7 +66,7 @@ define equiv_job
     echo "verilog_design2_top: 'rfe'"
     echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(LIBERTY)))]"
     echo "mode: replace"
-    echo "golden_x: dont_care"
+    echo "golden_x: free"
     echo "reset: {core_rst_n: 0}"
     echo "reset_cycles: 2"
     echo "coarse_cells: true"
