@@ -6,7 +6,8 @@
 // the memory fabric. Every bank write and every row read is checked against a
 // signature of the tile line that the lookup named, and against a shadow of
 // the tag macros, so that a row reading an evicted or unwritten way fails.
-// Plusargs: +test=NAME (random, zero, stream, dr8, reset, full), +seed=N.
+// Plusargs: +test=NAME (random, zero, stream, dr8, reset, full, eco_claim),
+// +seed=N.
 module rfe_back_tb;
   import rfe_pkg::*;
 
@@ -23,7 +24,10 @@ module rfe_back_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic rst;
+
+  // Asserted from time 0, so that no assertion fires on a random start
+  // before the first edge has registered rst_n.
+  logic rst = 1'b1;
 
   always #0.5 clk = ~clk;
 
@@ -453,11 +457,49 @@ module rfe_back_tb;
 
   assign bank_claim = claim_q;
 
+  // Claim rules: CLAIM_BASE is the base design's; CLAIM_ECO adds ECO 1's "or
+  // the beat has waited four cycles"; CLAIM_ECO_AIMED holds such an aged claim
+  // back to the worst cycle, the one after a row's first slot issues, so that
+  // it falls between the row's two slots.
+  typedef enum int {CLAIM_BASE, CLAIM_ECO, CLAIM_ECO_AIMED} claim_rule_t;
+
+  localparam int BEAT_AGE_MAX = 4;
+
+  claim_rule_t      claim_rule = CLAIM_BASE;
+  int               beat_age [BANKS];
+  logic [BANKS-1:0] beat_aged;
+  logic [BANKS-1:0] eco_take;
+  logic             first_slot_issue;
+
+  // cycles that the beat at the head of the fill buffer has asked for its bank
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (rst || !bank_wr_req[b] || claim_q[b]) begin
+        beat_age[b] <= 0;
+      end else begin
+        beat_age[b] <= beat_age[b] + 1;
+      end
+    end
+  end
+
+  assign first_slot_issue = iss.valid && !iss.ack && !iss.last_slot;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      beat_aged[b] = beat_age[b] >= BEAT_AGE_MAX;
+    end
+    case (claim_rule)
+      CLAIM_ECO:       eco_take = beat_aged;
+      CLAIM_ECO_AIMED: eco_take = first_slot_issue ? beat_aged : '0;
+      default:         eco_take = '0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       claim_q <= '0;
     end else begin
-      claim_q <= bank_wr_req & ~bank_next_use & ~claim_q;
+      claim_q <= bank_wr_req & (~bank_next_use | eco_take) & ~claim_q;
     end
   end
 
@@ -581,8 +623,53 @@ module rfe_back_tb;
   longint first_issue = -1;
   longint last_issue = -1;
 
+  // claims that fall between a row's two slots, on the second slot's bank
+  logic   second_due = 1'b0;
+  int     n_between = 0;
+
+  function automatic logic [BANKS-1:0] banks_of(input lookup_t l);
+    logic [BANKS-1:0] banks;
+    banks = '0;
+    for (int c = 0; c < BANK_COLS; c++) begin
+      if (l.col_valid[c]) begin
+        banks[{l.tile_y[0], 2'(c)}] = 1'b1;
+      end
+    end
+    return banks;
+  endfunction
+
+  // One block, so that the checks below see the expected queue before the
+  // issue of this cycle pops it.
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      second_due = 1'b0;
+    end else begin
+      // no bank is read and claimed in one cycle
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_rd_en[b] && claim_q[b]) begin
+          fail($sformatf("%s lane column %0d: bank %0d read and claimed in one cycle",
+                         (exp_q.size() != 0) ? where(exp_q[0]) : "no lookup", b % BANK_COLS, b));
+        end
+      end
+
+      // a claim on the bank of a second slot that is due: the slot waits
+      if (second_due && (exp_q.size() != 0)) begin
+        logic [BANKS-1:0] due_banks;
+        due_banks = banks_of(exp_q[0].l);
+        for (int b = 0; b < BANKS; b++) begin
+          if (due_banks[b] && claim_q[b]) begin
+            n_between++;
+            if (iss.valid) begin
+              fail($sformatf("%s lane column %0d: second slot issued while bank %0d is claimed",
+                             where(exp_q[0]), b % BANK_COLS, b));
+            end
+          end
+        end
+      end
+      if (iss.valid) begin
+        second_due = !iss.ack && !iss.last_slot;
+      end
+
       // writes
       for (int b = 0; b < BANKS; b++) begin
         if (claim_q[b]) begin
@@ -852,13 +939,75 @@ module rfe_back_tb;
         wait_done("after reset");
       end
 
+      "eco_claim": begin
+        int between_before;
+        int credit_hold;
+        int aimed_cmd;
+
+        // ECO 1's rule on random traffic: aged beats claim whenever they age,
+        // between slots too
+        claim_rule = CLAIM_ECO;
+        for (int i = 0; i < 60; i++) begin
+          add_random_cmd(12);
+        end
+        wait_done("eco_claim random");
+        $display("eco_claim random: %0d claims between a row's slots", n_between);
+
+        // DR-2's row (width 1040, x = -19): tiles 63 and 64 in the first slot
+        // (bank columns 3 and 0), tile 0 in the second (bank column 0). The
+        // rows are made resident first, in slot 5, which the random commands
+        // leave alone.
+        claim_rule     = CLAIM_ECO_AIMED;
+        fab_lat_max    = 0;
+        fab_miss_ready = 16;
+        fab_fill_offer = 16;
+        credit_rate    = 16;
+        add_cmd(3'd5, 1'b0, 0, 23, '{63, 64, 0});
+        wait_done("eco_claim warm");
+        while ((credit_owed != 0) || out_credit) begin
+          @(posedge clk);
+        end
+
+        // Seven one-slot rows spend every output credit.
+        credit_rate = 0;
+        add_cmd(3'd5, 1'b0, 0, OUT_CREDITS, '{63});
+        wait_done("eco_claim credits spent");
+
+        // Three two-slot rows wait for a credit at the head, so that bank 0
+        // stays in next use; a row behind them misses tile 8 (bank 0, set 2),
+        // whose beats then wait for bank 0 and age.
+        aimed_cmd = n_cmd;
+        add_cmd(3'd5, 1'b0, 0, 3, '{63, 64, 0});
+        add_cmd(3'd5, 1'b0, 0, 1, '{8});
+        credit_hold = 0;
+        while ((credit_hold < 200) && !beat_aged[0]) begin
+          @(posedge clk);
+          credit_hold++;
+        end
+        if (!beat_aged[0]) begin
+          fail($sformatf("eco_claim: no beat aged on bank 0 after %0d cycles without credits", credit_hold));
+        end
+
+        // Credits return: each aged claim falls in the cycle after a first
+        // slot issues, on the bank of its second slot.
+        $display("eco_claim aimed: beat on bank 0 aged after %0d cycles without credits", credit_hold);
+        between_before = n_between;
+        credit_rate    = 16;
+        wait_done("eco_claim aimed");
+        $display("eco_claim aimed: %0d claims between a row's slots", n_between - between_before);
+        if ((n_between - between_before) == 0) begin
+          fail($sformatf("eco_claim command %0d rows 0-2: no claim fell between a row's two slots",
+                         aimed_cmd));
+        end
+      end
+
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
 
-    $display("test %s seed %0d: %0d commands, %0d slots issued, %0d rows, %0d misses (%0d of resident tiles), %0d beats, %0d stale",
-             test_name, seed, n_cmd, n_issue, n_rows, n_miss, n_refetch, n_beat, n_stale);
+    $display("test %s seed %0d: %0d commands, %0d slots issued, %0d rows, %0d misses (%0d of resident tiles), %0d beats, %0d stale, %0d claims between slots",
+             test_name, seed, n_cmd, n_issue, n_rows, n_miss, n_refetch, n_beat, n_stale, n_between);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
