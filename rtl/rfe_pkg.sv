@@ -9,8 +9,9 @@ package rfe_pkg;
   // ---------------------------------------------------------------------------
 
   // Tile reads per cycle: 4, or 3 (a row that touches four tiles then takes two
-  // issue slots). Chosen by placed cell count.
-  localparam int RFE_READS = 4;
+  // issue slots). Set to the value whose placed count after the clock tree and
+  // hold repair lies nearer 50,000 cells: 55,000 at 3 against 59,533 at 4.
+  localparam int RFE_READS = 3;
 
   localparam int SAMPLE_W     = 10;
   localparam int LANES        = 32;
