@@ -84,3 +84,11 @@ space := $(empty) $(empty)
 
 # $(call equiv_check,FOLDER)
 equiv_check = cd $(1) && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+# $(call fourstate_sim,FILELIST,TOP,LOG): four-state run, every register
+# unknown at the start. The simulator exits 1 on a failed assertion.
+fourstate_sim = poppy sim -f $(1) --top $(2) --seed 1 --threads 1 --build-threads $(THREADS) > $(3) 2>&1 || { grep -v warning $(3) | tail -20; exit 1; }
