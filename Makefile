@@ -194,6 +194,34 @@ signoff: finish
 	signoff run signoff/rfe.toml
 
 # -----------------------------------------------------------------------------
+# Scan flush and four-state reset check
+# -----------------------------------------------------------------------------
+
+.PHONY: scan-flush xcheck
+
+# Shift through every chain of the final netlist, else of the placed one
+scan-flush:
+	scripts/scan_flush.sh
+
+# Four-state run of the top from unknown registers. XCHECK_RTL names copies of
+# RTL files that stand in for the files of the same name.
+XCHECK := $(BUILD)/verif/xcheck
+
+xcheck:
+	mkdir -p $(XCHECK)
+	jq -r '.files[]' design.json > $(XCHECK)/files.f
+	for file in $(XCHECK_RTL); do
+	    grep -q "/$$(basename $$file)$$" $(XCHECK)/files.f
+	    sed -i "s#^.*/$$(basename $$file)\$$#$$file#" $(XCHECK)/files.f
+	done
+	ls rtl/macros/*.sv >> $(XCHECK)/files.f
+	echo tb/unit/ICGx1_ASAP7_75t_R.sv >> $(XCHECK)/files.f
+	echo tb/xcheck/rfe_xcheck_tb.sv >> $(XCHECK)/files.f
+	$(call fourstate_sim,$(XCHECK)/files.f,rfe_xcheck_tb,$(XCHECK)/run.log)
+	grep -e '^FAIL' -e '^xcheck' -e '^BENCH' $(XCHECK)/run.log
+	[ "$$(tail -n 1 $(XCHECK)/run.log)" = "BENCH PASS" ]
+
+# -----------------------------------------------------------------------------
 # Housekeeping
 # -----------------------------------------------------------------------------
 
