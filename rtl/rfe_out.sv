@@ -101,8 +101,14 @@ module rfe_out
 
   assign fifo_full = (count == COUNT_W'(FIFO_DEPTH));
 
+  // rd_ptr never passes the last entry; the clamp keeps the read inside the
+  // array for every value that the register can hold.
+  logic [PTR_W-1:0]      rd_index;
+
+  assign rd_index = (rd_ptr > PTR_W'(FIFO_DEPTH - 1)) ? PTR_W'(FIFO_DEPTH - 1) : rd_ptr;
+
   assign up_valid = fifo_empty ? in_valid : 1'b1;
-  assign up_row   = fifo_empty ? in_row : fifo_row[rd_ptr];
+  assign up_row   = fifo_empty ? in_row : fifo_row[rd_index];
   assign up_fire  = up_valid & up_ready;
 
   assign fifo_push = in_valid & ~(fifo_empty & up_ready);
