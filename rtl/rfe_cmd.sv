@@ -538,14 +538,14 @@ module rfe_cmd
   // ---------------------------------------------------------------------------
 
   // Ready is high only while the input register is empty.
-  assert property (@(posedge clk) disable iff (rst) cmd_ready |-> ~in_valid);
+  assert property (@(posedge clk) disable iff (rst || $sampled(rst)) cmd_ready |-> ~in_valid);
 
   // A wrapping footprint never crosses both picture edges.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || $sampled(rst))
                    e1_valid & ~e1_q.ack & wrap |-> ~(first_below & last_above));
 
   // The footprint register holds until the splitter takes it.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || $sampled(rst))
                    ~rst & fp_valid & ~fp_ready |=> fp_valid & $stable(fp));
 
 endmodule

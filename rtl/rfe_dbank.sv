@@ -99,6 +99,6 @@ module rfe_dbank
   // ---------------------------------------------------------------------------
 
   // issue treats a claimed bank as busy
-  read_not_claimed: assert property (@(posedge clk) disable iff (rst) !(rd_en && claim));
+  read_not_claimed: assert property (@(posedge clk) disable iff (rst || $sampled(rst)) !(rd_en && claim));
 
 endmodule

@@ -151,11 +151,11 @@ module rfe_fill
   // Assertions
   // ---------------------------------------------------------------------------
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     count_next <= COUNT_W'(FILL_BUF));
 
   // claims only where a beat asked for the bank
-  a_claim_req: assert property (@(posedge clk) disable iff (rst)
+  a_claim_req: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     (bank_claim & ~bank_wr_req) == '0);
 
 endmodule

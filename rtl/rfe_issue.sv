@@ -263,24 +263,24 @@ module rfe_issue
   // Assertions
   // ---------------------------------------------------------------------------
 
-  a_no_read_claim: assert property (@(posedge clk) disable iff (rst)
+  a_no_read_claim: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     (bank_rd_en & bank_claim) == '0);
 
-  a_queue_room: assert property (@(posedge clk) disable iff (rst)
+  a_queue_room: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     push |-> (put != '0));
 
-  a_credits: assert property (@(posedge clk) disable iff (rst)
+  a_credits: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     credits <= CREDIT_W'(OUT_CREDITS));
 
   // a two-slot row issues its slots back to back, in order
-  a_slot_order: assert property (@(posedge clk) disable iff (rst)
+  a_slot_order: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     go |-> (head.slot == second_pending));
 
   // a ready new slot is never stalled while the queue has room
-  a_ready_enters: assert property (@(posedge clk) disable iff (rst)
+  a_ready_enters: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     (c_valid && ns_ready && !q_full) |-> ns_valid);
 
-  a_ready_wait: assert property (@(posedge clk) disable iff (rst)
+  a_ready_wait: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     ns_valid |-> (ns_ready == (ns_wait == '0)));
 
 endmodule

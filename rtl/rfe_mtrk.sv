@@ -388,16 +388,16 @@ module rfe_mtrk
   // ---------------------------------------------------------------------------
 
   // each beat of a live entry written exactly once
-  a_beat_once: assert property (@(posedge clk) disable iff (rst)
+  a_beat_once: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     wr_fire |-> ent_valid[wr_id] && ent_sent[wr_id] && !ent_beats[wr_id][wr_beat]);
 
-  a_mq_room: assert property (@(posedge clk) disable iff (rst)
+  a_mq_room: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     ns_valid |-> (mq_count_taken <= (TRK_W+1)'(TRK_ENTRIES)));
 
   // no second miss for a tile that is pending
   for (genvar i = 0; i < TRK_ENTRIES; i++) begin : g_dup
     for (genvar j = i + 1; j < TRK_ENTRIES; j++) begin : g_pair
-      a_no_dup: assert property (@(posedge clk) disable iff (rst)
+      a_no_dup: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
         !(ent_valid[i] && ent_valid[j] && (ent_bank[i] == ent_bank[j]) &&
           (ent_set[i] == ent_set[j]) && (ent_tag[i] == ent_tag[j])));
     end

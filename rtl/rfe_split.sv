@@ -489,15 +489,15 @@ module rfe_split
   // ---------------------------------------------------------------------------
 
   // lk holds while the tag lookup stalls
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || $sampled(rst))
                    ~rst & lk_valid & ~lk_ready |=> lk_valid & $stable(lk));
 
   // every freed entry was in use
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || $sampled(rst))
                    map_free |-> map_count != '0);
 
   // a single piece spans at most three tiles, two pieces at most two each
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || $sampled(rst))
                    fp_take & ~fp.ack |-> (fp.piece1 ? (span0 <= 2'd1) & (span1 <= 2'd1)
                                                     : (span0 <= 2'd2)));
 

@@ -276,10 +276,10 @@ module rfe_tag
   // Assertions
   // ---------------------------------------------------------------------------
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (rst)
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     cpl_valid |-> !valid_q[cpl_bank][cpl_set][cpl_way]);
 
-  a_inval_idle: assert property (@(posedge clk) disable iff (rst)
+  a_inval_idle: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     cache_inval |-> idle);
 
 endmodule

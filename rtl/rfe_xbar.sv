@@ -247,11 +247,11 @@ module rfe_xbar
   // ---------------------------------------------------------------------------
 
   // an acknowledgement is one slot
-  ack_one_slot: assert property (@(posedge clk) disable iff (rst)
+  ack_one_slot: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     iss6.valid && iss6.ack |-> iss6.last_slot && !iss6.slot);
 
   // a row has at most two slots
-  second_slot_last: assert property (@(posedge clk) disable iff (rst)
+  second_slot_last: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     iss6.valid && iss6.slot |-> iss6.last_slot);
 
 endmodule
