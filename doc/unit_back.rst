@@ -268,7 +268,11 @@ cycle: the slot behind the head when the head issues, otherwise the head. It
 counts only when that slot is ready. A slot that waits for a fill never keeps
 the fill off its bank, which would deadlock. The lookup in stage B is not
 counted, so a fill can claim a bank that it reads one cycle later; it then
-waits one cycle.
+waits one cycle. The same holds for the second half of a two-slot row while
+it is still in stage B, so in the base design a claim can fall between a
+row's two slots. The second slot then waits while its bank is claimed, and
+no other row issues meanwhile (test ``eco_claim``; with the base claim rule
+the random test showed 66 such claims at seed 1, every row correct).
 
 3.4 Credits
 -----------
@@ -398,9 +402,14 @@ dr8        tile 64, then tile 32, then 23 rows reading tiles 63, 64 and 0
            (width 1040; 64 and 0 share bank and set)
 reset      reset for 4 cycles with misses outstanding; the fabric then returns
            the old beats, and 30 commands follow
+eco_claim  the claim rule of ECO 1 (a beat that has waited four cycles claims
+           regardless of next use) on 60 random commands, then the DR-2 row
+           (width 1040, x = -19) with an aged claim on bank 0 right after the
+           first slot; checks that the second slot waits and that no bank is
+           read and claimed in one cycle
 ========== =====================================================================
 
-Six tests at seeds 1 to 6 pass in the four-state simulator, and at seeds 1
+Seven tests at seeds 1 to 6 pass in the four-state simulator, and at seeds 1
 to 4 in Verilator. The warm stream figures of both simulators are given in
 the table below (func mode, 1 slot per cycle is the limit).
 
