@@ -225,11 +225,11 @@ module rfe_out
   // ---------------------------------------------------------------------------
 
   // issue spends a credit for every row, so the FIFO is never written full
-  fifo_not_full: assert property (@(posedge clk) disable iff (rst) !(fifo_push && fifo_full));
+  fifo_not_full: assert property (@(posedge clk) disable iff (rst || $sampled(rst)) !(fifo_push && fifo_full));
 
   // Nothing comes between the two slots of a row. A gap between them is
   // harmless: the row register holds the first slot until the last arrives.
-  nothing_between_slots: assert property (@(posedge clk) disable iff (rst)
+  nothing_between_slots: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     part_valid && xo_valid |-> xo_last);
 
 endmodule
