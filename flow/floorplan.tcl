@@ -146,6 +146,20 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 set banks_east [expr {$core_x0 + $west_strip + 4 * $pair_width}]
 
+# Pin channels: each bank's two macros turn some 340 M4 pins into its 10 um
+# channel. Filled by global placement, the channels overflowed in global
+# routing where the pins leave the 256x128 (banks 6 and 7). A soft blockage
+# over each channel, the height of the 256x128, keeps global placement out;
+# repair and legalisation still put the macros' hold buffers there. A cap on
+# density is no choice here: the channel's taps and end caps would stand
+# under it.
+for {set bank 0} {$bank < 8} {incr bank} {
+  set low_box  [[lindex $data_low $bank] getBBox]
+  set high_box [[lindex $data_high $bank] getBBox]
+  create_blockage -soft \
+    -region [list [dbu [$low_box xMax]] [dbu [$low_box yMin]] [dbu [$high_box xMin]] [dbu [$low_box yMax]]]
+}
+
 # Tag banks: north-east corner, two rows of facing pairs, row 0 (parity 0)
 # flush with the north edge. Tag t serves bank t. Each pair's channel opens
 # south, towards tag lookup and the miss tracker.

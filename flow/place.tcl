@@ -18,9 +18,12 @@ set_dont_use *_ASAP7_75t_SL
 # -----------------------------------------------------------------------------
 
 # Timing-driven with ideal clocks. A density of 0.6 leaves the channels room
-# for the hold buffers of the macro inputs and for the clock tree.
+# for the hold buffers of the macro inputs and for the clock tree. Routability
+# in full: at that density the crossbar, whose cells carry the 640 bits
+# between the banks and the output stage, left one-track overflows in global
+# routing; the placer now swells cells where its routes crowd.
 set place_density 0.60
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # -----------------------------------------------------------------------------
 # Spare cells and scan chains
@@ -40,7 +43,7 @@ set chains [stitch_scan_chains $block 8]
 buffer_ports -inputs -outputs
 
 # Again from the placed state, with the chains and spares in.
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 
 # -----------------------------------------------------------------------------
 # Repair and legalisation
