@@ -87,13 +87,15 @@ foreach net [$block getNets] {
         lassign [$shape getViaXY] via_x via_y
         foreach box [[$shape getTechVia] getBoxes] {
           lappend boxes [[$box getTechLayer] getName] \
-            [expr {$via_x + [$box xMin]}] [expr {$via_x + [$box xMax]}]
+            [expr {$via_x + [$box xMin]}] [expr {$via_x + [$box xMax]}] via
         }
       } else {
-        lappend boxes [[$shape getTechLayer] getName] [$shape xMin] [$shape xMax]
+        lappend boxes [[$shape getTechLayer] getName] [$shape xMin] [$shape xMax] wire
       }
-      foreach {layer x_low x_high} $boxes {
-        if {$layer in {M1 M8 M9 Pad}} {
+      # A via's M1 enclosure is the access to a cell's M1 pin; M1 wires are
+      # signal routing.
+      foreach {layer x_low x_high kind} $boxes {
+        if {$layer in {M8 M9 Pad} || ($layer eq "M1" && $kind eq "wire")} {
           if {$off_layers < 5} {
             check_fail "[$net getName] has a signal shape on $layer"
           }
@@ -152,7 +154,7 @@ foreach net [$block getNets] {
 
 foreach {count text} [list $on_reserved "signal shapes on reserved M7 tracks" \
                            $supply_on_reserved "of $supply_m7 M7 supply shapes on reserved tracks" \
-                           $off_layers "signal shapes on M1, M8 or M9"] {
+                           $off_layers "signal wires on M1, or shapes on M8 or M9"] {
   if {$count == 0} {
     check_pass "0 $text"
   } else {

@@ -3,7 +3,11 @@
 # -----------------------------------------------------------------------------
 
 # Run as: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd png=FILE
+# [-rd markers=FILE]: markers draws in orange each box of a report that
+# global routing wrote ("bbox = (x1, y1) - (x2, y2)", in um).
 import os
+import re
+
 import pya
 
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -48,12 +52,16 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Cells and macros in grey (not the die), the block's pins in red
+# Cells and macros in grey (not the die, nor the fillers, which would cover
+# a finished block), the block's pins in red
 view.clear_layers()
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.name == "OUTLINE":
         top.shapes(index).clear()
+        for cell in layout.each_cell():
+            if cell.name.startswith("FILLER"):
+                cell.shapes(index).clear()
         colour = 0x808080
     elif info.name in ("M4.PIN", "M5.PIN"):
         for cell in layout.each_cell():
@@ -66,6 +74,23 @@ for index in layout.layer_indexes():
     props.source = f"{info.layer}/{info.datatype}@1"
     props.frame_color = colour
     props.fill_color = colour
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
+
+# Report boxes, on a layer of their own in the top cell
+marker_file = globals().get("markers", "")
+if marker_file:
+    marker_layer = layout.layer(pya.LayerInfo(1000, 0, "MARKERS"))
+    number = r"([-0-9.]+)"
+    box_pattern = r"bbox = \(%s, %s\) - \(%s, %s\)" % (number, number, number, number)
+    with open(marker_file) as report:
+        for match in re.finditer(box_pattern, report.read()):
+            x1, y1, x2, y2 = (float(value) for value in match.groups())
+            top.shapes(marker_layer).insert(pya.DBox(x1, y1, x2, y2).enlarged(1.0, 1.0))
+    props = pya.LayerPropertiesNode()
+    props.source = "1000/0@1"
+    props.frame_color = 0xff8000
+    props.fill_color = 0xff8000
     props.dither_pattern = 0
     view.insert_layer(view.end_layers(), props)
 
