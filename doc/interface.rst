@@ -57,7 +57,10 @@ samples it low to the first edge that samples it high.
   fabric. A fill beat whose ``fill_id`` names a free tracker entry is accepted
   and dropped, so that a late beat cannot hang the link.
 - The first command can be sent on the second edge after the reset ends, when
-  ``cmd_ready`` is high.
+  ``cmd_ready`` is high. ``fill_ready`` rises on the same edge. A beat is
+  checked against the tracker in the cycle after it is accepted, which is
+  before any command accepted after the reset can allocate an entry, so a beat
+  held on the link through the reset is dropped.
 
 3. Command link
 ===============
@@ -220,7 +223,10 @@ Bits        Field     Meaning
 The fabric answers each miss with exactly four beats, one for each line, with
 ``fill_id`` = entry and ``fill_beat`` = line, in any order. Beats of different
 misses may interleave in any order. A beat is sent only after its miss has been
-transferred. Entry numbers are reused once a fill is complete.
+transferred. Entry numbers are reused once a fill is complete. A bank writes
+at most one beat in every two cycles, so a fill takes at least eight cycles at
+its bank, and ``fill_ready`` falls while the four-beat buffer cannot take the
+beats that may be in flight.
 
 8. Shared resources
 ===================

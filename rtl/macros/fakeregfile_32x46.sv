@@ -3,9 +3,10 @@
 // -----------------------------------------------------------------------------
 
 // Pins follow the kit's LEF. The read is registered on rclk. A read of an
-// address that is written on the same edge returns X, and so does an edge
-// without ren_in, so that a result used when it is not valid shows in a
-// four-state simulation. The write honours wmask_in bit by bit.
+// address that is written on the same edge returns X in the written bits and
+// the stored value in the others; an edge without ren_in returns X. A result
+// used when it is not valid then shows in a four-state simulation. The write
+// honours wmask_in bit by bit.
 module fakeregfile_32x46 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -30,7 +31,7 @@ module fakeregfile_32x46 (
     if (!ren_in) begin
       rdata_out <= 'x;
     end else if (wen_in && (raddr_in == waddr_in)) begin
-      rdata_out <= 'x;
+      rdata_out <= (mem[raddr_in] & ~wmask_in) | ({46{1'bx}} & wmask_in);
     end else begin
       rdata_out <= mem[raddr_in];
     end
