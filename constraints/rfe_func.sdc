@@ -26,6 +26,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # its functional enable, and every scan flop captures on D.
 set_case_analysis 0 [get_ports scan_en]
 
+# With scan_en at 0 the chain inputs reach only the SI pins of the first flop
+# in each chain, which the scan mux leaves unselected, so their value is never
+# captured. The kit's scan flops keep one SI check that no case analysis on SE
+# turns off, and an input with no clock would leave it unconstrained. Held
+# constant here, the inputs remove just those eight checks; the specification
+# gives them a budget in shift alone.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
 # -----------------------------------------------------------------------------
 # Drivers, loads and derates
 # -----------------------------------------------------------------------------
@@ -76,9 +84,14 @@ set_input_delay {*}$outside -min 0 [get_ports miss_ready]
 set_output_delay {*}$outside -max 470 [get_ports {miss_valid miss_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {miss_valid miss_data[*]}]
 
-# scan, south: the chain ends have no functional budget. They take the north
-# edge's 380 ps, so that their paths stay timed without an exception.
-set_input_delay {*}$outside -max 380 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 380 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# scan, south: func gives the chain outputs no budget. They are tied low until
+# the flops become scan flops after the floorplan, and have no path till then.
+# From the swap on they carry the last flop of each chain, which nothing
+# outside samples in func. One period from the flop's clock pin bounds them,
+# so that check_setup finds every output timed.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]]} {
+    set_max_delay 943 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+
+    # No register beyond the chain outputs captures them in func: no hold check.
+    set_false_path -hold -to [get_ports {scan_out[*]}]
+}
