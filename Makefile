@@ -16,8 +16,8 @@ BENCH  := $(BUILD)/bench
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: ci bench signoff-bench synth equiv signoff-early signoff-early-place signoff \
-        floorplan place cts route finish clean FORCE
+.PHONY: ci bench signoff-bench synth equiv equiv-place signoff-early signoff-early-place \
+        signoff layout-checks layout-check-cases floorplan place cts route finish clean FORCE
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -40,10 +40,16 @@ FORCE:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: bench signoff-bench synth equiv signoff-early
+# Bench and sign-off's function checks, synthesis and its proof, then the
+# flow through global placement, its layout checks, the early sign-off on the
+# placed DEF and the proof of the placed netlist. The place stage fails on an
+# unconstrained endpoint, an illegal cell or macro and an open supply; the
+# early sign-off fails on a constraint that matches nothing.
+ci: bench signoff-bench synth equiv signoff-early place layout-checks layout-check-cases \
+    signoff-early-place equiv-place
 
 signoff-bench:
-	signoff run signoff/rfe.toml --only lock,design,bench
+	signoff run signoff/rfe.toml -j $(THREADS) --only lock,design,bench
 
 # -----------------------------------------------------------------------------
 # Bench
@@ -139,6 +145,33 @@ equiv: $(SYN)/rfe.v
 	$(call equiv_check,$$folder)
 	tail -n 3 $$folder/run.log
 
+# The placed netlist against the RTL. Its chains are stitched, so scan_out,
+# which the RTL ties low, is taken off the reference and off a copy of the
+# netlist.
+$(LAYOUT)/place.v.sha256: $(LAYOUT)/place.def FORCE
+	$(call stamp,$(LAYOUT)/place.def scripts/scan_netlist.tcl,scan_netlist)
+
+$(LAYOUT)/place.v: $(LAYOUT)/place.v.sha256
+	BUILD=$(LAYOUT) DEF=$(LAYOUT)/place.def NETLIST=$@ openroad -no_init -exit scripts/scan_netlist.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+
+equiv-place: $(LAYOUT)/place.v $(SYN)/rfe.v
+	mkdir -p $(BUILD)/equiv-place
+	folder=$$(realpath $(BUILD)/equiv-place)
+	rm -rf $$folder/in
+	mkdir -p $$folder/in
+	$(call equiv_reference,$$folder/in/ref.v,$(RTL),scan_out)
+	perl -0777 -pe 's/\A(.*?\);)/$$1 =~ s{,\s*scan_out\)}{)}r =~ s{\bscan_out,\s*}{}r/se;
+	                s/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' $(LAYOUT)/place.v > $$folder/in/net.v
+	if grep -q -e '^ output .*scan_out' -e '^module rfe (.*scan_out' $$folder/in/net.v; then
+	    echo "scan_out is still a port of $$folder/in/net.v"
+	    exit 1
+	fi
+	cp -r $(SYN)/stages $$folder/in/stages
+	$(call equiv_job,$$folder,scan)
+	$(call equiv_check,$$folder)
+	tail -n 3 $$folder/run.log
+
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
@@ -151,10 +184,16 @@ STAGES      := floorplan place cts route finish
 FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*)) $(wildcard scripts/*.tcl)
 CONSTRAINTS := constraints/rfe_func.sdc constraints/rfe_shift.sdc
 
+# From RTL freeze the outline is fixed: make CORE_UNITS=N gives the floorplan
+# its unit count. The value counts in every stage's stamp.
+ifneq ($(CORE_UNITS),)
+export CORE_UNITS
+endif
+
 # $(call layout_rule,STAGE,INPUT)
 define layout_rule
 $(LAYOUT)/$(1).odb.sha256: $(2) FORCE
-	$$(call stamp,$(2) flow/$(1).tcl $$(FLOW_SHARED) $$(CONSTRAINTS),layout $(1))
+	$$(call stamp,$(2) flow/$(1).tcl $$(FLOW_SHARED) $$(CONSTRAINTS),layout $(1) CORE_UNITS=$$(CORE_UNITS))
 
 $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).odb.sha256
 	$$(call layout_stage,$(1),$(LAYOUT))
@@ -178,7 +217,7 @@ $(eval $(call layout_rule,finish,$(LAYOUT)/route.odb))
 
 # Constraints, checks of the modes and exceptions on the synthesized netlist
 signoff-early: $(SYN)/rfe.v
-	signoff run signoff/rfe.toml --early $(SYN)/rfe.v --out $(BUILD)/signoff-early-syn
+	signoff run signoff/rfe.toml -j $(THREADS) --early $(SYN)/rfe.v --out $(BUILD)/signoff-early-syn
 
 $(LAYOUT)/place.def.sha256: $(LAYOUT)/place.odb FORCE
 	$(call stamp,$(LAYOUT)/place.odb,odb_to_def)
@@ -188,7 +227,15 @@ $(LAYOUT)/place.def: $(LAYOUT)/place.def.sha256
 
 # The same, and the taps, on the placed database
 signoff-early-place: $(LAYOUT)/place.def
-	signoff run signoff/rfe.toml --early $(LAYOUT)/place.def --out $(BUILD)/signoff-early-place
+	signoff run signoff/rfe.toml -j $(THREADS) --early $(LAYOUT)/place.def --out $(BUILD)/signoff-early-place
+
+# Floorplan and scan targets held on the placed DEF, and each of those checks
+# seen to reject its bad input under tests/cases/
+layout-checks: $(LAYOUT)/place.def
+	scripts/check_layout.sh $(LAYOUT)/place.def
+
+layout-check-cases:
+	scripts/check_cases.sh
 
 signoff: finish
 	signoff run signoff/rfe.toml
@@ -226,4 +273,4 @@ xcheck:
 # -----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(SYN) $(LAYOUT) $(BENCH) $(BUILD)/equiv $(BUILD)/signoff-early-syn $(BUILD)/signoff-early-place
+	rm -rf $(SYN) $(LAYOUT) $(BENCH) $(BUILD)/equiv $(BUILD)/equiv-place $(BUILD)/signoff-early-syn $(BUILD)/signoff-early-place
