@@ -155,7 +155,8 @@ module rfe_tb;
   // fabric settings
   int              fab_lat_min;
   int              fab_lat_max;
-  int              fab_order;        // 0 lines 0-3, 1 lines 3-0, 2 random, 3 either 0-3 or 3-0
+  int              fab_order;        // 0 lines 0-3, 1 lines 3-0, 2 random, 3 either 0-3 or 3-0, 4 fab_lines
+  int              fab_lines[4];     // line order of fab_order 4
   int              fab_pick;         // 0 oldest ready beat, 1 any ready beat
   int              fab_gap_pct;      // chance of a cycle without an offer
   bit              fab_pause;        // no beat is offered
@@ -181,11 +182,14 @@ module rfe_tb;
   int              miss_count;
   int              stale_taken;
   bit              no_miss_expected;
+  int              misses_of[int];    // misses by tile key, cleared by the directed cases
 
   // reset and handshake history
   bit              reset_seen;
   bit              rst_prev1;
   bit              rst_prev2;
+  bit              fill_opened;       // fill_ready seen high since the last reset
+  bit              cmd_opened;        // cmd_ready seen high since the last reset
   bit              row_held;
   bit [ROW_W-1:0]  row_held_data;
   bit [SB_W-1:0]   row_held_sb;
@@ -361,6 +365,11 @@ module rfe_tb;
       end
     end
     miss_count++;
+    if (misses_of.exists(key)) begin
+      misses_of[key]++;
+    end else begin
+      misses_of[key] = 1;
+    end
     if (trace) begin
       $display("TRACE cycle %0d: miss entry %0d for %s", cycle, entry, tile_text(key));
     end
@@ -417,7 +426,11 @@ module rfe_tb;
       order = urand(0, 1);
     end
     for (int i = 0; i < 4; i++) begin
-      lines[i] = (order == 1) ? 3 - i : i;
+      if (order == 4) begin
+        lines[i] = fab_lines[i];
+      end else begin
+        lines[i] = (order == 1) ? 3 - i : i;
+      end
     end
     if (order == 2) begin
       for (int i = 3; i > 0; i--) begin
@@ -445,6 +458,11 @@ module rfe_tb;
 
   task automatic on_fill();
     int entry;
+    if (trace && offered.stale) begin
+      $display("TRACE cycle %0d: fill entry %0d beat %0d, stale", cycle, offered.entry, offered.beat);
+    end else if (trace) begin
+      $display("TRACE cycle %0d: fill entry %0d beat %0d", cycle, offered.entry, offered.beat);
+    end
     if (offered.stale) begin
       stale_taken++;
       return;
@@ -499,6 +517,8 @@ module rfe_tb;
     end
     busy_count = 0;
     offered.stale = 1;
+    fill_opened = 0;
+    cmd_opened  = 0;
     if (fab_stale) begin
       foreach (beats[i]) begin
         beats[i].stale = 1;
@@ -561,6 +581,18 @@ module rfe_tb;
         $display("TRACE cycle %0d: core_rst_n sampled low", cycle);
       end
     end else begin
+      // M1: fill_ready high no later than cmd_ready after a reset, so that a
+      // beat held through the reset is dropped before any entry is allocated
+      if (reset_seen && !cmd_opened && cmd_ready === 1'b1) begin
+        cmd_opened = 1;
+        if (!fill_opened && fill_ready !== 1'b1) begin
+          fail(where_head(), "cmd_ready rose before fill_ready after reset (rule M1)");
+        end
+      end
+      if (fill_ready === 1'b1) begin
+        fill_opened = 1;
+      end
+
       // command link
       if (cmd_valid && cmd_ready === 1'b1) begin
         on_accept(cmd_data);
@@ -916,6 +948,86 @@ module rfe_tb;
     end
   endtask
 
+  // CE-3 tag_write_other_way (tests/cases/tag_write_other_way.txt). Width
+  // 1040: each row of command 2 reads tiles 63 and 64 in its first half and
+  // tile 0 in its second; 64 and 0 share bank column 0 and set 0. The
+  // allocation of tile 0 writes one way of the set at the edge that moves the
+  // next row's lookup of tile 64, resident in the other way, into the
+  // compare's stage. Pass 0 has tile 64
+  // in way 0; pass 1 loads tile 32 first, so that tile 64 sits in way 1 and
+  // tile 0 evicts 32. A refetch of a resident tile is allowed and counted; a
+  // duplicate outstanding miss fails in on_miss.
+  task automatic case_tag_write_other_way();
+    int misses_before;
+    int refetches;
+
+    links_default();
+    fab_lat_min = 20;
+    fab_lat_max = 20;
+    fab_order   = 4;
+    fab_lines   = '{2, 0, 3, 1};
+    fab_pick    = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      send_desc(0, 130, 8, 130);
+      if (pass == 1) begin
+        send_mc(515, 3, 0, 0, 0, 0, 0, 0);
+        wait_idle();
+      end
+      send_mc(1027, 3, 0, 0, 0, 0, 0, 0);
+      wait_idle();
+
+      misses_of.delete();
+      misses_before = miss_count;
+      send_mc(0, 3, 15, 0, -16, 0, 0, 0);
+      wait_idle();
+      refetches = count_refetches('{tile_key(0, 0, 64, 0), tile_key(0, 0, 64, 1)});
+      $display("CASE tag_write_other_way: tile 64 in way %0d: misses %0d, resident tiles fetched again %0d (tile 64: %0d)",
+               pass, miss_count - misses_before, refetches, misses_of_tile(64, 0) + misses_of_tile(64, 1));
+    end
+
+    // The write at the edge of the read. Tiles (64, 0) and (64, 1) take way 0
+    // and tile (0, 0) way 1 of set 0. Command 3 hits tile (0, 0) in rows 0-6
+    // and allocates tile (0, 1) into way 1 in its last row (row 7, y = 4).
+    // Command 4 looks up tile (64, 1) in rows 0 and 1, one and two lookups
+    // behind that allocation.
+    send_desc(0, 130, 8, 130);
+    send_mc(1027, 3, 0, 0, 0, 0, 0, 0);
+    send_mc(3, 0, 0, 0, 0, -4, 0, 0);
+    wait_idle();
+    misses_of.delete();
+    misses_before = miss_count;
+    send_mc(3, 0, 0, 0, 0, 0, 0, 0);
+    send_mc(1027, 7, 0, 0, 0, 0, 0, 0);
+    wait_idle();
+    refetches = count_refetches('{tile_key(0, 0, 64, 0), tile_key(0, 0, 64, 1), tile_key(0, 0, 0, 0)});
+    $display("CASE tag_write_other_way: write at the read edge: misses %0d, resident tiles fetched again %0d (tile 64: %0d)",
+             miss_count - misses_before, refetches, misses_of_tile(64, 1));
+  endtask
+
+  function automatic int misses_of_tile(input int tile_x, input int tile_y);
+    int key;
+    key = tile_key(0, 0, tile_x, tile_y);
+    return misses_of.exists(key) ? misses_of[key] : 0;
+  endfunction
+
+  // Misses in misses_of beyond the first of each tile, and every miss of a
+  // tile that was resident at the start
+  function automatic int count_refetches(input int resident[$]);
+    int total;
+    bit was_resident;
+    total = 0;
+    foreach (misses_of[key]) begin
+      was_resident = 0;
+      foreach (resident[i]) begin
+        if (resident[i] == key) begin
+          was_resident = 1;
+        end
+      end
+      total += was_resident ? misses_of[key] : misses_of[key] - 1;
+    end
+    return total;
+  endfunction
+
   // Plain and padded ERP: DR-1, DR-2 and DR-8, cold then warm
   task automatic run_wrap();
     // DR-1 width 4000: tiles 248 (lanes 0-2), 249 (3-18), 0 (19-22)
@@ -1012,6 +1124,8 @@ module rfe_tb;
       send_mc(316, 150, 15, 15, 40, 30, slot, 0);
     end
     wait_idle();
+
+    case_tag_write_other_way();
   endtask
 
   // Subpictures: bounds, first match, no wrap, layout changes
@@ -1118,6 +1232,75 @@ module rfe_tb;
     wait_idle();
   endtask
 
+  // Waits until the engine and the fabric are idle, and fails when work is
+  // still pending 'bound' cycles after the call
+  task automatic wait_case(input string name, input int bound);
+    int start;
+    start = cycle;
+    while (!idle() && cycle - start <= bound) begin
+      @(negedge core_clk);
+    end
+    if (!idle()) begin
+      fail(where_head(), $sformatf("case %s: watchdog: %0d rows still expected %0d cycles after the commands were queued",
+                                   name, expected.size(), bound));
+    end
+    wait_idle();
+  endtask
+
+  // Fails when the last row of command 'last' left more than 'bound' cycles
+  // after command 'first' was accepted
+  task automatic check_case_span(input string name, input int first, input int last,
+                                 input int last_row, input int bound);
+    int span;
+    if (!last_row_cycle.exists(last) || !accept_cycle.exists(first)) begin
+      fail($sformatf("command %0d row %0d lane -", last, last_row),
+           $sformatf("case %s: command or last row not seen", name));
+      return;
+    end
+    span = last_row_cycle[last] - accept_cycle[first];
+    $display("CASE %s: last row %0d cycles after command %0d, bound %0d", name, span, first, bound);
+    if (span > bound) begin
+      fail($sformatf("command %0d row %0d lane -", last, last_row),
+           $sformatf("case %s: last row %0d cycles after command %0d, bound %0d", name, span, first,
+                     bound));
+    end
+  endtask
+
+  // CE-2 fill_claim_waiting_head (tests/cases/fill_claim_waiting_head.txt).
+  // The head row waits on its own fill while rows behind it keep arriving; a
+  // head that waits must not keep the fill off its bank. Zero-latency fabric,
+  // beats back to back and held while fill_ready is low, row_ready high.
+  task automatic case_fill_claim_waiting_head();
+    int first;
+
+    links_default();
+    fab_lat_min = 0;
+    fab_lat_max = 0;
+    fab_order   = 0;
+    fab_pick    = 0;
+
+    // as the model's trace: tiles (0, 0) and (0, 1) cold, the same command behind
+    send_desc(0, 100, 8, 0);
+    wait_idle();
+    first = accepted;
+    send_mc(3, 3, 0, 0, 0, 0, 0, 0);
+    send_mc(3, 3, 0, 0, 0, 0, 0, 0);
+    wait_case("fill_claim_waiting_head", 200);
+    check_case_span("fill_claim_waiting_head", first, first + 1, 7, 200);
+
+    // the head misses tile 8 in banks 0 and 4 while six commands that hit
+    // tiles 4 and 0 in the same banks queue up behind it
+    send_mc(67, 3, 0, 0, 0, 0, 0, 0);
+    wait_idle();
+    first = accepted;
+    send_mc(131, 3, 0, 0, 0, 0, 0, 0);
+    for (int i = 0; i < 6; i++) begin
+      send_mc((i % 2 == 0) ? 67 : 3, 3, 0, 0, 0, 0, 0, 0);
+    end
+    wait_case("fill_claim_waiting_head behind hits", 200);
+    check_case_span("fill_claim_waiting_head behind hits", first, first + 6, 7, 200);
+  endtask
+
   // DR-3: cold misses under zero-latency and delayed fabrics, both beat orders
   task automatic run_cold();
     send_desc(0, 240, 136, 0);
@@ -1165,6 +1348,8 @@ module rfe_tb;
       send_random_mc(0, urand(0, 1), 0, 900, 0, 500, 20);
     end
     wait_idle();
+
+    case_fill_claim_waiting_head();
   endtask
 
   // More than eight tiles missing: tracker full, long fabric latency
@@ -1325,6 +1510,122 @@ module rfe_tb;
     fab_stale = 0;
   endtask
 
+  // CE-1 reset_stale_beat (tests/cases/reset_stale_beat.txt). Command 1
+  // misses tiles (0, 0) and (0, 1); beats 0 and 2 of the first miss are
+  // written, then beat 1 of the second miss is offered in the first cycle of a
+  // 4-cycle reset and held until it transfers. The fabric drops both misses.
+  // After the reset command 2 misses tiles (16, 0) and (16, 1), in the same
+  // banks and set, and one of its misses takes the held beat's entry: a beat
+  // counted for that entry would leave a line of the new tile unwritten.
+  task automatic case_reset_stale_beat();
+    beat_t held;
+    int    first_entry;
+    int    held_entry;
+    int    misses_at_reset;
+    int    stale_before;
+    int    wait_count;
+    bit    held_found;
+    bit    entry_reused;
+
+    links_default();
+    fab_lat_min = 0;
+    fab_lat_max = 0;
+    fab_order   = 0;
+    fab_pick    = 0;
+    send_desc(0, 100, 8, 0);
+    wait_idle();
+
+    // command 1: both misses out, no beat offered yet
+    fab_pause = 1;
+    send_mc(3, 3, 0, 0, 0, 0, 0, 0);
+    wait_count = 0;
+    while (busy_count < 2 && wait_count < 200) begin
+      @(negedge core_clk);
+      wait_count++;
+    end
+    if (!outstanding.exists(tile_key(0, 0, 0, 0)) || !outstanding.exists(tile_key(0, 0, 0, 1))) begin
+      fail(where_head(), "case reset_stale_beat: the two misses of command 1 did not leave");
+      fab_pause = 0;
+      wait_idle();
+      return;
+    end
+    first_entry = outstanding[tile_key(0, 0, 0, 0)];
+    held_entry  = outstanding[tile_key(0, 0, 0, 1)];
+
+    // beats 0 and 2 of the first miss only; beat 1 of the second is kept back
+    held_found = 0;
+    for (int i = beats.size() - 1; i >= 0; i--) begin
+      if (beats[i].entry == held_entry && beats[i].beat == 1) begin
+        held       = beats[i];
+        held_found = 1;
+      end
+      if (!(beats[i].entry == first_entry && (beats[i].beat == 0 || beats[i].beat == 2))) begin
+        beats.delete(i);
+      end
+    end
+    fab_pause = 0;
+    wait_count = 0;
+    while ((beats.size() > 0 || fill_valid) && wait_count < 200) begin
+      @(negedge core_clk);
+      wait_count++;
+    end
+    if (!held_found) begin
+      fail(where_head(), $sformatf("case reset_stale_beat: beat 1 of entry %0d not in the fabric", held_entry));
+    end
+    if (entry_left[first_entry] != 2) begin
+      fail(where_head(), $sformatf("case reset_stale_beat: %0d beats of entry %0d taken, expected 2",
+                                   4 - entry_left[first_entry], first_entry));
+    end
+
+    // reset: the held beat is offered at its first edge and stays there
+    stale_before = stale_taken;
+    held.ready   = 0;
+    beats.push_back(held);
+    fab_stale    = 1;
+    send(desc_word(0, 100, 8, 0, 1, take_id()));
+    core_rst_n   = 1'b0;
+    wait_cycles(4);
+    core_rst_n   = 1'b1;
+    if (!(fill_valid && offered.stale && offered.entry == held_entry && offered.beat == 1)) begin
+      fail(where_head(), "case reset_stale_beat: the held beat is not on the fill link at the end of reset");
+    end
+
+    // it transfers before any miss after the reset
+    misses_at_reset = miss_count;
+    wait_count      = 0;
+    while (stale_taken == stale_before && wait_count < 20) begin
+      @(negedge core_clk);
+      wait_count++;
+    end
+    if (stale_taken == stale_before) begin
+      fail(where_head(), "case reset_stale_beat: the held beat did not transfer within 20 cycles of the reset");
+    end
+    if (miss_count != misses_at_reset) begin
+      fail(where_head(), "case reset_stale_beat: a miss left before the held beat transferred");
+    end
+    fab_stale = 0;
+
+    // command 2: new tiles in the same banks and set, beats 3, 1, 0, 2
+    fab_order    = 4;
+    fab_lines    = '{3, 1, 0, 2};
+    entry_reused = 0;
+    send_mc(259, 3, 0, 0, 0, 0, 0, 0);
+    do begin
+      @(negedge core_clk);
+      if (entry_busy[held_entry]) begin
+        entry_reused = 1;
+      end
+    end while (!idle());
+    wait_cycles(4);
+    if (!entry_reused) begin
+      fail($sformatf("command %0d row - lane -", accepted - 1),
+           $sformatf("case reset_stale_beat not reached: no miss after the reset took entry %0d",
+                     held_entry));
+    end
+    $display("CASE reset_stale_beat: beat 1 of entry %0d held through reset, taken as fill_ready rose, entry reused by command %0d",
+             held_entry, accepted - 1);
+  endtask
+
   task automatic run_reset();
     int wait_count;
 
@@ -1392,6 +1693,8 @@ module rfe_tb;
     send_mc(600, 300, 15, 15, 0, 0, 0, 0);
     send_mc(700, 300, 15, 15, 0, 0, 0, 1);
     wait_idle();
+
+    case_reset_stale_beat();
   endtask
 
   // Second review, case 1: a slot reused for a new picture
@@ -1489,6 +1792,8 @@ module rfe_tb;
     reset_seen       = 0;
     rst_prev1        = 0;
     rst_prev2        = 0;
+    fill_opened      = 0;
+    cmd_opened       = 0;
     row_held         = 0;
     miss_held        = 0;
     offered.stale    = 1;
@@ -1496,6 +1801,9 @@ module rfe_tb;
       entry_busy[e] = 0;
       entry_left[e] = 0;
       entry_key[e]  = 0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      fab_lines[i] = i;
     end
     for (int i = 0; i < REF_SUBPICS; i++) begin
       subpic_written[i] = 0;
@@ -1505,6 +1813,7 @@ module rfe_tb;
     cmd_queue.delete();
     beats.delete();
     outstanding.delete();
+    misses_of.delete();
   endtask
 
   initial begin
