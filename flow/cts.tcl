@@ -187,9 +187,10 @@ repair_timing -setup
 
 # Hold in both modes at SS and FF, with 10 ps in hand for the difference
 # between this estimate and extraction. Every macro input needs 50 ps of
-# hold from its Liberty view, at each corner.
+# hold from its Liberty view, at each corner. Only the ends that miss the
+# margin are mended; the repair otherwise pads ends that meet it as well.
 set cells_before_hold [standard_cell_count $block]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -hold_missed_only
 set cells_after_hold [standard_cell_count $block]
 
 detailed_placement

@@ -52,7 +52,12 @@ set_opt_config -keep_reset_gates 1
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+
+# Hold margin of 5 ps: extraction read the worst hold up to 7 ps below
+# these estimates. Only the ends that miss it are mended: left to keep slack
+# in hand, the repair padded 1,308 ends that met it already. What extraction
+# still finds is mended after the detailed route.
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 tee -variable route_text {
   global_route -end_incremental -congestion_report_file $congestion_file
@@ -106,6 +111,16 @@ detailed_route \
   -top_routing_layer M7 \
   -output_drc $drc_file \
   -verbose 1
+finish_route
+
+# -----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# -----------------------------------------------------------------------------
+
+# Setup and hold on the routed wires, each round routed and extracted again
+# and undone if it loses. Hold as above: the ends that miss 2 ps, no others.
+set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
+repair_routed_timing -hold_margin 2 -hold_args {-hold_missed_only}
 set violations [finish_route]
 
 write_db [file join $build_dir route.odb]
@@ -123,10 +138,11 @@ set m7_status [catch {
 # Reports on extracted parasitics
 # -----------------------------------------------------------------------------
 
-set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
 extract_parasitics -for_timing
 
 set report [open $report_file a]
+puts $report ""
+puts $report "cells_routed       [standard_cell_count $block] (after repair on extracted wires)"
 puts $report ""
 puts $report "detailed route"
 puts $report "  violations       $violations"
