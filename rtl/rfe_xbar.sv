@@ -207,8 +207,12 @@ module rfe_xbar
   logic [LANES-1:0][SAMPLE_W-1:0] lane_data;
   logic [LANES-1:0]               lane_mask;
 
+  // With three reads a port number of 3 never comes from the map; it is
+  // folded onto the last port so that no select reads past the lines.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    assign lane_data[i] = lane8[i].zero ? '0 : line8[lane8[i].port][lane8[i].offset];
+    logic [1:0] port;
+    assign port         = (lane8[i].port > 2'(RFE_READS - 1)) ? 2'(RFE_READS - 1) : lane8[i].port;
+    assign lane_data[i] = lane8[i].zero ? '0 : line8[port][lane8[i].offset];
     assign lane_mask[i] = lane8[i].zero ? last8 : (lane8[i].slot == slot8);
   end
 

@@ -74,7 +74,7 @@ define equiv_job
     echo "verilog_design2_top: 'rfe'"
     echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(LIBERTY)))]"
     echo "mode: replace"
-    echo "golden_x: dont_care"
+    echo "golden_x: free"
     echo "reset: {core_rst_n: 0}"
     echo "reset_cycles: 2"
     echo "coarse_cells: true"
