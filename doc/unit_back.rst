@@ -68,15 +68,15 @@ the next edge. Two cases arise, as given in the table below.
 =============================================== ============================== ===============================================
 Write to the lookup's bank and set              Effect on the read             Handling
 =============================================== ============================== ===============================================
-at the edge that reads the set (E4)             the whole word is unknown      both ways untrusted (``b_coll``)
+at the edge that reads the set (E4)             the written way is unknown     the written way untrusted (``b_coll``)
 at the edge that moves the lookup to stage C    the written way has an old tag the written way untrusted
 =============================================== ============================== ===============================================
 
-An untrusted way never hits. The new tag is found in the tracker entry that
-wrote it (section 2.2). When the lookup matches no pending entry, it
-allocates, and this can fetch a tile that the untrusted way still holds. The
-copy is a second fill of the same line data, so rows stay correct; only the
-fabric sees an extra miss (section 6).
+An untrusted way never hits, and the other way of the set is read as stored
+(the tag macro returns the unwritten half of a word unchanged). The new tag is
+found in the tracker entry that wrote it (section 2.2). A tile that the
+written way held has been evicted, so a lookup of it allocates again; no tile
+is ever held in both ways of a set.
 
 1.4 Stall
 ---------
@@ -340,9 +340,10 @@ E7     valid and replacement bits change for the decision of E5-E6
 
 The following behaviour is by design and is covered by the unit bench.
 
-- An untrusted tag read can fetch a resident tile again (section 1.3). The
-  unit bench counts it: 2 to 23 of 411 to 585 misses (at most 4.1%) in the
-  random and zero tests at seeds 1 to 6 (Verilator).
+- A lookup of a tile whose way is being replaced allocates it again (section
+  1.3). The unit bench counts these as misses of resident tiles: 2 to 10 of
+  411 to 585 misses in the random test at seeds 1 to 3 (Verilator, after the
+  written way alone became untrusted).
 - The fill path writes one beat every two cycles, and the miss link carries
   one miss every two cycles.
 - ``bank_next_use`` does not count the lookup in stage B (section 3.3).

@@ -101,13 +101,15 @@ module rfe_tag
   // Stage B: compare on the macro output
   // ---------------------------------------------------------------------------
 
-  // Bank written at the edge that read stage B's sets: that read is unknown.
+  // Bank written at the edge that read stage B's sets: the written way of
+  // that read is unknown, the other way reads as stored.
   logic [BANKS-1:0]              wrote_q;
   logic [BANKS-1:0][SET_W-1:0]   wrote_set_q;
+  logic [BANKS-1:0]              wrote_way_q;
 
   logic [BANKS-1:0][WAYS-1:0]        bank_eq;
   logic [BANK_COLS-1:0][WAYS-1:0]    b_eq;
-  logic [BANK_COLS-1:0]              b_coll;
+  logic [BANK_COLS-1:0][WAYS-1:0]    b_coll;
   logic [BANK_COLS-1:0][SET_W-1:0]   b_set;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_cmp
@@ -124,15 +126,18 @@ module rfe_tag
     assign bank      = {b_lk.tile_y[0], 2'(c)};
     assign b_set[c]  = tile_set(b_lk.tile_x[c], b_lk.tile_y);
     assign b_eq[c]   = bank_eq[bank];
-    assign b_coll[c] = wrote_q[bank] & (wrote_set_q[bank] == b_set[c]);
+    for (genvar w = 0; w < WAYS; w++) begin : g_way
+      assign b_coll[c][w] = wrote_q[bank] & (wrote_set_q[bank] == b_set[c]) &
+                            (wrote_way_q[bank] == 1'(w));
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Stage C register (E5): hit bits and untrusted ways
   // ---------------------------------------------------------------------------
 
-  // A way is untrusted when its set was written at the edge of the read (whole
-  // word unknown) or at the edge that moves the lookup into stage C (that way
+  // A way is untrusted when it was written at the edge of the read (its half
+  // of the word unknown) or at the edge that moves the lookup into stage C (that way
   // holds a new tag, which only the tracker entry shows). Stage C loads only
   // when the lookup ahead enters, so its allocation request stands for the
   // allocation here.
@@ -143,7 +148,7 @@ module rfe_tag
 
   for (genvar c = 0; c < BANK_COLS; c++) begin : g_untrust
     for (genvar w = 0; w < WAYS; w++) begin : g_way
-      assign b_untrust[c][w] = b_coll[c] |
+      assign b_untrust[c][w] = b_coll[c][w] |
                                (c_valid & alloc_req[c] & (alloc_way[c] == 1'(w)) &
                                 (c_lk.tile_y[0] == b_lk.tile_y[0]) &
                                 (c_set[c] == b_set[c]));
@@ -268,6 +273,7 @@ module rfe_tag
 
   always_ff @(posedge clk) begin
     wrote_set_q <= mem_waddr;
+    wrote_way_q <= mem_wway;
   end
 
   assign idle = ~b_valid & ~c_valid;
