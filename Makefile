@@ -49,7 +49,8 @@ ci: bench signoff-bench synth equiv signoff-early place layout-checks layout-che
     signoff-early-place equiv-place
 
 signoff-bench:
-	signoff run signoff/rfe.toml -j $(THREADS) --only lock,design,bench
+	signoff run signoff/rfe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff-function
 
 # -----------------------------------------------------------------------------
 # Bench
@@ -237,8 +238,16 @@ layout-checks: $(LAYOUT)/place.def
 layout-check-cases:
 	scripts/check_cases.sh
 
+# The whole sign-off of the final layout, then the project's own checks of it:
+# layout checks on the final DEF, the chain flush on the final netlist and the
+# four-state reset check. Every step runs; any failure fails the target.
 signoff: finish
-	signoff run signoff/rfe.toml
+	status=0
+	signoff run signoff/rfe.toml -j $(THREADS) || status=1
+	scripts/check_layout.sh $(LAYOUT)/final.def || status=1
+	$(MAKE) scan-flush || status=1
+	$(MAKE) xcheck || status=1
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Scan flush and four-state reset check
