@@ -125,7 +125,9 @@ report_tns -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -digits 3 > [file join $report_dir place_paths.rpt]
 report_checks -path_delay max -digits 3 >> [file join $report_dir place_paths.rpt]
 
-# Congestion estimate: a global route of a copy, changing nothing.
+# Congestion estimate: a global route of a copy, changing nothing, with the
+# capacity that the route stage holds back.
+set_routing_adjustments
 tee -variable routability_text {
   check_routability -report_file [file join $report_dir place_congestion.rpt]
 }

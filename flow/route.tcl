@@ -18,13 +18,7 @@ set_dont_use *_ASAP7_75t_SL
 # Global route
 # -----------------------------------------------------------------------------
 
-# Capacity held back for the detailed router's vias and pin access, which
-# crowd M2 and M3 above the cells' M1 pins; wires only pass through M4 to
-# M7. With a flat quarter on every layer, as the kit's own flow has it, two
-# M4 edges of the centre channel stayed one track over.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
+set_routing_adjustments
 
 # Zero overflow is required. The router stops only where tracks run out; an
 # edge over the capacity held back (GRT-9010) stops the stage here too.

@@ -88,6 +88,17 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set signal_layers M2-M7
 set clock_layers  M4-M7
 
+# Global routing holds capacity back for the detailed router's vias and pin
+# access, which crowd M2 and M3 above the cells' M1 pins; wires only pass
+# through M4 to M7. With a flat quarter on every layer, as the kit's own flow
+# has it, two M4 edges of the centre channel stayed one track over. The
+# placement's congestion estimate and the route stage use the same values.
+proc set_routing_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.30
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4-M7 0.15
+}
+
 # -----------------------------------------------------------------------------
 # Loading
 # -----------------------------------------------------------------------------
