@@ -38,12 +38,18 @@ proc scan_loads {net} {
 
 # Input pin of the cell nearest the last flop on the way to scan_out[i]:
 # the way runs back from the port through buffers and inverters to a QN.
+# It stops below a buffer whose output also feeds other cells: such a buffer
+# was put in by timing repair and carries the last flop's functional loads,
+# so rewiring its input would change the logic.
 proc scan_out_source {block chain} {
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set input ""
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
+      return $input
+    }
+    if {$input ne "" && [input_count $net] > 1} {
       return $input
     }
     set inst [$driver getInst]
@@ -53,6 +59,32 @@ proc scan_out_source {block chain} {
     set input [$inst findITerm A]
     set net [$input getNet]
   }
+}
+
+# Net behind the buffers and inverters that drive a net
+proc buffered_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Cell inputs and ports that a net drives
+proc input_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 # Flops of chain i in shift order, from scan_in[i].
@@ -105,7 +137,7 @@ proc reorder_scan_chains {block chain_count} {
     # Net into the first SI, and the buffer that drives scan_out[i]
     set head_net [[[lindex $order 0] findITerm SI] getNet]
     set out_input [scan_out_source $block $chain]
-    if {$out_input eq "" || [$out_input getNet] ne [[[lindex $order end] findITerm QN] getNet]} {
+    if {$out_input eq "" || [buffered_source [$out_input getNet]] ne [[[lindex $order end] findITerm QN] getNet]} {
       puts "Error: scan_out\[$chain\] is not driven through buffers from the chain's last flop"
       exit 1
     }

@@ -39,3 +39,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after the floorplan and the first global placement"
+
+# Reserved bits of the command word: no format uses bits 103:66 or 123:112,
+# and the specification ignores them (interface, section 3)
+[[allow]]
+what   = "unread_input"
+names  = [
+  "cmd_data[66]", "cmd_data[67]", "cmd_data[68]", "cmd_data[69]",
+  "cmd_data[70]", "cmd_data[71]", "cmd_data[72]", "cmd_data[73]",
+  "cmd_data[74]", "cmd_data[75]", "cmd_data[76]", "cmd_data[77]",
+  "cmd_data[78]", "cmd_data[79]", "cmd_data[80]", "cmd_data[81]",
+  "cmd_data[82]", "cmd_data[83]", "cmd_data[84]", "cmd_data[85]",
+  "cmd_data[86]", "cmd_data[87]", "cmd_data[88]", "cmd_data[89]",
+  "cmd_data[90]", "cmd_data[91]", "cmd_data[92]", "cmd_data[93]",
+  "cmd_data[94]", "cmd_data[95]", "cmd_data[96]", "cmd_data[97]",
+  "cmd_data[98]", "cmd_data[99]", "cmd_data[100]", "cmd_data[101]",
+  "cmd_data[102]", "cmd_data[103]", "cmd_data[112]", "cmd_data[113]",
+  "cmd_data[114]", "cmd_data[115]", "cmd_data[116]", "cmd_data[117]",
+  "cmd_data[118]", "cmd_data[119]", "cmd_data[120]", "cmd_data[121]",
+  "cmd_data[122]", "cmd_data[123]"
+]
+reason = "reserved bits of the command word, ignored by every packet format"
