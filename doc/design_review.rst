@@ -7,8 +7,9 @@ Reference fetch engine: design review
 The plan was reviewed against the requirements by readers who did not write
 it, each hunting one class of fault: ordinary operation (O), limits, errors
 and mode changes (L), and budgets (B). A second review of the plan added two
-cases (R2). Each finding, its fix and the test or run that covers it are
-listed in the table below. The state names the run that last showed it.
+cases (R2), and the protocol model check three more (M). Each finding, its
+fix and the test or run that covers it are listed in the table below. The
+state names the run that last showed it (runs are listed under runs/).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ listed in the table below. The state names the run that last showed it.
      - Such a row is looked up in two halves on consecutive cycles.
      - bench run ``wrap``; assertion of one read and one write per tag macro
        per cycle; figure ``luma16_shared_cycles``
-     - open
+     - pass: ``wrap`` run and the figure (46) in sign-off run r05
    * - DR-2
      - The two slots of a shared-bank row never meet at the crossbar, and a
        row of the other parity can slip between them (width 1040, x = -19).
@@ -35,7 +36,7 @@ listed in the table below. The state names the run that last showed it.
      - Slots issue back to back; the row register takes each slot's lanes by
        mask; one credit per row.
      - bench run ``wrap`` at widths 1040 and 1104; build at ``RFE_READS`` = 3
-     - open
+     - pass: ``wrap`` run at ``RFE_READS`` = 3 (r05) and at 4 (bench build of a package copy)
    * - DR-3
      - Back-to-back fill beats are lost behind a registered ready, or rows are
        released before the fourth line is written.
@@ -43,61 +44,61 @@ listed in the table below. The state names the run that last showed it.
      - 4-beat buffer, ready from its free count; completion on the fourth
        bank write.
      - bench run ``cold``; assertion that a line is written before it is read
-     - open
+     - pass: ``cold`` run, assertion ``a_beat_once`` (r05)
    * - DR-4
      - Acknowledgements take output FIFO places without a credit.
      - O, L
      - An acknowledgement is a row-queue entry issued on a credit.
      - bench run ``config``: 9 packets with ``row_ready`` low, then 23 rows
-     - open
+     - pass: ``config`` run (r05)
    * - DR-5
      - Case analysis on ``scan_en`` in both modes leaves gated flops untimed in
        ``shift``.
      - L, B
      - ``func`` holds ``scan_en`` at 0; ``shift`` leaves it free and timed.
      - sign-off ``shift`` hold at SS and FF; report of unclocked registers
-     - open
+     - pass: unclocked-register reports empty in both modes; ``shift`` hold at SS and FF in r05; chain flush on the final netlist
    * - DR-6
      - ECO 1 cannot stall a row that has already issued.
      - L
      - Fill claims are registered one cycle ahead and issue treats a claimed
        bank as busy.
      - ECO 1 directed case; ECO 1 sign-off
-     - open
+     - open: base hooks built and unit test ``eco_claim`` passes; ECO 1 not yet made
    * - DR-7
      - Stale fill beats after a reset, and ready flops high during reset.
      - L
      - Reset clears the fabric's misses; beats for free entries are dropped;
        handshake flops take ``core_rst_n`` directly.
      - bench run ``reset``
-     - open
+     - pass: ``reset`` run with the stale-beat case (r05)
    * - DR-8
      - A row evicts a tile that it reads itself (width 1040, x = -19).
      - O
      - A way is held from the compare of a row that hits or allocates it until
        its read issues.
      - bench run ``wrap``, directed case on lanes 6 to 21
-     - open
+     - pass: ``wrap`` run directed case; unit test ``dr8`` (r05)
    * - DR-9
      - The first-row count left out the data macro's read cycle.
      - B
      - Tags compared beside each macro, queue and FIFO bypassed: row at E11.
      - figure ``first_row_latency``
-     - open
+     - pass: ``first_row_latency`` 12 (r05)
    * - DR-10
      - The floorplan's widths exceed the outline.
      - B
      - Tag macros in the north-east corner; centre channel free; east region
        about 90 um.
      - floorplan stage and its checks; global-route overflow
-     - open
+     - pass: floorplan checks; 0 overflow edges (r03); longest bank read run 59 um (r01)
    * - DR-11
      - The sizing parameter was chosen from synthesis against a placed target.
      - B
      - Both values taken through placement; the one nearer 50,000 placed cells
        is kept.
      - placed counts in the run records
-     - open
+     - closed: ``RFE_READS`` = 3, 55,631 against 59,386 cells (r02)
    * - R2-1
      - A slot reused for a new picture with the same geometry returns the old
        picture's cached tiles.
@@ -105,7 +106,7 @@ listed in the table below. The state names the run that last showed it.
      - The specification requires a descriptor packet whenever a slot's
        picture changes; the packet clears the cache.
      - bench run ``slot_reuse``, with a picture number in the reference hash
-     - open
+     - pass: ``slot_reuse`` run (r05)
    * - R2-2
      - In ECO 1 a fill can claim the bank of a row's second slot after the
        first slot has issued.
@@ -113,4 +114,26 @@ listed in the table below. The state names the run that last showed it.
      - The second slot checks its banks' claims and waits; the row register
        keeps the first slot's lanes.
      - forced claim between two slots (ECO 1 directed case)
-     - open
+     - base handled: unit test ``eco_claim`` passes; ECO 1 case open until ECO 1
+   * - M-1
+     - Protocol model: a beat held on the fill link through a reset lands on an
+       entry that a new miss has taken.
+     - L
+     - ``fill_ready`` rises with ``cmd_ready``; a beat is checked against the
+       tracker in the cycle after it is accepted.
+     - bench run ``reset``, case ``reset_stale_beat``
+     - pass (r05)
+   * - M-2
+     - Protocol model: next use taken from a head row that waits on its own
+       fill blocks every claim, and the fill link deadlocks.
+     - O
+     - Next use counts only a slot that can issue in the next cycle.
+     - bench run ``cold``, case ``fill_claim_waiting_head``
+     - pass (r05)
+   * - M-3
+     - Protocol model: a tag write to one way hides the whole set, and a tile
+       resident in the other way is fetched into a second way.
+     - O
+     - Only the written way is untrusted.
+     - bench run ``wrap``, case ``tag_write_other_way`` (0 refetches)
+     - pass (r05)

@@ -1,0 +1,79 @@
+==============================
+Reference fetch engine: runs
+==============================
+
+.. README.rst : table of the layout and sign-off runs
+
+Each run that decided something has a record beside this table. Slack is at
+SS in ``func`` for setup and at FF for hold; area is the standard-cell area
+without taps, fill or macros. ``runs/signoff.csv`` holds the figures of the
+last whole sign-off, written by its ``--record``.
+
+The runs are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Inputs
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - r01
+     - RTL of 07:01, RFE_READS 4, flow 8dfd783
+     - place
+     - +46 ps
+     - 0
+     - -
+     - 120% peak (estimate)
+     - -
+     - 9,317
+     - 57,612
+   * - r02
+     - RTL 990588f, flow 556c067, RFE_READS 3 and 4
+     - cts, hold repair
+     - +6 ps (3), +30 ps (4)
+     - 0
+     - +10 ps
+     - -
+     - -
+     - -
+     - 55,631 (3), 59,386 (4)
+   * - r03
+     - RTL 990588f, flow c6af5fa
+     - finish, partial sign-off
+     - +43.1 ps
+     - 0
+     - +3.4 ps
+     - 0 edges
+     - 0 markers
+     - -
+     - 55,803
+   * - r04
+     - RTL 2552b97, flow c6af5fa
+     - whole sign-off, FAIL
+     - +33.3 ps
+     - 0
+     - +4.9 ps
+     - 0 edges
+     - 0 markers
+     - 9,135.9
+     - 56,607
+   * - r05
+     - RTL 2552b97, flow 8dd4b0b
+     - whole sign-off, FAIL on ir only
+     - +53.6 ps
+     - 0
+     - +3.6 ps
+     - 0 edges
+     - 0 markers
+     - 9,093.8
+     - 56,535
+
+Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
+``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``.

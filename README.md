@@ -1,0 +1,106 @@
+# rfe: reference fetch engine
+
+The reference fetch engine turns motion-compensation commands of a VVC
+decoder into rows of reference samples for the interpolation filter. It is a
+read-only cache of 32,768 samples in 16 x 4 tiles, with eight tag banks, an
+eight-entry miss tracker, eight data banks and a crossbar that wraps, clamps
+and pads each 32-lane row. It is one flat ASAP7 block with 24 SRAM macros,
+timed at 943 ps (1.06 GHz) at SS.
+
+![Final layout](doc/images/rfe_final.png)
+
+The specification is `doc/plan.rst` with `doc/interface.rst`; the review
+table is `doc/design_review.rst`, the protocol model check
+`doc/model_check.rst` and the integration notes `doc/integration.rst`.
+
+## State
+
+The figures below come from the layout that `make finish` built at commit
+8dd4b0b, judged by `signoff run signoff/rfe.toml --record` (run r05,
+`runs/r05_signoff.rst`; the run table is `runs/README.rst`).
+
+The targets of the requirements against the measured results are given
+below. Timing is sign-off's, on extracted parasitics with 5% OCV.
+
+| target | limit | measured (r05) | state |
+|---|---|---|---|
+| clock `core_clk`, func | 943 ps at SS, 28 ps setup uncertainty | setup slack +53.6 ps (SS); shift +4.85 ns | met |
+| hold, func and shift | SS and FF, 8 ps uncertainty | +3.6 ps (shift, FF), +5.9 ps (func, FF) | met |
+| port budgets | 380 / 500 / 470 ps from the mean clock arrival | sign-off sdc, slack and clocks pass; port skew 33.5 ps | met |
+| size | about 50,000 cells, 24 macros | 56,535 placed cells, 24 macros; 48,038 synthesised | estimate |
+| sizing parameter | `RFE_READS` nearer 50,000 placed cells | 3: 55,631 against 59,386 at 4 (r02) | set |
+| floorplan | 1.25:1, 46% starting utilisation | 256.5 x 205.2 um die, 251.1 x 200.88 um core; 45.66% at floorplan, 48.0% final | met |
+| routing | M1-M7, every third M7 track free | 0 violations, 0 signal shapes on reserved tracks | met |
+| static IR drop | 3% per rail | VDD 9.15%, VSS 11.37% (tag macro cluster) | **missed** |
+| SLVT share | at most 35% of cells | 0% | met |
+| luma16_cycles | at most 23 | 23 | met |
+| luma16_shared_cycles | at most 46 | 46 | met |
+| first_row_latency | at most 13 edges | 12 | met |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass (0 markers beyond stock) | met |
+| coverage, mutants | 90% lines and branches; sign-off's bars | 100% and 99.3%; 90% and 95% | met |
+
+The last whole sign-off (r05) gave SIGNOFF FAIL with 27 checks passed and
+`ir` failed, so the design is **not signed off**. The drop is under 12 mV
+over the die but reaches 64 mV (VDD) and 79.6 mV (VSS) at the tag macros in
+the north-east corner; `signoff/pending` lists both items with their cause.
+
+| item | state |
+|---|---|
+| specification, interface, review table, model check | written; every review finding has its test, states in `doc/design_review.rst` |
+| RTL, all units at full size, `RFE_READS` = 3 | ready to freeze at commit 8dd4b0b, outline 256.5 x 205.2 um die (52,634 um2), 251.1 x 200.88 um core (50,441 um2) |
+| bench, 12 runs, coverage, mutants | pass (sign-off, r05); unit benches pass |
+| synthesis, layout to GDS, `make signoff` | complete; one command rebuilds every result |
+| gate-level runs, equivalence, rtl | pass on the synthesised and the final netlist (r05) |
+| scan chain flush, four-state reset check, layout checks | pass on the final netlist and DEF (r05) |
+| protocol models (`make model`) | pass; the ECO 1 case between two slots is not reached at the model's size |
+| static IR drop | open: the grid over the tag cluster |
+| ECO 1 (fill priority), ECO 2 (missing descriptor) | not started; the base carries their hooks |
+
+## Build and test
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the bench as sign-off runs it, the sign-off function checks (lock,
+design, bench, coverage, mutants), synthesis at both `RFE_READS` values, the
+proof of the synthesized netlist against the RTL, the early sign-off on the
+synthesized netlist, floorplan and placement, the layout checks and their
+failing cases, the early sign-off on the placed DEF and the proof of the
+placed netlist. It takes about 15 minutes on 4 threads.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make signoff` | rebuilds synthesis, floorplan, placement, clock tree, routing and finish, then runs the whole sign-off, the layout checks on the final DEF, the scan chain flush and the four-state reset check |
+| `make model` | runs the two protocol models (needs `rumur`; outside CI) |
+| `make scan-flush` | shifts a pattern through every chain of the final netlist |
+| `make xcheck` | four-state run from unknown registers; no control output may be unknown after reset |
+
+A stage is redone when the content of its inputs changes. `build/` may be a
+link to a folder elsewhere; it is never committed.
+
+## Tools
+
+The project needs the sign-off command `signoff` (only SIGNOFF PASS is
+signed off), the synthesis, layout, simulation and equivalence tools listed
+with their versions and roles in `tools/README.rst`, Verilator, KLayout,
+OpenROAD and `rumur` for the protocol models. `.ci/run` installs the Debian
+packages that the flow uses beyond them.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one unit per file; `rtl/macros/` holds the macros' behavioural models |
+| `tb/` | top-level bench and reference model; unit, scan and reset-check benches |
+| `tests/cases/` | directed cases and bad inputs of the project's own checks |
+| `constraints/` | SDC of the modes `func` and `shift` |
+| `flow/` | layout stages: floorplan, place, cts, route, finish |
+| `scripts/` | scan, spare-cell and M7 scripts; own layout checks; chain flush |
+| `tools/` | synthesis script and the command lines of the tools |
+| `model/` | protocol models |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `runs/` | run table and run records |
+| `doc/` | specification, interface, review, model check, integration notes |
