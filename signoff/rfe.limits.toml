@@ -15,7 +15,9 @@ ir_drop_pct = 3                 # static drop per rail
 top_layer = "M7"                # signals on M1-M7; M8 and M9 carry power
 top_supply_layer = "M9"
 
-[power.macro_mw]                # each macro taken as active, for analysis
+# Each macro taken as active, for analysis. Sign-off adds these to the power
+# that the macro's Liberty view gives at the workload's activity.
+[power.macro_mw]
 fakeram_256x128 = 6.0
 fakeram7_256x32 = 2.0
 fakeregfile_32x46 = 1.0
@@ -78,3 +80,15 @@ max = 46
 [[goal]]
 figure = "bench_first_row_latency"      # acceptance to first row, idle engine
 max = 13
+
+# Outline fixed at RTL freeze: die 256.5 x 205.2 um, 1.25:1, from 46% starting
+# utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 52634
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.249
+max = 1.251
