@@ -15,6 +15,7 @@ BENCH  := $(BUILD)/bench
 
 include tools/tools.mk
 -include model/model.mk
+include eco/eco.mk
 
 .PHONY: ci bench signoff-bench synth equiv equiv-place signoff-early signoff-early-place \
         signoff layout-checks layout-check-cases floorplan place cts route finish clean FORCE
@@ -178,15 +179,16 @@ equiv-place: $(LAYOUT)/place.v $(SYN)/rfe.v
 # -----------------------------------------------------------------------------
 
 # Each stage reads the previous stage's database from $(LAYOUT) and writes its
-# own; the floorplan reads the synthesized netlist. Files of flow/ that are no
-# stage script, and the layout scripts of scripts/, are shared by the stages
-# and count for every one.
+# own; the floorplan reads the synthesized netlist. The settings and the
+# scripts that the stages source count for every stage.
 STAGES      := floorplan place cts route finish
-FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*)) $(wildcard scripts/*.tcl)
+FLOW_SHARED := flow/settings.tcl $(addprefix scripts/,clock_report.tcl def_to_gds.py layout_picture.py \
+               m7_reserve.tcl check_m7.tcl scan_reorder.tcl scan_stitch.tcl scan_swap.tcl spare_cells.tcl)
 CONSTRAINTS := constraints/rfe_func.sdc constraints/rfe_shift.sdc
 
 # From RTL freeze the outline is fixed: make CORE_UNITS=N gives the floorplan
 # its unit count. The value counts in every stage's stamp.
+CORE_UNITS ?= 93
 ifneq ($(CORE_UNITS),)
 export CORE_UNITS
 endif
@@ -243,7 +245,7 @@ layout-check-cases:
 # four-state reset check. Every step runs; any failure fails the target.
 signoff: finish
 	status=0
-	signoff run signoff/rfe.toml -j $(THREADS) || status=1
+	signoff run signoff/rfe.toml -j $(THREADS) --record || status=1
 	scripts/check_layout.sh $(LAYOUT)/final.def || status=1
 	$(MAKE) scan-flush || status=1
 	$(MAKE) xcheck || status=1
@@ -282,4 +284,10 @@ xcheck:
 # -----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(SYN) $(LAYOUT) $(BENCH) $(BUILD)/equiv $(BUILD)/equiv-place $(BUILD)/signoff-early-syn $(BUILD)/signoff-early-place
+	rm -rf $(SYN) $(LAYOUT) $(BENCH) $(BUILD)/equiv $(BUILD)/equiv-place $(BUILD)/signoff-early-syn $(BUILD)/signoff-early-place $(BUILD)/views
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+include tools/views.mk

@@ -127,10 +127,11 @@ report_checks -path_delay max -digits 3 >> [file join $report_dir place_paths.rp
 
 # Congestion estimate: a global route of a copy, changing nothing, with the
 # capacity that the route stage holds back.
+# tee runs its command's words as they stand, without substitution, so the
+# command is built as a list.
 set_routing_adjustments
-tee -variable routability_text {
-  check_routability -report_file [file join $report_dir place_congestion.rpt]
-}
+set congestion_file [file join $report_dir place_congestion.rpt]
+tee -variable routability_text [list check_routability -report_file $congestion_file]
 set report [open $report_file a]
 puts $report ""
 puts $report "congestion (global route of a copy, M2-M7)"

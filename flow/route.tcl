@@ -23,9 +23,7 @@ set_routing_adjustments
 # Zero overflow is required. The router stops only where tracks run out; an
 # edge over the capacity held back (GRT-9010) stops the stage here too.
 set congestion_file [file join $report_dir route_congestion.rpt]
-tee -variable route_text {
-  global_route -verbose -congestion_report_file $congestion_file
-}
+tee -variable route_text [list global_route -verbose -congestion_report_file $congestion_file]
 if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $route_text -> overflow_edges]} {
   puts "Error: $overflow_edges gcell edges overflow in global routing, see $congestion_file"
   exit 1
@@ -53,9 +51,7 @@ repair_timing -setup
 # still finds is mended after the detailed route.
 repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
-tee -variable route_text {
-  global_route -end_incremental -congestion_report_file $congestion_file
-}
+tee -variable route_text [list global_route -end_incremental -congestion_report_file $congestion_file]
 if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $route_text -> overflow_edges]} {
   puts "Error: $overflow_edges gcell edges overflow in global routing after repair, see $congestion_file"
   exit 1
