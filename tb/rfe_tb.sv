@@ -183,6 +183,8 @@ module rfe_tb;
   int              stale_taken;
   bit              no_miss_expected;
   int              misses_of[int];    // misses by tile key, cleared by the directed cases
+  string           miss_where[int];   // command, row and lane of the last miss of each tile key
+  ref_command      recent[$];         // the last commands accepted, for the directed cases
 
   // reset and handshake history
   bit              reset_seen;
@@ -276,6 +278,10 @@ module rfe_tb;
       end
     end
     pending.push_back(model.command);
+    recent.push_back(model.command);
+    if (recent.size() > 32) begin
+      void'(recent.pop_front());
+    end
     accept_cycle[accepted] = cycle;
     accepted++;
     void'(cmd_queue.pop_front());
@@ -370,6 +376,7 @@ module rfe_tb;
     end else begin
       misses_of[key] = 1;
     end
+    miss_where[key] = where_command(owner, key);
     if (trace) begin
       $display("TRACE cycle %0d: miss entry %0d for %s", cycle, entry, tile_text(key));
     end
@@ -983,6 +990,8 @@ module rfe_tb;
       refetches = count_refetches('{tile_key(0, 0, 64, 0), tile_key(0, 0, 64, 1)});
       $display("CASE tag_write_other_way: tile 64 in way %0d: misses %0d, resident tiles fetched again %0d (tile 64: %0d)",
                pass, miss_count - misses_before, refetches, misses_of_tile(64, 0) + misses_of_tile(64, 1));
+      check_no_refetch($sformatf("tag_write_other_way, tile 64 in way %0d", pass),
+                       '{tile_key(0, 0, 64, 0), tile_key(0, 0, 64, 1)});
     end
 
     // The write at the edge of the read. Tiles (64, 0) and (64, 1) take way 0
@@ -1002,6 +1011,8 @@ module rfe_tb;
     refetches = count_refetches('{tile_key(0, 0, 64, 0), tile_key(0, 0, 64, 1), tile_key(0, 0, 0, 0)});
     $display("CASE tag_write_other_way: write at the read edge: misses %0d, resident tiles fetched again %0d (tile 64: %0d)",
              miss_count - misses_before, refetches, misses_of_tile(64, 1));
+    check_no_refetch("tag_write_other_way, write at the read edge",
+                     '{tile_key(0, 0, 64, 0), tile_key(0, 0, 64, 1), tile_key(0, 0, 0, 0)});
   endtask
 
   function automatic int misses_of_tile(input int tile_x, input int tile_y);
@@ -1027,6 +1038,65 @@ module rfe_tb;
     end
     return total;
   endfunction
+
+  // Rule M3: a tag write masks the read of its own way only, so a tile
+  // resident in the other way still hits. Every miss of a resident tile, and
+  // every miss of a tile beyond its first, fails.
+  task automatic check_no_refetch(input string name, input int resident[$]);
+    bit was_resident;
+    int allowed;
+    foreach (misses_of[key]) begin
+      was_resident = 0;
+      foreach (resident[i]) begin
+        if (resident[i] == key) begin
+          was_resident = 1;
+        end
+      end
+      allowed = was_resident ? 0 : 1;
+      if (misses_of[key] > allowed) begin
+        fail(miss_where.exists(key) ? miss_where[key] : "command - row - lane -",
+             $sformatf("case %s: misses of %s: %0d, %s (rule M3)", name, tile_text(key),
+                       misses_of[key], was_resident ? "resident in the way that was not written"
+                                                    : "at most 1"));
+      end
+    end
+  endtask
+
+  // Four-tile rows with the fourth tile in each bank column. Width 16T + 8
+  // and offset 1008: a row from x0 = 16T - 6 to 16T - 1 reads tiles T - 1
+  // and T up to the right edge (14 columns) and two wrapped tiles from
+  // 16T + 8 - 1008 (9 columns), one in each bank column. At three reads the
+  // last new tile of the wrapped piece takes the second slot, in bank column
+  // (T + 2) mod 4.
+  task automatic case_fourth_tile_columns();
+    int width8[4];
+    int tile_t;
+
+    // fourth tile in bank column 0, 1, 2 and 3
+    width8 = '{133, 135, 129, 131};
+    for (int i = 0; i < 4; i++) begin
+      tile_t = (8 * width8[i] - 8) / 16;
+      check_model_case($sformatf("fourth tile in bank column %0d", (tile_t + 2) % 4), width8[i], 126,
+                       16 * tile_t - 3, 0, '{0, 13, 16 * tile_t - 6, 1, 14, 22, 16 * tile_t + 8 - 1008, 1},
+                       (RFE_READS < 4) ? 2 : 1, 4);
+    end
+
+    links_default();
+    for (int i = 0; i < 4; i++) begin
+      send_desc(1 + i, width8[i], 40, 126);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 4; i++) begin
+        tile_t = (8 * width8[i] - 8) / 16;
+        for (int x = 16 * tile_t - 6; x <= 16 * tile_t - 1; x++) begin
+          send_mc(x + 3, 20 + 5 * (x & 3) + i, 15, 15, 0, 0, 1 + i, 0);
+        end
+      end
+      wait_idle();
+      row_mode      = 1;
+      row_ready_pct = 60;
+    end
+  endtask
 
   // Plain and padded ERP: DR-1, DR-2 and DR-8, cold then warm
   task automatic run_wrap();
@@ -1126,6 +1196,7 @@ module rfe_tb;
     wait_idle();
 
     case_tag_write_other_way();
+    case_fourth_tile_columns();
   endtask
 
   // Subpictures: bounds, first match, no wrap, layout changes
@@ -1301,6 +1372,61 @@ module rfe_tb;
     check_case_span("fill_claim_waiting_head behind hits", first, first + 6, 7, 200);
   endtask
 
+  // Command 'index' among the last accepted, with the row and lane of its
+  // first read of a tile
+  function automatic string where_recent(input int index, input int key);
+    foreach (recent[i]) begin
+      if (recent[i].index == index) begin
+        return where_command(recent[i], key);
+      end
+    end
+    return $sformatf("command %0d row - lane -", index);
+  endfunction
+
+  // Replacement order (rule M8). Tiles A, B and C (tile_x = c, c + 16 and
+  // c + 32) share a set in bank column c, at tile rows 0 and 1, so every
+  // bank holds its own three-tile sequence. Each step reads one of them on
+  // an idle engine: the order A B C B A C A B makes the victim way 0 at
+  // step 3 and step 5 and way 1 at step 6, so a replacement bit stuck at
+  // either value misses a resident tile or hits an evicted one.
+  task automatic case_replacement_order();
+    int order[8];
+    int want[8];
+    int first;
+    int key;
+    int got;
+    int total;
+
+    order = '{0, 1, 2, 1, 0, 2, 0, 1};
+    want  = '{1, 1, 1, 0, 1, 1, 0, 1};    // misses of each tile, worked by hand
+    links_default();
+    send_desc(0, 100, 8, 0);              // 800 x 64, no wraparound; clears the cache
+    wait_idle();
+    total = 0;
+    for (int step = 0; step < 8; step++) begin
+      misses_of.delete();
+      first = accepted;
+      for (int c = 0; c < BANK_COLS; c++) begin
+        // columns 16 tile_x + 4 to + 11, rows 0 to 7
+        send_mc(16 * (c + 16 * order[step]) + 7, 3, 0, 0, 0, 0, 0, 0);
+      end
+      wait_idle();
+      for (int c = 0; c < BANK_COLS; c++) begin
+        for (int tile_y = 0; tile_y < 2; tile_y++) begin
+          key = tile_key(0, 0, c + 16 * order[step], tile_y);
+          got = misses_of.exists(key) ? misses_of[key] : 0;
+          total += got;
+          if (got != want[step]) begin
+            fail(where_recent(first + c, key),
+                 $sformatf("case replacement_order step %0d: misses of %s: %0d, by the replacement rule %0d (rule M8)",
+                           step + 1, tile_text(key), got, want[step]));
+          end
+        end
+      end
+    end
+    $display("CASE replacement_order: 8 steps in 4 bank columns, misses %0d, by the replacement rule 48", total);
+  endtask
+
   // DR-3: cold misses under zero-latency and delayed fabrics, both beat orders
   task automatic run_cold();
     send_desc(0, 240, 136, 0);
@@ -1350,6 +1476,7 @@ module rfe_tb;
     wait_idle();
 
     case_fill_claim_waiting_head();
+    case_replacement_order();
   endtask
 
   // More than eight tiles missing: tracker full, long fabric latency
@@ -1814,6 +1941,8 @@ module rfe_tb;
     beats.delete();
     outstanding.delete();
     misses_of.delete();
+    miss_where.delete();
+    recent.delete();
   endtask
 
   initial begin
