@@ -7,9 +7,12 @@ Reference fetch engine: design review
 The plan was reviewed against the requirements by readers who did not write
 it, each hunting one class of fault: ordinary operation (O), limits, errors
 and mode changes (L), and budgets (B). A second review of the plan added two
-cases (R2), and the protocol model check three more (M). Each finding, its
-fix and the test or run that covers it are listed in the table below. The
-state names the run that last showed it (runs are listed under runs/).
+cases (R2), and the protocol model check three more (M). The clock gates put
+on the tag macros after RTL freeze (plan, section 6) had one review of their
+own (R3), by a reader given the requirements, the plan and the change. Each
+finding, its fix and the test or run that covers it are listed in the table
+below. The state names the run that last showed it (runs are listed under
+runs/).
 
 .. list-table::
    :header-rows: 1
@@ -135,5 +138,57 @@ state names the run that last showed it (runs are listed under runs/).
        resident in the other way is fetched into a second way.
      - O
      - Only the written way is untrusted.
-     - bench run ``wrap``, case ``tag_write_other_way`` (0 refetches)
-     - pass (r05)
+     - bench run ``wrap``, case ``tag_write_other_way``: a miss of a tile
+       held in the way that was not written, or a second miss of a tile,
+       fails the run
+     - pass (r06); the check kills sign-off mutant 3 of r05
+   * - R3-1
+     - The gates leave a tag macro's read clock open on every cycle that a
+       row of one tile row reads its four tag macros, so the view still
+       charges up to 2.85 mW a macro against the plan's 1 mW.
+     - B
+     - No change to the gates. The grid over the tag cluster meets 3% with
+       free-running clocks as well (run r07, grid trial); the gates add
+       margin.
+     - sign-off ``ir`` with the workload's activity
+     - see runs/README.rst, run r08
+   * - R3-2
+     - A gate's enable is checked at the gate's clock pin, one gate delay
+       before the macro's, with up to 88 ps of setup (ICGx4, SS). The data
+       banks' ``ce`` ends the issue loop, and the tag macros' ``ren`` and
+       ``wen`` end in the tracker's stall.
+     - B
+     - Data-bank gates withdrawn (their enable check missed by 48 ps after
+       the tree, run r07). Tag gates take early supersets from registers:
+       ``lk_ren | b_ren`` and stage C's valid bit and column use.
+     - assertions ``a_read_gated`` and ``a_write_gated``, seen to fail with
+       the write gate's parity inverted (unit bench ``random``); sign-off
+       ``slack``
+     - pass: top bench and unit benches with the gates
+   * - R3-3
+     - The macro clock taps were set for a BUFx12; an ICGx4 takes about
+       100 ps at 46 fF at SS, so the macros would be clocked late and their
+       inputs need more hold.
+     - B
+     - Each gate moves beside its pin, is sized to ICGx4 and takes its clock
+       three levels above the nearest leaf buffer.
+     - cts report: macro clock arrival against the flops' mean
+     - see runs/README.rst, run r08
+   * - R3-4
+     - A gated macro holds its output over idle cycles instead of going
+       unknown, so the four-state runs no longer show a compare on a stale
+       read (stage B after a stall without its read again).
+     - O
+     - Assertion that stage B compares only on a read of its own set at the
+       last edge.
+     - ``a_read_last_edge`` in ``rfe_tag``, seen to fail with the read again
+       on a stall removed (unit bench ``random``)
+     - pass: top bench and unit benches
+   * - R3-5
+     - The plan and the back end's unit section did not mention the macro
+       gates.
+     - O
+     - Plan sections 6 and 10 and the back end's section 1.4 and assertion
+       table describe them.
+     - reading
+     - closed

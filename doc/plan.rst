@@ -150,6 +150,20 @@ Each macro's clock-to-output is 218 ps in its typical view, taken as 240 ps
 with the 10% derate. A read result is used only in the cycle after its read,
 and ``ce_in`` is low on idle cycles.
 
+A tag macro's read and write clocks each pass a clock gate in its wrapper
+(``rfe_tagmem``). The views charge 1.345 pJ on each edge of each clock pin,
+enabled or not, so a free-running tag macro drew 6.8 mW against its 1 mW
+active figure (run r07). The gates' enables are supersets of ``ren`` and
+``wen`` taken from registers: a read gate opens when the lookup in stage A or
+the held lookup in stage B uses the bank, and a write gate when stage C holds
+a lookup that uses the bank. The exact enables end in the tracker's stall,
+too late for a gate's enable check, and stay on the macro's own pins.
+Assertions hold ``ren`` and ``wen`` inside their gates' enables, and stage B
+compares only on a read of its own set at the last edge, since a gated macro
+holds its output over idle cycles. The data banks' clocks run free: a bank's
+``ce`` ends the one-cycle issue loop, and a gate's enable check there missed
+by 48 ps at SS after the clock tree (run r07).
+
 7. Sizing parameter
 ===================
 
@@ -189,10 +203,28 @@ whole block. M8 and M9 carry power, with the supply pins on M9.
 9. Power
 ========
 
-The grid has M1 and M2 rails, M5 and M6 straps (M5 over the macros' M4 supply
-pins), M7 vias off the reserved tracks, and M8 and M9 straps. Static drop is
-held to 3% per rail with each 256x128 macro at 6 mW, each 256x32 at 2 mW and
-each 32x46 at 1 mW.
+Static drop is held to 3% per rail with each 256x128 macro at 6 mW, each
+256x32 at 2 mW and each 32x46 at 1 mW, added to what the macros' views give
+at the workload's activity. The grid's layers are given in the table below.
+Supply pins are the M9 straps.
+
+====== ======================================== =================================
+Layer  Straps                                   Reason
+====== ======================================== =================================
+M1, M2 rails along the rows                     cell supply
+M5     0.12 um every 5.4 um; over each tag      crosses the macros' M4 supply
+       macro 0.12 um every 0.54 um              stripes
+M6     0.288 um every 5.4 um; over each tag     spreads the tag macros' current
+       macro 0.288 um every 1.536 um
+M7     0.032 um, one track each, every 5.76 um  two free tracks of every three
+M8     1.6 um every 5.4 um                      keeps each thin M7 run short
+M9     1.6 um every 10.8 um                     supply pins
+====== ======================================== =================================
+
+The tag cluster draws the densest current of the block. With the grid of run
+r05 (one M5 strap across each tag macro, M8 and M9 every 21.6 um) the drop
+reached 9.2% (VDD) and 11.4% (VSS) there. Taken one layer at a time, an ideal
+M5, M6 or M7 removed 48 to 56 mV of the 80 mV (run r07).
 
 10. Scan and clock gating
 =========================
@@ -201,8 +233,9 @@ Every flop becomes a scan flop after the floorplan, and 8 chains are stitched
 by location after the first global placement. The ASAP7 scan flop has only an
 inverted output, so chains invert. Clock gates (``rfe_icg``, an ICG cell)
 enable the descriptor and subpicture flops, the lane map table, the crossbar
-stages, the output FIFO and the bank read registers. Their test enable is
-``scan_en``.
+stages, the output FIFO, the bank read registers and the tag macros' read and
+write clocks (section 6). Their test enable is ``scan_en``, so that every
+gate is open in shift.
 
 11. Bench figures
 =================

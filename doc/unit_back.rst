@@ -87,6 +87,12 @@ stall, the tag macros read the stage B lookup's sets again at every stalled
 edge, so that stage B has a current word when the stall ends. No allocation
 and so no tag write takes place in a stalled cycle.
 
+Each tag macro's read clock is gated by ``lk_ren | b_ren`` and its write clock
+by stage C's valid bit and column use, both from registers. Both are
+supersets of the macro's ``ren`` and ``wen``, which pass the late stall
+select and go to the macro's own pins. Over idle cycles a gated macro holds
+its last output.
+
 1.5 Valid and replacement bits
 ------------------------------
 
@@ -358,6 +364,10 @@ unit bench and in the top-level bench.
 Assertion            Unit         Rule
 ==================== ============ ==============================================
 ``a_one_way``        rfe_tagmem   one way written per tag macro per cycle
+``a_read_gated``     rfe_tagmem   a read only inside the read clock's enable
+``a_write_gated``    rfe_tagmem   a write only inside the write clock's enable
+``a_read_last_edge`` rfe_tag      stage B compares only on a read of its own
+                                  set at the last edge
 ``a_alloc_free``     rfe_tag      completion sets only an invalid way
 ``a_inval_idle``     rfe_tag      ``cache_inval`` only when the back end is idle
 ``a_beat_once``      rfe_mtrk     a beat written once, for an out entry

@@ -198,6 +198,7 @@ module rfe
   rfe_tag u_tag (
     .clk          (core_clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .lk_valid     (lk_valid),
     .lk_ready     (lk_ready),
     .lk           (lk),

@@ -7,6 +7,7 @@ module rfe_tag
 (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               scan_en,
 
   // lookup from the splitter (E3)
   input  logic                               lk_valid,
@@ -60,9 +61,11 @@ module rfe_tag
   // Tag macro read (address at E4)
   // ---------------------------------------------------------------------------
 
+  logic [BANKS-1:0]                          mem_rgate;
   logic [BANKS-1:0]                          mem_ren;
   logic [BANKS-1:0][SET_W-1:0]               mem_raddr;
   logic [BANKS-1:0][WAYS-1:0][TAG_WAY_W-1:0] mem_rword;
+  logic [BANKS-1:0]                          mem_wgate;
   logic [BANKS-1:0]                          mem_wen;
   logic [BANKS-1:0][SET_W-1:0]               mem_waddr;
   logic [BANKS-1:0]                          mem_wway;
@@ -83,13 +86,17 @@ module rfe_tag
     assign lk_raddr     = tile_set(lk.tile_x[C], lk.tile_y);
     assign b_raddr      = tile_set(b_lk.tile_x[C], b_lk.tile_y);
     assign mem_ren[b]   = stall ? b_ren : lk_ren;
+    assign mem_rgate[b] = b_ren | lk_ren;
     assign mem_raddr[b] = stall ? b_raddr : lk_raddr;
 
     rfe_tagmem u_tagmem (
-      .clk   (clk),
+      .clk     (clk),
+      .scan_en (scan_en),
+      .rgate (mem_rgate[b]),
       .ren   (mem_ren[b]),
       .raddr (mem_raddr[b]),
       .rword (mem_rword[b]),
+      .wgate (mem_wgate[b]),
       .wen   (mem_wen[b]),
       .waddr (mem_waddr[b]),
       .wway  (mem_wway[b]),
@@ -258,6 +265,7 @@ module rfe_tag
     localparam bit P = (b / BANK_COLS) != 0;
 
     assign mem_wen[b]   = enter & alloc[C] & (c_lk.tile_y[0] == P);
+    assign mem_wgate[b] = c_valid & c_lk.col_valid[C] & (c_lk.tile_y[0] == P);
     assign mem_waddr[b] = c_set[C];
     assign mem_wway[b]  = alloc_way[C];
     assign mem_wtag[b]  = tile_tag(c_lk.slot, c_lk.comp, c_lk.tile_x[C], c_lk.tile_y);
@@ -287,5 +295,17 @@ module rfe_tag
 
   a_inval_idle: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     cache_inval |-> idle);
+
+  // Stage B compares on what each bank read at the last edge. The read clocks
+  // are gated, so an idle macro holds its last output instead of going
+  // unknown: each bank that stage B uses must have read its set.
+  for (genvar b = 0; b < BANKS; b++) begin : g_read_check
+    localparam int C = b % BANK_COLS;
+    localparam bit P = (b / BANK_COLS) != 0;
+
+    a_read_last_edge: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
+      b_valid && b_lk.col_valid[C] && (b_lk.tile_y[0] == P)
+        |-> $past(mem_ren[b]) && ($past(mem_raddr[b]) == b_set[C]));
+  end
 
 endmodule

@@ -6,13 +6,18 @@ module rfe_tagmem
   import rfe_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      scan_en,
 
-  // read port: both ways of one set
+  // read port: both ways of one set; rgate is a superset of ren that
+  // settles early in the cycle and opens the read clock
+  input  logic                      rgate,
   input  logic                      ren,
   input  logic [SET_W-1:0]          raddr,
   output logic [WAYS-1:0][TAG_WAY_W-1:0] rword,
 
-  // write port: one way of one set
+  // write port: one way of one set; wgate is a superset of wen that
+  // settles early in the cycle and opens the write clock
+  input  logic                      wgate,
   input  logic                      wen,
   input  logic [SET_W-1:0]          waddr,
   input  logic                      wway,
@@ -39,17 +44,43 @@ module rfe_tagmem
 
   assign rword = rdata;
 
+  // Each clock pin is charged for every edge by the macro's Liberty view, so
+  // the read clock runs only with rgate and the write clock only with wgate.
+  // ren and wen end in the tracker's late stall, too late for a gate's
+  // enable check; the macro still takes them on its own pins. scan_en opens
+  // both gates in shift.
+  logic rclk;
+  logic wclk;
+
+  rfe_icg u_icg_read (
+    .clk     (clk),
+    .en      (rgate),
+    .scan_en (scan_en),
+    .gclk    (rclk)
+  );
+
+  rfe_icg u_icg_write (
+    .clk     (clk),
+    .en      (wgate),
+    .scan_en (scan_en),
+    .gclk    (wclk)
+  );
+
   fakeregfile_32x46 u_macro (
-    .rclk      (clk),
+    .rclk      (rclk),
     .ren_in    (ren),
     .raddr_in  (raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (wclk),
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  (wmask)
   );
+
+  // every access has its clock
+  a_read_gated: assert property (@(posedge clk) ren |-> rgate);
+  a_write_gated: assert property (@(posedge clk) wen |-> wgate);
 
   // one way written per cycle
   a_one_way: assert property (@(posedge clk)

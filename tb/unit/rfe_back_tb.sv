@@ -101,6 +101,7 @@ module rfe_back_tb;
   rfe_tag u_tag (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (1'b0),
     .lk_valid     (lk_valid),
     .lk_ready     (lk_ready),
     .lk           (lk),
