@@ -21,19 +21,32 @@ set cells_placed [standard_cell_count $block]
 
 # The tree builder puts macro clock pins on a tree of their own that arrives
 # well before the registers, which costs thousands of hold buffers at the
-# macro inputs. The pins are taken off core_clk here and joined to the
-# register tree below.
+# macro inputs. A data macro's clock pin is taken off core_clk here; a tag
+# macro's pins hang on clock gates of its wrapper, whose clock pins are taken
+# off instead. Both are joined to the register tree below.
 set macro_clock_pins {}
+set macro_gate_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate_pin [[$driver getInst] findITerm CLK]
+      if {$gate_pin ni $macro_gate_pins} {
+        lappend macro_gate_pins $gate_pin
+      }
+    } else {
       lappend macro_clock_pins $iterm
-      $iterm disconnect
     }
   }
+}
+foreach iterm [concat $macro_clock_pins $macro_gate_pins] {
+  $iterm disconnect
 }
 
 # -----------------------------------------------------------------------------
@@ -88,48 +101,58 @@ proc ungated_leaves {block} {
   return $leaves
 }
 
-# Each macro gets a BUFx12 of its own beside its clock pins. A macro clock
-# pin loads 25 fF, as much as 40 flops, so it joins no leaf net.
-set macro_clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-set leaves [ungated_leaves $block]
-set macro_leaf_report {}
-set macro_pins_by_inst [dict create]
-foreach iterm $macro_clock_pins {
-  dict lappend macro_pins_by_inst [[$iterm getInst] getName] $iterm
+# The branch net a given number of levels above a leaf buffer
+proc branch_above {leaf_buffer levels} {
+  set net [[$leaf_buffer findITerm A] getNet]
+  for {set level 1} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
 }
-dict for {inst_name iterms} $macro_pins_by_inst {
-  set macro [$block findInst $inst_name]
-  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
 
+# The ungated leaf buffer nearest to (x, y), and its distance
+proc nearest_leaf {leaves x y} {
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
-    lassign [$leaf getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    lassign [$leaf getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  # The buffer takes its clock two levels above the nearest ungated leaf
-  # buffer. Its input wire runs from the branch to the macro's edge: one
-  # level above the leaf, the macros came 13 to 50 ps after the flops' mean
-  # at SS.
-  set leaf_buffer [$best getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set branch_driver [$parent getFirstOutput]
-  if {$branch_driver ne "NULL" && [string match BUF* [[[$branch_driver getInst] getMaster] getName]]} {
-    set parent [[[$branch_driver getInst] findITerm A] getNet]
-  }
+  return [list [$best getInst] $best_distance]
+}
 
-  # Outside the macro's keep-out, on the side of its pins
-  set box [$macro getBBox]
+# A point 2 um out from the macro's edge on the side of the pin
+proc beside_pin {iterm} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [[$iterm getInst] getBBox]
   set step [ord::microns_to_dbu 2.0]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - $step}]
-  } else {
-    set x [expr {[$box xMax] + $step}]
+    return [list [expr {[$box xMin] - $step}] $pin_y]
   }
+  return [list [expr {[$box xMax] + $step}] $pin_y]
+}
+
+set leaves [ungated_leaves $block]
+set macro_leaf_report {}
+
+# Each data macro gets a BUFx12 of its own beside its clock pin, which loads
+# 25 fF, as much as 40 flops. It takes its clock two levels above the nearest
+# leaf buffer: one level above the leaf, the macros came 13 to 50 ps after
+# the flops' mean at SS.
+set macro_clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+foreach iterm $macro_clock_pins {
+  set inst_name [[$iterm getInst] getName]
+  lassign [beside_pin $iterm] x y
+  lassign [nearest_leaf $leaves $x $y] leaf_buffer distance
+  set parent [branch_above $leaf_buffer 2]
 
   set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
   set buffer [odb::dbInst_create $block $macro_clock_master $name]
@@ -137,14 +160,38 @@ dict for {inst_name iterms} $macro_pins_by_inst {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  $buffer setLocation $x $pin_y
+  $iterm connect $net
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend macro_leaf_report [format "  %-44s %-10s from %-36s %6.1f um from leaf [$leaf_buffer getName]" \
-    $inst_name [join [lmap iterm $iterms {[$iterm getMTerm] getName}] ,] [$parent getName] \
-    [ord::dbu_to_microns $best_distance]]
+  lappend macro_leaf_report [format "  %-44s %-5s buffer, from %-30s %6.1f um from leaf %s" \
+    $inst_name [[$iterm getMTerm] getName] [$parent getName] [ord::dbu_to_microns $distance] [$leaf_buffer getName]]
+}
+
+# Each tag macro clock gate moves beside the pin that it drives: placed by
+# its enable, a gate ended up far enough from its pin to clock the macro up
+# to 220 ps after the flops' mean (run r07). It is sized up from the
+# wrapper's x1 for the pin's 25 fF and takes its clock three levels above the
+# nearest leaf buffer, since ICGx4 takes some 50 ps longer than the BUFx12.
+set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach gate_pin $macro_gate_pins {
+  set gate [$gate_pin getInst]
+  set macro_pins [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  lassign [beside_pin [lindex $macro_pins 0]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $gate swapMaster $macro_gate_master
+
+  lassign [nearest_leaf $leaves $x $y] leaf_buffer distance
+  set parent [branch_above $leaf_buffer 3]
+  $gate_pin connect $parent
+  foreach iterm $macro_pins {
+    lappend macro_leaf_report [format "  %-44s %-5s gate,   from %-30s %6.1f um from leaf %s" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent getName] \
+      [ord::dbu_to_microns $distance] [$leaf_buffer getName]]
+  }
 }
 global_connect
 detailed_placement
@@ -217,7 +264,7 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
     [expr {[worst_slack -min -scene $scene] / 1000.0}]]
 }
 puts $report ""
-puts $report "macro clock buffers: macro, pins, input net, distance from the pins to the nearest leaf buffer"
+puts $report "macro clock pins: macro, pin, buffer or gate, its clock net, distance to the nearest leaf buffer"
 puts $report [join $macro_leaf_report "\n"]
 puts $report ""
 puts $report "scan chains after reordering (chain, flops, first, last, clock leaves)"

@@ -228,8 +228,11 @@ set m7_first   [expr {$m7_origin + $m7_pitch * (3 * ceil(($core_x0 + 1.0 - $m7_o
 add_pdn_stripe -grid core_grid -layer M7 -width 0.032 -spacing 0.032 -pitch 5.76 \
   -offset [expr {$m7_first - $core_x0}] -starts_with POWER
 
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
+# M8 and M9 carry no signals. Single-track M7 straps have 12.5 ohm/um, so
+# M8 at 5.4 um keeps each M7 run short: at 21.6 um, M7 alone gave 50 mV of
+# the tag cluster's 80 mV drop (run r07).
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
 
 # Cut pitches: V6 and V8 arrays at the default pitch break the deck's spacing.
 add_pdn_connect -grid core_grid -layers {M1 M2}
@@ -239,10 +242,24 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
-# Macros take the M5 straps on their M4 supply stripes.
+# Data macros take the M5 straps on their M4 supply stripes.
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro \
-  -cells $macro_masters -halo [list $halo_x $halo_y]
+  -cells {fakeram_256x128 fakeram7_256x32} -halo [list $halo_x $halo_y]
 add_pdn_connect -grid macro_grid -layers {M4 M5}
+
+# Tag macros drew 6.8 mW each in 6.08 x 16.8 um with free-running clocks
+# (run r07). Each of their M4 supply stripes met one 0.12 um M5 strap of the
+# core grid, and M5 and M6 then carried most of the drop. Their own M5
+# straps every 0.54 um and M6 straps every 1.536 um cover each macro's
+# outline. M6 every 0.768 um took the tracks that reach the pair channels
+# across the westmost macros: 9 edges overflowed there.
+define_pdn_grid -name tag_grid -voltage_domains CORE -macro \
+  -cells {fakeregfile_32x46} -halo [list $halo_x $halo_y] -grid_over_boundary
+add_pdn_stripe -grid tag_grid -layer M5 -width 0.12 -spacing 0.15 -pitch 0.54 -offset 0.2
+add_pdn_stripe -grid tag_grid -layer M6 -width 0.16 -spacing 0.608 -pitch 1.536 -offset 0.3
+add_pdn_connect -grid tag_grid -layers {M4 M5}
+add_pdn_connect -grid tag_grid -layers {M5 M6}
+add_pdn_connect -grid tag_grid -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
