@@ -37,17 +37,75 @@ scan_* (shift, 10 ns)           south    3.0 ns                3.0 ns
 
 The budgets assume BUFx4_ASAP7_75t_R drivers and 10 fF loads.
 
-3. Routing reservation
+The pins lie on the edges and layers of the table below (final layout of run
+r08). Within an edge the placer orders them; the LEF abstract of
+``make views`` gives each position.
+
+=================================================== ======= ===== =====
+Ports                                               Edge    Layer Pins
+=================================================== ======= ===== =====
+``cmd_valid``, ``cmd_ready``, ``cmd_data[127:0]``,  north   M5    132
+``core_clk``, ``core_rst_n``
+``row_valid``, ``row_ready``, ``row_data[319:0]``,  east    M4    338
+``row_sb[15:0]``
+``fill_*``, ``miss_*``                              west    M4    218
+``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``    south   M5    17
+``VDD``, ``VSS``                                    M9      M9    23, 24
+=================================================== ======= ===== =====
+
+3. Clock
+========
+
+``core_clk`` enters on the north edge and drives one tree to 11,426 scan
+flops, 8 tag macro clock gates and the 16 data macros. Its figures in the
+final layout of run r08 are given in the table below.
+
+========================= ================== =================
+Figure                    SS (0.63 V, 100 C) FF (0.77 V, 0 C)
+========================= ================== =================
+insertion delay, mean     396.3 ps           206.0 ps
+flops, midway range       369.7 to 416.8 ps  188.3 to 222.6 ps
+skew, midway              47.1 ps            34.3 ps
+========================= ================== =================
+
+The port registers lie within 19.4 ps of the mean. A top that balances its
+own registers to the block should take the mean insertion delay of the
+corner. The timing views of ``make views`` carry the clock tree's minimum
+and maximum path.
+
+4. Scan
+=======
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each with its pins in
+the i-th eighth of the south edge. Shift is 10 ns (``shift`` mode) with
+``scan_en`` high. The ASAP7 scan flop has only an inverted output, so a chain
+passes an odd or even number of inversions, as the table below gives.
+
+===== ===== ===============
+Chain Flops ``scan_out``
+===== ===== ===============
+0-2   1428  not inverted
+3     1429  inverted
+4-6   1428  not inverted
+7     1429  inverted
+===== ===== ===============
+
+5. Routing reservation
 ======================
 
-Every third M7 track over the whole block (pitch 64 nm) is reserved for the
-decoder's reconstruction buses. The block carries a routing obstruction on
-each of them, and no signal shape of the block lies on them. M8 and M9 carry
-power only.
+Every third M7 track over the whole block is reserved for the decoder's
+reconstruction buses: the tracks at x = 0.016 + 0.192 k um from the die's
+lower-left corner, 1,336 in all, each the full height of the die. The block
+carries a routing obstruction on each of them, and no signal or supply
+shape of the block lies on them (layout check ``check_m7``). The block's
+signals use M2 to M7; M8 and M9 carry power only.
 
-4. Supplies
+6. Supplies
 ===========
 
-``VDD`` and ``VSS`` are pins on M9 straps across the block. The top connects
-its grid to them from above. The block's own static drop is held to 3% per
-rail at the macro powers of the plan (section 9); the top's drop adds to it.
+``VDD`` and ``VSS`` are pins on the M9 straps: 1.6 um wide, vertical, every
+10.8 um for each net (23 and 24 straps). The top connects its grid to them
+from above. The block's own static drop is held to 3% per rail at the macro
+powers of the plan (section 9), with the straps taken as ideal sources: in
+run r08 it was 1.18% (``VDD``) and 1.17% (``VSS``). The top's drop adds to it,
+so the chip's budget must leave the block its share.

@@ -75,5 +75,37 @@ The runs are given in the table below.
      - 9,093.8
      - 56,535
 
+   * - r06
+     - RTL 9eb97c9, bench of ebb8752
+     - function checks (mutants)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r07
+     - RTL and flow of e306c83, grid trials; tag clock gates, a2f727b
+     - power and ir alone; route (9 and 16 edges over, then 0)
+     - +23 ps (extracted, flow)
+     - 0
+     - +2 ps (flow)
+     - 0 edges (last trial)
+     - 0 violations
+     - 9,104.4
+     - 56,297
+   * - r08
+     - RTL a2f727b, flow e5f1317
+     - whole sign-off, PASS (second run; the first failed on the pending list)
+     - +31.9 ps
+     - 0
+     - +4.4 ps
+     - 0 edges
+     - 0 markers
+     - 9,104.4
+     - 56,297
+
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
-``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``.
+``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
+``r06_mutants.rst``, ``r07_ir_grid.rst``, ``r08_signoff.rst``.

@@ -1,6 +1,6 @@
-====================================================
+======================================================
 Run r07: static drop at the tag cluster, cause and fix
-====================================================
+======================================================
 
 .. r07_ir_grid.rst : cause of the r05 drop, grid trials, tag macro clock gates
 
@@ -116,6 +116,14 @@ tag logic west of the cluster to the pins of the eastern pairs. With g7's
 M6 of 0.16 um, global routing left no edge over capacity, and the tightest
 area moved back to the centre channel at (124.3, 88.9) um, at 109%, where
 the bank read registers and the fill write data cross the channel.
+
+A trial with a placement density of 0.50 in place of 0.60, to spread logic
+into the nearly empty south-east corner, left 2 edges over capacity in the
+centre channel at (134.5, 90.1) um (18 and 24 nets over 17 and 23 tracks,
+crossbar nets and the repair buffers of the bank read data), and setup after
+the tree fell from +10 ps to -18 ps. The density stays at 0.60. The centre
+channel carries the 640 bits from the banks to the crossbar, and no
+placement density moves that traffic.
 
 Tag macro clock gates
 =====================

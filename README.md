@@ -16,45 +16,48 @@ table is `doc/design_review.rst`, the protocol model check
 ## State
 
 The figures below come from the layout that `make finish` built at commit
-8dd4b0b, judged by `signoff run signoff/rfe.toml --record` (run r05,
-`runs/r05_signoff.rst`; the run table is `runs/README.rst`).
+e5f1317, judged by `signoff run signoff/rfe.toml --record` (run r08,
+`runs/r08_signoff.rst`; the run table is `runs/README.rst`). That run gave
+**SIGNOFF PASS** for the base design, with 28 checks passed.
 
 The targets of the requirements against the measured results are given
 below. Timing is sign-off's, on extracted parasitics with 5% OCV.
 
-| target | limit | measured (r05) | state |
+| target | limit | measured (r08) | state |
 |---|---|---|---|
-| clock `core_clk`, func | 943 ps at SS, 28 ps setup uncertainty | setup slack +53.6 ps (SS); shift +4.85 ns | met |
-| hold, func and shift | SS and FF, 8 ps uncertainty | +3.6 ps (shift, FF), +5.9 ps (func, FF) | met |
-| port budgets | 380 / 500 / 470 ps from the mean clock arrival | sign-off sdc, slack and clocks pass; port skew 33.5 ps | met |
-| size | about 50,000 cells, 24 macros | 56,535 placed cells, 24 macros; 48,038 synthesised | estimate |
+| clock `core_clk`, func | 943 ps at SS, 28 ps setup uncertainty | setup slack +31.9 ps (SS); shift +6.09 ns | met |
+| hold, func and shift | SS and FF, 8 ps uncertainty | +4.4 ps (func and shift, FF), +27.4 ps (func, SS), +15.7 ps (shift, SS) | met |
+| port budgets | 380 / 500 / 470 ps from the mean clock arrival | sign-off sdc, slack and clocks pass; port skew 25.6 ps | met |
+| size | about 50,000 cells, 24 macros | 56,297 placed cells, 24 macros; 47,995 synthesised | estimate |
 | sizing parameter | `RFE_READS` nearer 50,000 placed cells | 3: 55,631 against 59,386 at 4 (r02) | set |
-| floorplan | 1.25:1, 46% starting utilisation | 256.5 x 205.2 um die, 251.1 x 200.88 um core; 45.66% at floorplan, 48.0% final | met |
-| routing | M1-M7, every third M7 track free | 0 violations, 0 signal shapes on reserved tracks | met |
-| static IR drop | 3% per rail | VDD 9.15%, VSS 11.37% (tag macro cluster) | **missed** |
+| floorplan | 1.25:1, 46% starting utilisation | 256.5 x 205.2 um die (52,634 um2), 251.1 x 200.88 um core; 48.0% final | met |
+| routing | M1-M7, every third M7 track free | 0 violations, 0 signal or supply shapes on reserved tracks | met |
+| static IR drop | 3% per rail | VDD 1.18%, VSS 1.17% (8.2 mV) | met |
+| power (estimate) | - | 149.2 mW in the workload at TT, 133.2 mW of it macros | - |
 | SLVT share | at most 35% of cells | 0% | met |
 | luma16_cycles | at most 23 | 23 | met |
 | luma16_shared_cycles | at most 46 | 46 | met |
 | first_row_latency | at most 13 edges | 12 | met |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass (0 markers beyond stock) | met |
-| coverage, mutants | 90% lines and branches; sign-off's bars | 100% and 99.3%; 90% and 95% | met |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass (65,267 markers in 13 stock rules) | met |
+| coverage, mutants | 90% lines and branches; sign-off's bars | 100% and 99.3%; 100% and 95% | met |
 
-The last whole sign-off (r05) gave SIGNOFF FAIL with 27 checks passed and
-`ir` failed, so the design is **not signed off**. The drop is under 12 mV
-over the die but reaches 64 mV (VDD) and 79.6 mV (VSS) at the tag macros in
-the north-east corner; `signoff/pending` lists both items with their cause.
+Static drop and power rest on the macros' typical views and the plan's macro
+powers, so they are estimates. The drop maps of run r08 (worst pin in each
+2.5 um square, blue at no drop, red at the 3% limit) are
+`doc/images/rfe_drop_vdd.png` and `doc/images/rfe_drop_vss.png`; the
+global-route picture is `doc/images/rfe_congestion.png`.
 
 | item | state |
 |---|---|
 | specification, interface, review table, model check | written; every review finding has its test, states in `doc/design_review.rst` |
-| RTL, all units at full size, `RFE_READS` = 3 | ready to freeze at commit 8dd4b0b, outline 256.5 x 205.2 um die (52,634 um2), 251.1 x 200.88 um core (50,441 um2) |
-| bench, 12 runs, coverage, mutants | pass (sign-off, r05); unit benches pass |
+| RTL, `RFE_READS` = 3 | frozen at commit 8dd4b0b; one change after freeze, for the r05 drop: clock gates on the tag macros (a2f727b, review R3) |
+| bench, 12 runs, coverage, mutants | pass (sign-off, r08); unit benches pass |
 | synthesis, layout to GDS, `make signoff` | complete; one command rebuilds every result |
-| gate-level runs, equivalence, rtl | pass on the synthesised and the final netlist (r05) |
-| scan chain flush, four-state reset check, layout checks | pass on the final netlist and DEF (r05) |
+| gate-level runs, equivalence, rtl | pass on the synthesised and the final netlist (r08) |
+| scan chain flush, four-state reset check, layout checks | pass on the final netlist and DEF (r08) |
 | protocol models (`make model`) | pass; the ECO 1 case between two slots is not reached at the model's size |
-| static IR drop | open: the grid over the tag cluster |
-| ECO 1 (fill priority), ECO 2 (missing descriptor) | not started; the base carries their hooks |
+| base design | **signed off** (r08, SIGNOFF PASS); the release run from a clean checkout is not yet run |
+| ECO 1 (fill priority), ECO 2 (missing descriptor) | in progress: RTL patches in `eco/`, ECO stages in `flow/` |
 
 ## Build and test
 
@@ -75,6 +78,7 @@ Other targets:
 |---|---|
 | `make signoff` | rebuilds synthesis, floorplan, placement, clock tree, routing and finish, then runs the whole sign-off, the layout checks on the final DEF, the scan chain flush and the four-state reset check |
 | `make model` | runs the two protocol models (needs `rumur`; outside CI) |
+| `make views` | writes the hand-off views of each layout into `build/views/`: GDS, DEF, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF per corner, SDC per mode |
 | `make scan-flush` | shifts a pattern through every chain of the final netlist |
 | `make xcheck` | four-state run from unknown registers; no control output may be unknown after reset |
 
