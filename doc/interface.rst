@@ -250,3 +250,25 @@ a packet behind commands               waits until they have left; the order of
                                        rows and acknowledgements is kept
 misses of one row                      order free
 ====================================== =========================================
+
+9. ECO revisions
+================
+
+Two revisions of the engine, each made by an ECO on the routed base, change
+what is seen at the ports. Both keep every port, pin and budget of the base.
+The outcome tables of each revision add to or replace rows of the tables of
+sections 6 and 8, as given in the specification and plan, sections 13.3 and
+14.3.
+
+- Fill priority (ECO 1): where a row read and a fill write meet on one bank,
+  a beat in its fourth cycle of waiting is written in the next cycle and the
+  row due on that bank waits one cycle at issue, and every later row with it.
+  When that cycle falls after a row's first slot, the second slot waits and
+  no other slot issues between the two. After a reset the next beat's wait
+  starts from zero. No beat waits more than four cycles, so ``fill_ready`` is
+  never low for more than four edges in a row outside reset. Rows and their
+  order are unchanged.
+- Missing descriptor (ECO 2): a command that names a slot without an enabled
+  descriptor returns rows of zero samples in its usual count and sends no
+  miss; the next acknowledgement reports it in status bit 0 (``row_sb[4]``),
+  and the flag is then clear.

@@ -269,3 +269,9 @@ design carries their hooks.
 - Missing descriptor (ECO 2): a command to an unloaded slot returns rows of
   zeros and sets a sticky flag, which the next acknowledgement reports in
   status bit 0. The footprint carries the slot's enable bit for it.
+
+Sections 13 and 14 specify each change as its ECO makes it.
+
+.. include:: eco1.rst
+
+.. include:: eco2.rst
