@@ -240,15 +240,19 @@ layout-checks: $(LAYOUT)/place.def
 layout-check-cases:
 	scripts/check_cases.sh
 
-# The whole sign-off of the final layout, then the project's own checks of it:
-# layout checks on the final DEF, the chain flush on the final netlist and the
-# four-state reset check. Every step runs; any failure fails the target.
+# The whole sign-off of the base's final layout, then the project's own
+# checks of it: layout checks on the final DEF, the chain flush on the final
+# netlist and the four-state reset check. Then each ECO from the base, to
+# GDS, with its own whole sign-off and checks (eco/eco.mk), one sign-off at a
+# time. Every step runs; any failure fails the target.
 signoff: finish
 	status=0
 	signoff run signoff/rfe.toml -j $(THREADS) --record || status=1
 	scripts/check_layout.sh $(LAYOUT)/final.def || status=1
 	$(MAKE) scan-flush || status=1
 	$(MAKE) xcheck || status=1
+	$(MAKE) eco1-signoff || status=1
+	$(MAKE) eco2-signoff || status=1
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -16,3 +16,22 @@ rfe,setup_slack_ns,0.031863
 rfe,synth_cells,47995
 rfe,timed_endpoints,62183
 rfe,wire_length_um,595408
+rfe-eco1,bench_fill_ready_low_max,4
+rfe-eco1,bench_fill_wait_max,4
+rfe-eco1,bench_first_row_latency,12
+rfe-eco1,bench_luma16_cycles,23
+rfe-eco1,bench_luma16_shared_cycles,46
+rfe-eco1,cell_area_um2,9106.29
+rfe-eco1,core_area_um2,50441
+rfe-eco1,die_area_um2,52633.8
+rfe-eco1,die_aspect,1.25
+rfe-eco1,excepted_endpoints,16
+rfe-eco1,exceptions,4
+rfe-eco1,hold_slack_ns,0.004355
+rfe-eco1,max_delays_ns,0.943
+rfe-eco1,period_ns,0.943
+rfe-eco1,power_mw,149.068
+rfe-eco1,setup_slack_ns,0.031863
+rfe-eco1,synth_cells,48083
+rfe-eco1,timed_endpoints,62215
+rfe-eco1,wire_length_um,595909

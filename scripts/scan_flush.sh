@@ -3,23 +3,33 @@
 # scan_flush.sh : scan shift simulation through every chain
 # -----------------------------------------------------------------------------
 
-# scripts/scan_flush.sh [--cut] [NETLIST]
+# scripts/scan_flush.sh [--cut] [--lengths FILE] [NETLIST]
 #
 # Builds the gate netlist in Verilator with the kit's cells made from their
 # Liberty functions, and runs tb/scan/rfe_scan_tb.sv on it. NETLIST defaults
 # to build/layout/final.v, else to the netlist of build/layout/place.def.
 # With --cut the test runs on a copy of the netlist with one chain link
-# opened, and passes only when the flush test rejects that copy.
+# opened, and passes only when the flush test rejects that copy. With
+# --lengths the chains must hold the flop counts that FILE lists, chain 0
+# first (an ECO's stage writes them). SCAN_FLUSH_OUT names the work folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 cut=0
-if [ "${1:-}" = "--cut" ]; then
-  cut=1
-  shift
+lengths_file=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --cut) cut=1; shift ;;
+    --lengths) lengths_file=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
+if [ -n "$lengths_file" ] && [ ! -s "$lengths_file" ]; then
+  echo "FAIL no chain lengths in $lengths_file"
+  exit 1
 fi
 
-out=build/verif/scan
+out=${SCAN_FLUSH_OUT:-build/verif/scan}
 threads=${THREADS:-3}
 mkdir -p "$out"
 
@@ -125,6 +135,21 @@ grep -v '^- ' "$work/run.log"
 verdict=fail
 if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$work/run.log" | tail -n 1)" = "BENCH PASS" ]; then
   verdict=pass
+fi
+
+# Chain lengths as listed
+if [ -n "$lengths_file" ] && [ "$cut" -eq 0 ]; then
+  chain=0
+  for expected in $(cat "$lengths_file"); do
+    found=$(sed -n -E "s/^chain $chain: ([0-9]+) flops.*/\1/p" "$work/run.log")
+    if [ "$found" != "$expected" ]; then
+      echo "FAIL chain $chain: ${found:-no} flops found, $expected listed in $lengths_file"
+      verdict=fail
+    else
+      echo "chain $chain: $found flops, as listed"
+    fi
+    chain=$((chain + 1))
+  done
 fi
 
 if [ "$cut" -eq 1 ]; then
