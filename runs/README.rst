@@ -7,7 +7,8 @@ Reference fetch engine: runs
 Each run that decided something has a record beside this table. Slack is at
 SS in ``func`` for setup and at FF for hold; area is the standard-cell area
 without taps, fill or macros. ``runs/signoff.csv`` holds the figures of the
-last whole sign-off, written by its ``--record``.
+last whole sign-off of each configuration (``rfe``, ``rfe-eco1``,
+``rfe-eco2``), written by its ``--record``.
 
 The runs are given in the table below.
 
@@ -106,6 +107,28 @@ The runs are given in the table below.
      - 9,104.4
      - 56,297
 
+   * - r09
+     - RTL a2f727b with eco/eco1.patch and eco/eco2.patch, ECO stages of 9a7012b
+     - ECO 1 and ECO 2 to GDS on the r08 base; eqcheck EQUIVALENT
+     - +19 ps, +23 ps (extracted, flow)
+     - 0
+     - +2 ps, +2 ps (flow)
+     - 0 edges
+     - 0 violations
+     - -
+     - 56,319; 56,330
+   * - r10
+     - layouts of r09
+     - whole sign-off of ECO 1 and ECO 2, both PASS
+     - +31.9 ps, +31.6 ps
+     - 0
+     - +4.4 ps, +4.4 ps
+     - 0 edges
+     - 0 markers
+     - 9,106.3; 9,110.4
+     - 56,319; 56,330
+
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
-``r06_mutants.rst``, ``r07_ir_grid.rst``, ``r08_signoff.rst``.
+``r06_mutants.rst``, ``r07_ir_grid.rst``, ``r08_signoff.rst``,
+``r09_eco_stages.rst``, ``r10_eco_signoff.rst``.

@@ -35,3 +35,20 @@ rfe-eco1,setup_slack_ns,0.031863
 rfe-eco1,synth_cells,48083
 rfe-eco1,timed_endpoints,62215
 rfe-eco1,wire_length_um,595909
+rfe-eco2,bench_first_row_latency,12
+rfe-eco2,bench_luma16_cycles,23
+rfe-eco2,bench_luma16_shared_cycles,46
+rfe-eco2,cell_area_um2,9110.4
+rfe-eco2,core_area_um2,50441
+rfe-eco2,die_area_um2,52633.8
+rfe-eco2,die_aspect,1.25
+rfe-eco2,excepted_endpoints,16
+rfe-eco2,exceptions,4
+rfe-eco2,hold_slack_ns,0.004428
+rfe-eco2,max_delays_ns,0.943
+rfe-eco2,period_ns,0.943
+rfe-eco2,power_mw,149.217
+rfe-eco2,setup_slack_ns,0.031624
+rfe-eco2,synth_cells,48105
+rfe-eco2,timed_endpoints,62237
+rfe-eco2,wire_length_um,596453

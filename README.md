@@ -18,7 +18,9 @@ table is `doc/design_review.rst`, the protocol model check
 The figures below come from the layout that `make finish` built at commit
 e5f1317, judged by `signoff run signoff/rfe.toml --record` (run r08,
 `runs/r08_signoff.rst`; the run table is `runs/README.rst`). That run gave
-**SIGNOFF PASS** for the base design, with 28 checks passed.
+**SIGNOFF PASS** for the base design, with 28 checks passed. Both ECO
+configurations gave SIGNOFF PASS as well (run r10, below). Release 1.0 is
+not marked, since the release run from a clean checkout has not run.
 
 The targets of the requirements against the measured results are given
 below. Timing is sign-off's, on extracted parasitics with 5% OCV.
@@ -56,8 +58,34 @@ global-route picture is `doc/images/rfe_congestion.png`.
 | gate-level runs, equivalence, rtl | pass on the synthesised and the final netlist (r08) |
 | scan chain flush, four-state reset check, layout checks | pass on the final netlist and DEF (r08) |
 | protocol models (`make model`) | pass; the ECO 1 case between two slots is not reached at the model's size |
-| base design | **signed off** (r08, SIGNOFF PASS); the release run from a clean checkout is not yet run |
-| ECO 1 (fill priority), ECO 2 (missing descriptor) | in progress: RTL patches in `eco/`, ECO stages in `flow/` |
+| base design | **signed off**: SIGNOFF PASS (r08) |
+| ECO 1 (fill priority), ECO 2 (missing descriptor) | **signed off**: SIGNOFF PASS each (r10), on the routed base of r08 |
+| release 1.0 | **not marked**: the release run (`make signoff` from a clean checkout, all three configurations in one command) has not run |
+| hand-off views | `make views` wrote the views of the r08 base and of both r09 ECO layouts (build outputs, not committed) |
+| CI | `.ci/run` in a fresh clone with an empty HOME: pass in about 16 minutes (commit 9a7012b) |
+
+## ECO revisions
+
+Two functional changes came after netlist freeze, each as a patch to a copy
+of the RTL, bench and model (`eco/eco1.patch`, `eco/eco2.patch`) and a
+scripted stage on a copy of the routed base (`flow/eco1.tcl`,
+`flow/eco2.tcl`). Their behaviour is specified in `doc/plan.rst`, sections 13
+and 14. The table below gives each configuration's sign-off against the
+requirements' ECO limits (runs r08 and r10, layouts of commits e5f1317 and
+9a7012b).
+
+| figure | limit | base (r08) | ECO 1 (r10) | ECO 2 (r10) |
+|---|---|---|---|---|
+| verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
+| cells added, moved | at most 300, 1,000 | - | 38, 0 | 65, 0 |
+| macros, pins, clock tree | frozen | - | frozen (new flops on existing leaves) | frozen (new flops on existing leaves) |
+| proof against the patched RTL | equivalent | equiv, rtl pass | eqcheck EQUIVALENT; equiv, rtl pass | eqcheck EQUIVALENT; equiv, rtl pass |
+| setup slack, func SS | at least 0 | +31.9 ps | +31.9 ps | +31.6 ps |
+| hold slack, FF | at least 0 | +4.4 ps | +4.4 ps | +4.4 ps |
+| static drop, worst rail | 3% | 1.18% | 1.18% | 1.18% |
+| M7 reservation | 0 shapes on reserved tracks | 0 | 0 | 0 |
+| bench figures | 23, 46, 13 at most | 23, 46, 12 | 23, 46, 12; fill_wait_max 4 | 23, 46, 12 |
+
 
 ## Build and test
 
@@ -76,7 +104,9 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds synthesis, floorplan, placement, clock tree, routing and finish, then runs the whole sign-off, the layout checks on the final DEF, the scan chain flush and the four-state reset check |
+| `make signoff` | rebuilds synthesis, floorplan, placement, clock tree, routing and finish, then runs the whole sign-off, the layout checks on the final DEF, the scan chain flush and the four-state reset check; then builds each ECO from the routed base to GDS and runs the same for it |
+| `make eco1`, `make eco2` | applies the ECO's patch to a copy of the sources, synthesises it and runs the ECO's stage and the finish stage on a copy of the routed base |
+| `make eco1-signoff`, `make eco2-signoff` | the ECO's whole sign-off and own checks (macros against the base, layout checks, chain flush, four-state reset check) |
 | `make model` | runs the two protocol models (needs `rumur`; outside CI) |
 | `make views` | writes the hand-off views of each layout into `build/views/`: GDS, DEF, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF per corner, SDC per mode |
 | `make scan-flush` | shifts a pattern through every chain of the final netlist |
@@ -101,7 +131,8 @@ packages that the flow uses beyond them.
 | `tb/` | top-level bench and reference model; unit, scan and reset-check benches |
 | `tests/cases/` | directed cases and bad inputs of the project's own checks |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | layout stages: floorplan, place, cts, route, finish |
+| `flow/` | layout stages: floorplan, place, cts, route, finish; ECO stages; views |
+| `eco/` | ECO patches of RTL, bench and model, and their make rules |
 | `scripts/` | scan, spare-cell and M7 scripts; own layout checks; chain flush |
 | `tools/` | synthesis script and the command lines of the tools |
 | `model/` | protocol models |
