@@ -128,7 +128,18 @@ The runs are given in the table below.
      - 9,106.3; 9,110.4
      - 56,319; 56,330
 
+   * - r11
+     - clean clone of c3ad223
+     - base, ECO 1 and ECO 2 rebuilt to GDS; DEF, netlist and routed database byte for byte those of r08 and r09
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
 ``r06_mutants.rst``, ``r07_ir_grid.rst``, ``r08_signoff.rst``,
-``r09_eco_stages.rst``, ``r10_eco_signoff.rst``.
+``r09_eco_stages.rst``, ``r10_eco_signoff.rst``, ``r11_clean_rebuild.rst``.

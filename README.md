@@ -60,7 +60,8 @@ global-route picture is `doc/images/rfe_congestion.png`.
 | protocol models (`make model`) | pass; the ECO 1 case between two slots is not reached at the model's size |
 | base design | **signed off**: SIGNOFF PASS (r08) |
 | ECO 1 (fill priority), ECO 2 (missing descriptor) | **signed off**: SIGNOFF PASS each (r10), on the routed base of r08 |
-| release 1.0 | **not marked**: the release run (`make signoff` from a clean checkout, all three configurations in one command) has not run |
+| rebuild from a clean checkout | base, ECO 1 and ECO 2 rebuilt from an empty `build/`: DEF, netlists and routed databases byte for byte those that r08 and r10 signed off (run r11) |
+| release 1.0 | **not marked**: the release run (`make signoff` from a clean checkout, all three whole sign-offs in one command, about 2.5 hours) has not run |
 | hand-off views | `make views` wrote the views of the r08 base and of both r09 ECO layouts (build outputs, not committed) |
 | CI | `.ci/run` in a fresh clone with an empty HOME: pass in about 16 minutes (commit 9a7012b) |
 
