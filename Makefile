@@ -13,6 +13,11 @@ SYN    := $(BUILD)/syn
 LAYOUT := $(BUILD)/layout
 BENCH  := $(BUILD)/bench
 
+# Flags of every whole sign-off that `make signoff` runs. --release applies
+# the release bars (no open item may stand); --record writes the run's
+# figures to runs/signoff.csv, as the record check compares them.
+SIGNOFF_FLAGS ?= --release --record
+
 include tools/tools.mk
 -include model/model.mk
 include eco/eco.mk
@@ -247,7 +252,7 @@ layout-check-cases:
 # time. Every step runs; any failure fails the target.
 signoff: finish
 	status=0
-	signoff run signoff/rfe.toml -j $(THREADS) --record || status=1
+	signoff run signoff/rfe.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1
 	scripts/check_layout.sh $(LAYOUT)/final.def || status=1
 	$(MAKE) scan-flush || status=1
 	$(MAKE) xcheck || status=1

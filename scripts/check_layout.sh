@@ -4,15 +4,18 @@
 # -----------------------------------------------------------------------------
 
 # Usage: scripts/check_layout.sh [DEF]   (default build/layout/place.def)
-# Exits 1 if any check misses or cannot run.
+# Exits 1 if any check misses or cannot run. The logs go to layout-checks/
+# beside the DEF, named after it, so that the base and each ECO keep their own.
 set -u
 cd "$(dirname "$0")/.."
 def="${1:-build/layout/place.def}"
-mkdir -p build/layout-checks
+logdir="$(dirname "$def")/layout-checks"
+stem="$(basename "$def" .def)"
+mkdir -p "$logdir"
 
 misses=0
 for check in outline vt pins macros scan m7; do
-  log="build/layout-checks/$check.placed.log"
+  log="$logdir/$check.$stem.log"
   DEF="$def" openroad -no_init -exit "scripts/check_$check.tcl" >"$log" 2>&1
   status=$?
   grep -E "^(PASS|FAIL)" "$log" | sed "s/^/check_$check: /"
