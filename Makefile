@@ -14,9 +14,10 @@ LAYOUT := $(BUILD)/layout
 BENCH  := $(BUILD)/bench
 
 # Flags of every whole sign-off that `make signoff` runs. --release applies
-# the release bars (no open item may stand); --record writes the run's
-# figures to runs/signoff.csv, as the record check compares them.
-SIGNOFF_FLAGS ?= --release --record
+# the release bars: no open item may stand, and the main figures must lie
+# within 2% of runs/signoff.csv. A release cannot write that record, so it
+# is written in a run of its own: make signoff SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?= --release
 
 include tools/tools.mk
 -include model/model.mk
