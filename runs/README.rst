@@ -139,7 +139,19 @@ The runs are given in the table below.
      - -
      - -
 
+   * - r12
+     - clean clone of abebae9 (release 1.0)
+     - ``make signoff``: base, ECO 1 and ECO 2 to GDS, three whole sign-offs with the release bars, all PASS; own checks pass
+     - +31.9 ps; +31.9 ps; +31.6 ps
+     - 0
+     - +4.4 ps each
+     - 0 edges
+     - 0 markers
+     - 9,104.4; 9,106.3; 9,110.4
+     - 56,297; 56,319; 56,330
+
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
 ``r06_mutants.rst``, ``r07_ir_grid.rst``, ``r08_signoff.rst``,
-``r09_eco_stages.rst``, ``r10_eco_signoff.rst``, ``r11_clean_rebuild.rst``.
+``r09_eco_stages.rst``, ``r10_eco_signoff.rst``, ``r11_clean_rebuild.rst``,
+``r12_release.rst``.

@@ -15,17 +15,24 @@ table is `doc/design_review.rst`, the protocol model check
 
 ## State
 
-The figures below come from the layout that `make finish` built at commit
-e5f1317, judged by `signoff run signoff/rfe.toml --record` (run r08,
-`runs/r08_signoff.rst`; the run table is `runs/README.rst`). That run gave
-**SIGNOFF PASS** for the base design, with 28 checks passed. Both ECO
-configurations gave SIGNOFF PASS as well (run r10, below). Release 1.0 is
-not marked, since the release run from a clean checkout has not run.
+**Release 1.0 is commit abebae9.** Its release run (run r12,
+`runs/r12_release.rst`; the run table is `runs/README.rst`) ran
+`make signoff THREADS=8` in a fresh clone with an empty `build/`: it
+rebuilt the base and both ECOs to GDS and judged each with
+`signoff run ... --release`, one after the other. All three gave
+**SIGNOFF PASS** with the release bars: `rfe` 29 checks, `rfe-eco1` 30,
+`rfe-eco2` 30. The project's own checks passed on all three layouts. The
+design is signed off; no pending item stands.
+
+The layouts of r12 are byte for byte those that runs r08 (base, layout of
+commit e5f1317) and r10 (ECOs) signed off, and every figure that
+`runs/signoff.csv` records lies within the record check's 2% of r12's. The
+figures below are r12's.
 
 The targets of the requirements against the measured results are given
 below. Timing is sign-off's, on extracted parasitics with 5% OCV.
 
-| target | limit | measured (r08) | state |
+| target | limit | measured (r12, base) | state |
 |---|---|---|---|
 | clock `core_clk`, func | 943 ps at SS, 28 ps setup uncertainty | setup slack +31.9 ps (SS); shift +6.09 ns | met |
 | hold, func and shift | SS and FF, 8 ps uncertainty | +4.4 ps (func and shift, FF), +27.4 ps (func, SS), +15.7 ps (shift, SS) | met |
@@ -53,17 +60,17 @@ global-route picture is `doc/images/rfe_congestion.png`.
 |---|---|
 | specification, interface, review table, model check | written; every review finding has its test, states in `doc/design_review.rst` |
 | RTL, `RFE_READS` = 3 | frozen at commit 8dd4b0b; one change after freeze, for the r05 drop: clock gates on the tag macros (a2f727b, review R3) |
-| bench, 12 runs, coverage, mutants | pass (sign-off, r08); unit benches pass |
+| bench, 12 runs, coverage, mutants | pass (sign-off, r12); unit benches pass |
 | synthesis, layout to GDS, `make signoff` | complete; one command rebuilds every result |
-| gate-level runs, equivalence, rtl | pass on the synthesised and the final netlist (r08) |
-| scan chain flush, four-state reset check, layout checks | pass on the final netlist and DEF (r08) |
+| gate-level runs, equivalence, rtl | pass on the synthesised and the final netlist (r12) |
+| scan chain flush, four-state reset check, layout checks | pass on the final netlist and DEF of each configuration (r12) |
 | protocol models (`make model`) | pass; the ECO 1 case between two slots is not reached at the model's size |
-| base design | **signed off**: SIGNOFF PASS (r08) |
-| ECO 1 (fill priority), ECO 2 (missing descriptor) | **signed off**: SIGNOFF PASS each (r10), on the routed base of r08 |
-| rebuild from a clean checkout | base, ECO 1 and ECO 2 rebuilt from an empty `build/`: DEF, netlists and routed databases byte for byte those that r08 and r10 signed off (run r11) |
-| release 1.0 | **not marked**: the release run (`make signoff` from a clean checkout, all three whole sign-offs in one command, about 2.5 hours) has not run |
-| hand-off views | `make views` wrote the views of the r08 base and of both r09 ECO layouts (build outputs, not committed) |
-| CI | `.ci/run` in a fresh clone with an empty HOME: pass in about 16 minutes (commit 9a7012b) |
+| base design | **signed off**: SIGNOFF PASS with the release bars (r12; first in r08) |
+| ECO 1 (fill priority), ECO 2 (missing descriptor) | **signed off**: SIGNOFF PASS each with the release bars (r12; first in r10), on the routed base |
+| rebuild from a clean checkout | base, ECO 1 and ECO 2 rebuilt from an empty `build/` in r11 and again in r12: DEF, netlists and routed databases byte for byte those that r08 and r10 signed off |
+| release 1.0 | **marked at commit abebae9**: `make signoff` from a clean checkout, three whole sign-offs with the release bars, all PASS, 154 minutes on 8 threads (r12) |
+| hand-off views | `make views` in a fresh clone of abebae9 wrote the views of the base and both ECOs in 23 minutes on 4 threads (build outputs, not committed; r12) |
+| CI | `.ci/run` in a fresh clone with an empty HOME: pass in 17 minutes (commit 01effee, r12) |
 
 ## ECO revisions
 
@@ -72,19 +79,22 @@ of the RTL, bench and model (`eco/eco1.patch`, `eco/eco2.patch`) and a
 scripted stage on a copy of the routed base (`flow/eco1.tcl`,
 `flow/eco2.tcl`). Their behaviour is specified in `doc/plan.rst`, sections 13
 and 14. The table below gives each configuration's sign-off against the
-requirements' ECO limits (runs r08 and r10, layouts of commits e5f1317 and
-9a7012b).
+requirements' ECO limits (release run r12 at commit abebae9, with the
+release bars; the same layouts gave SIGNOFF PASS in runs r08 and r10).
 
-| figure | limit | base (r08) | ECO 1 (r10) | ECO 2 (r10) |
+| figure | limit | base (r12) | ECO 1 (r12) | ECO 2 (r12) |
 |---|---|---|---|---|
-| verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
+| verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
 | cells added, moved | at most 300, 1,000 | - | 38, 0 | 65, 0 |
 | macros, pins, clock tree | frozen | - | frozen (new flops on existing leaves) | frozen (new flops on existing leaves) |
 | proof against the patched RTL | equivalent | equiv, rtl pass | eqcheck EQUIVALENT; equiv, rtl pass | eqcheck EQUIVALENT; equiv, rtl pass |
 | setup slack, func SS | at least 0 | +31.9 ps | +31.9 ps | +31.6 ps |
-| hold slack, FF | at least 0 | +4.4 ps | +4.4 ps | +4.4 ps |
+| hold slack, FF (func, shift) | at least 0 | +4.4 ps | +4.4 ps | +4.4 ps |
+| hold slack, SS (func, shift) | at least 0 | +27.4, +15.7 ps | +26.0, +14.3 ps | +27.5, +16.1 ps |
 | static drop, worst rail | 3% | 1.18% | 1.18% | 1.18% |
 | M7 reservation | 0 shapes on reserved tracks | 0 | 0 | 0 |
+| macros against the base | unmoved | - | 24 of 24 | 24 of 24 |
+| chain flush | every scan flop on a chain | 11,426 in 8 chains | 11,426 | 11,436 (lengths as the stage counted) |
 | bench figures | 23, 46, 13 at most | 23, 46, 12 | 23, 46, 12; fill_wait_max 4 | 23, 46, 12 |
 
 
@@ -105,7 +115,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds synthesis, floorplan, placement, clock tree, routing and finish, then runs the whole sign-off, the layout checks on the final DEF, the scan chain flush and the four-state reset check; then builds each ECO from the routed base to GDS and runs the same for it |
+| `make signoff` | the release run: rebuilds synthesis, floorplan, placement, clock tree, routing and finish, then runs the whole sign-off with the release bars (`--release`), the layout checks on the final DEF, the scan chain flush and the four-state reset check; then builds each ECO from the routed base to GDS and runs the same for it. `make signoff SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` instead, since a release only compares with it |
 | `make eco1`, `make eco2` | applies the ECO's patch to a copy of the sources, synthesises it and runs the ECO's stage and the finish stage on a copy of the routed base |
 | `make eco1-signoff`, `make eco2-signoff` | the ECO's whole sign-off and own checks (macros against the base, layout checks, chain flush, four-state reset check) |
 | `make model` | runs the two protocol models (needs `rumur`; outside CI) |
@@ -137,6 +147,6 @@ packages that the flow uses beyond them.
 | `scripts/` | scan, spare-cell and M7 scripts; own layout checks; chain flush |
 | `tools/` | synthesis script and the command lines of the tools |
 | `model/` | protocol models |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations of the base and each ECO, locked limits |
 | `runs/` | run table and run records |
 | `doc/` | specification, interface, review, model check, integration notes |
