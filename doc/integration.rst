@@ -109,3 +109,53 @@ from above. The block's own static drop is held to 3% per rail at the macro
 powers of the plan (section 9), with the straps taken as ideal sources: in
 run r08 it was 1.18% (``VDD``) and 1.17% (``VSS``). The top's drop adds to it,
 so the chip's budget must leave the block its share.
+
+7. ECO revisions
+================
+
+Two revisions follow the base, each made by a scripted ECO on a copy of the
+routed base. Neither moves a port, a pin, a macro or the outline, and
+neither changes a port budget or the clock's insertion, so a top built on
+the base's abstract takes either revision's views in place of the base's.
+The figures are those of the release run r12.
+
+=========================== ============================ =============================
+Revision                    At the ports                 Layout
+=========================== ============================ =============================
+base                        as the interface gives       56,297 cells; chains as in
+                                                         section 4
+ECO 1, fill priority        a fill beat waits at most    38 cells added, 0 moved; 16
+(specification, section 13) four cycles: ``fill_ready``  spare flops become the fill
+                            is low for at most four      age registers; chains and
+                            edges in a row outside       their lengths unchanged
+                            reset; a row read on that
+                            bank may wait one cycle;
+                            rows and their order are
+                            unchanged
+ECO 2, missing descriptor   a command to a slot without  65 cells added, 0 moved; 12
+(specification, section 14) an enabled descriptor gives  new registers (2 of them
+                            its usual count of rows of   former spare flops) on
+                            zero samples and no miss;    existing clock leaves;
+                            the next acknowledgement     chains 5 and 6 grow to
+                            carries status bit 0         1,437 and 1,429 flops, so
+                            (``row_sb[4]``) = 1          ``scan_out[5]`` and
+                                                         ``scan_out[6]`` are inverted
+=========================== ============================ =============================
+
+The outcomes at the ports are given in full in the interface, section 9.
+Setup slack at SS is +31.9 ps (base, ECO 1) and +31.6 ps (ECO 2); hold at
+FF is +4.4 ps in all three (run r12).
+
+8. Hand-off views
+=================
+
+``make views`` writes, for the base and each revision, into
+``build/views/CONFIG/``: the GDS, the DEF and the final netlist, a LEF
+abstract with the reserved M7 tracks open, Liberty timing models at SS, TT
+and FF, SPEF for each corner and the SDC of each mode. Each corner's Liberty
+and SPEF are written in a session of their own, from an SDC without a
+driving cell on the clock port (``constraints/rfe_views.sdc``), so that the
+FF view carries the fast corner's delays: the clock-to-output of
+``row_valid`` at the smallest load and slew is 564.1 ps at SS, 382.5 ps at TT
+and 281.2 ps at FF in the base's views (run r12). The views are build
+outputs and are not committed.
