@@ -98,6 +98,20 @@ release bars; the same layouts gave SIGNOFF PASS in runs r08 and r10).
 | bench figures | 23, 46, 13 at most | 23, 46, 12 | 23, 46, 12; fill_wait_max 4 | 23, 46, 12 |
 
 
+## Open items and limits
+
+Nothing is pending at sign-off. The points below are known and stay open.
+
+| item | state |
+|---|---|
+| hold at FF | +4.4 ps in all three configurations (r12); the post-route repair stops at a 2 ps margin, so a top that times the block flat keeps little of it |
+| mutant 92 | survives in every configuration: `~skid_valid` stuck at 1 in `u_out.idle`, equivalent at the ports (`runs/r06_mutants.rst`); sign-off's own proof of it timed out |
+| ECO 2 size | 52 cells and one repair buffer besides its 12 registers, copied from the patched netlist's structure, against the 30 gates that the specification estimates (section 14.5); within the 300-cell limit (65 added) |
+| ECO stage proofs | the stage proves only the registers it names as changed; every other register input rests on random simulation until the final proofs (eqcheck, sign-off's equiv and rtl), which pass |
+| protocol model | the ECO 1 case between a row's two slots is not reached at the model's size; the bench covers it |
+| estimates | power and static drop rest on the macros' typical views and the plan's macro powers; paths through macros use typical views only; drc ran on 110 of the die's 546 windows (sign-off's draw); asap7 has no LVS deck, so lvs traces metal and vias to the cells' pins |
+| one make per folder | two makes side by side in one `build/` race on the content stamps (r11) |
+
 ## Build and test
 
 The test command, which CI runs, is:
