@@ -70,7 +70,7 @@ global-route picture is `doc/images/rfe_congestion.png`.
 | rebuild from a clean checkout | base, ECO 1 and ECO 2 rebuilt from an empty `build/` in r11 and again in r12: DEF, netlists and routed databases byte for byte those that r08 and r10 signed off |
 | release 1.0 | **marked at commit abebae9**: `make signoff` from a clean checkout, three whole sign-offs with the release bars, all PASS, 154 minutes on 8 threads (r12) |
 | hand-off views | `make views` in a fresh clone of abebae9 wrote the views of the base and both ECOs in 23 minutes on 4 threads (build outputs, not committed; r12) |
-| CI | `.ci/run` in a fresh clone with an empty HOME: pass in 17 minutes (commit 01effee, r12) |
+| CI | `.ci/run` in a fresh clone with an empty HOME: pass in 17 minutes at commit 01effee (r12) and in 16 minutes at f80a722 |
 
 ## ECO revisions
 
