@@ -22,6 +22,7 @@ SIGNOFF_FLAGS ?= --release
 include tools/tools.mk
 -include model/model.mk
 include eco/eco.mk
+include eco/eco1_metal.mk
 
 .PHONY: ci bench signoff-bench synth equiv equiv-place signoff-early signoff-early-place \
         signoff layout-checks layout-check-cases floorplan place cts route finish clean FORCE
@@ -249,8 +250,9 @@ layout-check-cases:
 # The whole sign-off of the base's final layout, then the project's own
 # checks of it: layout checks on the final DEF, the chain flush on the final
 # netlist and the four-state reset check. Then each ECO from the base, to
-# GDS, with its own whole sign-off and checks (eco/eco.mk), one sign-off at a
-# time. Every step runs; any failure fails the target.
+# GDS, with its own whole sign-off and checks (eco/eco.mk), and the
+# metal-only revision of ECO 1 in the same way (eco/eco1_metal.mk), one
+# sign-off at a time. Every step runs; any failure fails the target.
 signoff: finish
 	status=0
 	signoff run signoff/rfe.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1
@@ -259,6 +261,7 @@ signoff: finish
 	$(MAKE) xcheck || status=1
 	$(MAKE) eco1-signoff || status=1
 	$(MAKE) eco2-signoff || status=1
+	$(MAKE) eco1-metal-signoff || status=1
 	exit $$status
 
 # -----------------------------------------------------------------------------

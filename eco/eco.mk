@@ -47,7 +47,10 @@ eco-check-cases:
 	fi
 	echo "check_frozen_macros rejects eco_macros_moved"
 
-# $(call eco_rules,NAME,FOLDER)
+# $(call eco_rules,NAME,FOLDER[,NAMES]): NAMES, a file of the stage's reports,
+# renames cells of the proof's copy of the final netlist (old and new name a
+# line): spare flops that keep their names in a metal-only ECO take the
+# RTL's register names there, which eqcheck's register matching needs.
 define eco_rules
 
 # Patched sources. The copy also holds the constraints and the synthesis
@@ -119,6 +122,7 @@ $(1)-equiv: $(2)/layout/finish.odb
 	    echo "scan_out is still a port of $$$$folder/in/net.v"
 	    exit 1
 	fi
+	$(if $(3),python3 scripts/rename_instances.py $(2)/layout/reports/$(3) $$$$folder/in/net.v)
 	cp -r $(2)/syn/stages $$$$folder/in/stages
 	$$(call equiv_job,$$$$folder,scan)
 	$$(call equiv_check,$$$$folder)

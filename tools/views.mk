@@ -2,7 +2,8 @@
 # views.mk : hand-off views of the base layout and each ECO
 # -----------------------------------------------------------------------------
 
-# make views writes into $(VIEWS)/CONFIG/, for the base layout and each ECO:
+# make views writes into $(VIEWS)/CONFIG/, for the base layout, each ECO and
+# the metal-only revision of ECO 1 (CONFIG eco1-metal):
 #
 #   rfe.gds, rfe.def, rfe.v              copies of the finish stage's files
 #   rfe.lef                              abstract, reserved M7 tracks open
@@ -14,7 +15,7 @@
 # content of its inputs changes, as the layout stages do.
 
 VIEWS        ?= $(BUILD)/views
-VIEW_CONFIGS := base eco1 eco2
+VIEW_CONFIGS := base eco1 eco2 eco1-metal
 VIEW_CORNERS := ss tt ff
 
 # Layout folder of each configuration: finish.odb, final.def, final.gds and
@@ -23,6 +24,7 @@ VIEW_CORNERS := ss tt ff
 VIEWS_LAYOUT_base ?= $(LAYOUT)
 VIEWS_LAYOUT_eco1 ?= $(BUILD)/eco1/layout
 VIEWS_LAYOUT_eco2 ?= $(BUILD)/eco2/layout
+VIEWS_LAYOUT_eco1-metal ?= $(BUILD)/eco1-metal/layout
 
 .PHONY: views $(VIEW_CONFIGS:%=views-%)
 

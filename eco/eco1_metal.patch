@@ -1,0 +1,1 @@
+eco1.patch
