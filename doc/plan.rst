@@ -270,8 +270,12 @@ design carries their hooks.
   zeros and sets a sticky flag, which the next acknowledgement reports in
   status bit 0. The footprint carries the slot's enable bit for it.
 
-Sections 13 and 14 specify each change as its ECO makes it.
+Sections 13 and 14 specify each change as its ECO makes it. Section 15
+gives ECO 1 again as a metal-only revision on the base's spare cells, for
+an approval that comes after the base layers are fixed.
 
 .. include:: eco1.rst
 
 .. include:: eco2.rst
+
+.. include:: eco1_metal.rst

@@ -8,7 +8,7 @@ Each run that decided something has a record beside this table. Slack is at
 SS in ``func`` for setup and at FF for hold; area is the standard-cell area
 without taps, fill or macros. ``runs/signoff.csv`` holds the figures of the
 last whole sign-off of each configuration (``rfe``, ``rfe-eco1``,
-``rfe-eco2``), written by its ``--record``.
+``rfe-eco2``, ``rfe-eco1-metal``), written by its ``--record``.
 
 The runs are given in the table below.
 
@@ -150,8 +150,19 @@ The runs are given in the table below.
      - 9,104.4; 9,106.3; 9,110.4
      - 56,297; 56,319; 56,330
 
+   * - r13
+     - routed base of release 1.0, ``eco/eco1_metal.patch``, flow of this run
+     - ECO 1 in metal only to GDS: 0 cells added, removed, resized or moved, 84 spare cells used; whole sign-off PASS (``--record``); own checks pass
+     - +31.9 ps
+     - 0
+     - +4.4 ps
+     - 0 edges
+     - 0 markers
+     - 9,104.4
+     - 56,297
+
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
 ``r06_mutants.rst``, ``r07_ir_grid.rst``, ``r08_signoff.rst``,
 ``r09_eco_stages.rst``, ``r10_eco_signoff.rst``, ``r11_clean_rebuild.rst``,
-``r12_release.rst``.
+``r12_release.rst``, ``r13_eco1_metal.rst``.

@@ -35,6 +35,25 @@ rfe-eco1,setup_slack_ns,0.031863
 rfe-eco1,synth_cells,48083
 rfe-eco1,timed_endpoints,62215
 rfe-eco1,wire_length_um,595909
+rfe-eco1-metal,bench_fill_ready_low_max,4
+rfe-eco1-metal,bench_fill_wait_max,4
+rfe-eco1-metal,bench_first_row_latency,12
+rfe-eco1-metal,bench_luma16_cycles,23
+rfe-eco1-metal,bench_luma16_shared_cycles,46
+rfe-eco1-metal,cell_area_um2,9104.36
+rfe-eco1-metal,core_area_um2,50441
+rfe-eco1-metal,die_area_um2,52633.8
+rfe-eco1-metal,die_aspect,1.25
+rfe-eco1-metal,excepted_endpoints,16
+rfe-eco1-metal,exceptions,4
+rfe-eco1-metal,hold_slack_ns,0.004366
+rfe-eco1-metal,max_delays_ns,0.943
+rfe-eco1-metal,period_ns,0.943
+rfe-eco1-metal,power_mw,149.069
+rfe-eco1-metal,setup_slack_ns,0.031857
+rfe-eco1-metal,synth_cells,48083
+rfe-eco1-metal,timed_endpoints,62215
+rfe-eco1-metal,wire_length_um,597193
 rfe-eco2,bench_first_row_latency,12
 rfe-eco2,bench_luma16_cycles,23
 rfe-eco2,bench_luma16_shared_cycles,46
