@@ -142,6 +142,18 @@ ECO 2, missing descriptor   a command to a slot without  65 cells added, 0 moved
                                                          ``scan_out[6]`` are inverted
 =========================== ============================ =============================
 
+Release 1.1 adds a third revision, ECO 1 made in metal only (configuration
+``rfe-eco1-metal``, specification section 15). Its ports and their outcomes
+are ECO 1's. Its layout is the base's cell for cell, fill and taps
+included: 68 spare gates and 16 spare flops are wired to the fill claims,
+125 nets are routed again on M2 to M7, and the chains keep the base's
+lengths and inversions. The 16 spare flops that hold the fill ages keep
+their instance names (``spare_islandN_flopK``). The stage's
+``reports/eco_register_names.txt`` gives the RTL register that each one
+holds, for a top that looks registers up by name. Setup slack at SS is
++31.9 ps and hold at FF +4.4 ps (run r13). ``make views`` writes its views
+as ``build/views/eco1-metal/``.
+
 The outcomes at the ports are given in full in the interface, section 9.
 Setup slack at SS is +31.9 ps (base, ECO 1) and +31.6 ps (ECO 2); hold at
 FF is +4.4 ps in all three (run r12).
