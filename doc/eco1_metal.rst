@@ -78,7 +78,8 @@ routed base of release 1.0).
 =============================== ============ ==================================
 Figure                          Limit        ECO 1 in metal only
 =============================== ============ ==================================
-verdict, sign-off               SIGNOFF PASS PASS, 29 checks (r13)
+verdict, sign-off               SIGNOFF PASS PASS, 29 checks (r13); 30 with
+                                             the release bars (r14)
 cells added, removed, resized,  0 each       0, 0, 0, 0; 125 nets rerouted
 moved
 base layers, clock tree, pins,  frozen       unchanged against the base's final

@@ -161,8 +161,19 @@ The runs are given in the table below.
      - 9,104.4
      - 56,297
 
+   * - r14
+     - clean clone of 491fe3d (release 1.1)
+     - ``make signoff``: base, ECO 1, ECO 2 and ECO 1 in metal only to GDS, four whole sign-offs with the release bars, all PASS; own checks pass; eqcheck of the metal-only netlist EQUIVALENT
+     - +31.9 ps; +31.9 ps; +31.6 ps; +31.9 ps
+     - 0
+     - +4.4 ps each
+     - 0 edges
+     - 0 markers
+     - 9,104.4; 9,106.3; 9,110.4; 9,104.4
+     - 56,297; 56,319; 56,330; 56,297
+
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
 ``r06_mutants.rst``, ``r07_ir_grid.rst``, ``r08_signoff.rst``,
 ``r09_eco_stages.rst``, ``r10_eco_signoff.rst``, ``r11_clean_rebuild.rst``,
-``r12_release.rst``, ``r13_eco1_metal.rst``.
+``r12_release.rst``, ``r13_eco1_metal.rst``, ``r14_release.rst``.

@@ -81,6 +81,12 @@ before its connections were made).
   may now take islands up to 80 um away (adding islands 8, 38 and 44),
   and ``waiting`` is built first.
 
+The stage's own guard on the base layers was seen to fail once: a copy of
+the stage that moves one tap cell by one site before its reports (run by
+hand, not committed) ended with exit 1 and
+``Error: 1 cells differ from the base layers``, the report naming
+``PHY_EDGE_ROW_615_10_Right_0`` at x = 224424 where the base has 224370.
+
 Sign-off
 ========
 

@@ -15,6 +15,16 @@ table is `doc/design_review.rst`, the protocol model check
 
 ## State
 
+**Release 1.1 is commit 491fe3d.** It adds ECO 1 made in metal only on
+the spare cells of the release 1.0 base, with no cell added, removed, moved
+or resized (run r13, `runs/r13_eco1_metal.rst`). Its release run (run r14,
+`runs/r14_release.rst`) ran `make signoff THREADS=8` in a fresh clone with
+an empty `build/` in 183 minutes: **SIGNOFF PASS** with the release bars
+for `rfe` (29 checks), `rfe-eco1`, `rfe-eco2` and `rfe-eco1-metal` (30
+each), and the own checks passed on all four layouts. The base's, ECO 1's
+and ECO 2's databases, DEFs and netlists are byte for byte those of release
+1.0; their figures below stay those of r12, which r14 repeats.
+
 **Release 1.0 is commit abebae9.** Its release run (run r12,
 `runs/r12_release.rst`; the run table is `runs/README.rst`) ran
 `make signoff THREADS=8` in a fresh clone with an empty `build/`: it
@@ -67,6 +77,8 @@ global-route picture is `doc/images/rfe_congestion.png`.
 | protocol models (`make model`) | pass; the ECO 1 case between two slots is not reached at the model's size |
 | base design | **signed off**: SIGNOFF PASS with the release bars (r12; first in r08) |
 | ECO 1 (fill priority), ECO 2 (missing descriptor) | **signed off**: SIGNOFF PASS each with the release bars (r12; first in r10), on the routed base |
+| ECO 1 in metal only (release 1.1) | **signed off**: SIGNOFF PASS with the release bars (r14; first in r13); 0 cells added, removed, resized or moved; 68 spare gates and 16 spare flops used; eqcheck EQUIVALENT |
+| release 1.1 | **commit 491fe3d**: `make signoff` from a clean checkout, four whole sign-offs with the release bars, all PASS, 183 minutes on 8 threads (r14); CI pass in 18 minutes at 491fe3d |
 | rebuild from a clean checkout | base, ECO 1 and ECO 2 rebuilt from an empty `build/` in r11 and again in r12: DEF, netlists and routed databases byte for byte those that r08 and r10 signed off |
 | release 1.0 | **marked at commit abebae9**: `make signoff` from a clean checkout, three whole sign-offs with the release bars, all PASS, 154 minutes on 8 threads (r12) |
 | hand-off views | `make views` in a fresh clone of abebae9 wrote the views of the base and both ECOs in 23 minutes on 4 threads (build outputs, not committed; r12) |
@@ -97,6 +109,40 @@ release bars; the same layouts gave SIGNOFF PASS in runs r08 and r10).
 | chain flush | every scan flop on a chain | 11,426 in 8 chains | 11,426 | 11,436 (lengths as the stage counted) |
 | bench figures | 23, 46, 13 at most | 23, 46, 12 | 23, 46, 12; fill_wait_max 4 | 23, 46, 12 |
 
+Release 1.1 makes ECO 1 a second way, in metal only, for an approval that
+comes after the base layers are fixed (`flow/eco1_metal.tcl`, specification
+section 15). The same patch is mapped onto the spare cells that the base
+already holds, and only their connections, the claim flops' D pins and the
+wires of M1 to M7 change. The table below compares it with ECO 1 of release
+1.0.
+
+| figure | limit | ECO 1 (r12) | ECO 1 in metal only (r14) |
+|---|---|---|---|
+| verdict | SIGNOFF PASS | PASS, 30 checks, release bars | PASS, 30 checks, release bars |
+| cells added, removed, resized, moved | 0 each (metal only) | 38, 16, 0, 0 | 0, 0, 0, 0 |
+| base layers, clock tree, pins | frozen | clock tree, pins | base layers (fill and taps too), clock tree, pins |
+| spare cells used | - | 49 | 84 of 450 (68 gates, 16 flops) |
+| proof against the patched RTL | equivalent | eqcheck EQUIVALENT; equiv, rtl pass | eqcheck EQUIVALENT; equiv, rtl pass |
+| setup slack, func SS | at least 0 | +31.9 ps | +31.9 ps |
+| hold slack, FF (func, shift) | at least 0 | +4.4 ps | +4.4 ps |
+| slack at the changed registers | at least 0 | setup +19.1 ps (stage, r12) | setup +52.0 ps, hold +38.2 ps (stage, r13) |
+| static drop, worst rail | 3% | 1.18% | 1.18% |
+| chains | base lengths | 11,426 flops | 11,426 flops, base lengths |
+
+The map below (`doc/images/rfe_eco1_metal_spares.png`, written by
+`scripts/spare_map.py` from r13's final DEF and stage report) shows the
+macros in grey, the eight claim flops in blue and the 50 spare islands:
+white where no cell is used, yellow to red as more of an island's cells are
+used. The gates behind the late claim input stand within 9.7 um of their
+claim; ten gates fed early come from islands 33 to 71 um away.
+
+![Spare islands used by ECO 1 in metal only](doc/images/rfe_eco1_metal_spares.png)
+
+ECO 2 would not fit the spares that are left: it needs about 116 two-input
+gates, 57 inverters and 12 flops near the command front end, where 36
+two-input gates and 15 flops are free within 60 um (estimate, section 15.5).
+Section 15.6 gives the spare plan that the next base revision needs.
+
 
 ## Open items and limits
 
@@ -111,6 +157,11 @@ Nothing is pending at sign-off. The points below are known and stay open.
 | protocol model | the ECO 1 case between a row's two slots is not reached at the model's size; the bench covers it |
 | estimates | power and static drop rest on the macros' typical views and the plan's macro powers; paths through macros use typical views only; drc ran on 110 of the die's 546 windows (sign-off's draw); asap7 has no LVS deck, so lvs traces metal and vias to the cells' pins |
 | one make per folder | two makes side by side in one `build/` race on the content stamps (r11) |
+| ECO 2 in metal only | does not fit the base's spares (about 116 two-input gates needed near the front end, 36 free within 60 um); the next base revision needs the spare plan of specification section 15.6 (analysis, not built) |
+| spare names in the proof | the metal-only revision's 16 spare flops keep their names; the flow's eqcheck proves a copy of the netlist with the RTL's names (INCONCLUSIVE after 1,321 s without them, r13) |
+| unit bench `eco_claim` | its targeted phase reaches a claim between two slots only at a release delay of 0 cycles and a four-cycle wait only at 0 and 1; it passes because its checks span all four delays (r13) |
+| unit bench file list | `tb/unit/rfe_back.f` lists `ICGx1_ASAP7_75t_R.sv` and `rfe_icg.sv` twice (Verilator MODDUP warning, no effect on verdicts) |
+| repeated code | the metal-only stage repeats the claim-cone walk of `flow/eco1.tcl` and the detailed-route step of `flow/eco.tcl`, so that the release 1.0 stages stay unchanged |
 
 ## Build and test
 
@@ -129,9 +180,10 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | the release run: rebuilds synthesis, floorplan, placement, clock tree, routing and finish, then runs the whole sign-off with the release bars (`--release`), the layout checks on the final DEF, the scan chain flush and the four-state reset check; then builds each ECO from the routed base to GDS and runs the same for it. `make signoff SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` instead, since a release only compares with it |
+| `make signoff` | the release run: rebuilds synthesis, floorplan, placement, clock tree, routing and finish, then runs the whole sign-off with the release bars (`--release`), the layout checks on the final DEF, the scan chain flush and the four-state reset check; then builds each ECO and the metal-only revision of ECO 1 from the routed base to GDS and runs the same for each. `make signoff SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` instead, since a release only compares with it |
 | `make eco1`, `make eco2` | applies the ECO's patch to a copy of the sources, synthesises it and runs the ECO's stage and the finish stage on a copy of the routed base |
 | `make eco1-signoff`, `make eco2-signoff` | the ECO's whole sign-off and own checks (macros against the base, layout checks, chain flush, four-state reset check) |
+| `make eco1-metal`, `make eco1-metal-signoff`, `make eco1-metal-equiv` | ECO 1 in metal only: the patched copy and its synthesis, `flow/eco1_metal.tcl` and the finish stage on a copy of the routed base; its whole sign-off and own checks; the flow's equivalence check of its final netlist |
 | `make model` | runs the two protocol models (needs `rumur`; outside CI) |
 | `make views` | writes the hand-off views of each layout into `build/views/`: GDS, DEF, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF per corner, SDC per mode |
 | `make scan-flush` | shifts a pattern through every chain of the final netlist |
@@ -161,6 +213,6 @@ packages that the flow uses beyond them.
 | `scripts/` | scan, spare-cell and M7 scripts; own layout checks; chain flush |
 | `tools/` | synthesis script and the command lines of the tools |
 | `model/` | protocol models |
-| `signoff/` | sign-off configurations of the base and each ECO, locked limits |
+| `signoff/` | sign-off configurations of the base, each ECO and the metal-only revision, locked limits |
 | `runs/` | run table and run records |
 | `doc/` | specification, interface, review, model check, integration notes |
