@@ -78,7 +78,7 @@ global-route picture is `doc/images/rfe_congestion.png`.
 | base design | **signed off**: SIGNOFF PASS with the release bars (r12; first in r08) |
 | ECO 1 (fill priority), ECO 2 (missing descriptor) | **signed off**: SIGNOFF PASS each with the release bars (r12; first in r10), on the routed base |
 | ECO 1 in metal only (release 1.1) | **signed off**: SIGNOFF PASS with the release bars (r14; first in r13); 0 cells added, removed, resized or moved; 68 spare gates and 16 spare flops used; eqcheck EQUIVALENT |
-| release 1.1 | **commit 491fe3d**: `make signoff` from a clean checkout, four whole sign-offs with the release bars, all PASS, 183 minutes on 8 threads (r14); CI pass in 18 minutes at 491fe3d |
+| release 1.1 | **commit 491fe3d**: `make signoff` from a clean checkout, four whole sign-offs with the release bars, all PASS, 183 minutes on 8 threads (r14); CI pass in 18 minutes at 491fe3d and at 9b3875e |
 | rebuild from a clean checkout | base, ECO 1 and ECO 2 rebuilt from an empty `build/` in r11 and again in r12: DEF, netlists and routed databases byte for byte those that r08 and r10 signed off |
 | release 1.0 | **marked at commit abebae9**: `make signoff` from a clean checkout, three whole sign-offs with the release bars, all PASS, 154 minutes on 8 threads (r12) |
 | hand-off views | `make views` in a fresh clone of abebae9 wrote the views of the base and both ECOs in 23 minutes on 4 threads (build outputs, not committed; r12) |
