@@ -87,8 +87,9 @@ ports, outline                               DEF, fill and taps included
 spares used                     -            68 gates and 16 flops of 450
                                              spare cells
 registers proven by the stage   all changed  24 of 24 (8 claims, 16 ages)
-final netlist against the       equivalent   eqcheck EQUIVALENT; sign-off's
-patched RTL                                  equiv and rtl pass
+final netlist against the       equivalent   EQUIVALENT in the flow's
+patched RTL                                  equivalence check; sign-off's
+                                             equiv and rtl pass
 setup slack, func SS            at least 0   +31.9 ps
 hold slack, FF (func, shift)    at least 0   +4.4 ps
 hold slack, SS (func, shift)    at least 0   +27.4 ps, +15.6 ps

@@ -50,7 +50,8 @@ eco-check-cases:
 # $(call eco_rules,NAME,FOLDER[,NAMES]): NAMES, a file of the stage's reports,
 # renames cells of the proof's copy of the final netlist (old and new name a
 # line): spare flops that keep their names in a metal-only ECO take the
-# RTL's register names there, which eqcheck's register matching needs.
+# RTL's register names there, which the equivalence check's register
+# matching needs.
 define eco_rules
 
 # Patched sources. The copy also holds the constraints and the synthesis

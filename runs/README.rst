@@ -109,7 +109,7 @@ The runs are given in the table below.
 
    * - r09
      - RTL a2f727b with eco/eco1.patch and eco/eco2.patch, ECO stages of 9a7012b
-     - ECO 1 and ECO 2 to GDS on the r08 base; eqcheck EQUIVALENT
+     - ECO 1 and ECO 2 to GDS on the r08 base; equivalence check EQUIVALENT
      - +19 ps, +23 ps (extracted, flow)
      - 0
      - +2 ps, +2 ps (flow)
@@ -163,7 +163,7 @@ The runs are given in the table below.
 
    * - r14
      - clean clone of 491fe3d (release 1.1)
-     - ``make signoff``: base, ECO 1, ECO 2 and ECO 1 in metal only to GDS, four whole sign-offs with the release bars, all PASS; own checks pass; eqcheck of the metal-only netlist EQUIVALENT
+     - ``make signoff``: base, ECO 1, ECO 2 and ECO 1 in metal only to GDS, four whole sign-offs with the release bars, all PASS; own checks pass; equivalence check of the metal-only netlist EQUIVALENT
      - +31.9 ps; +31.9 ps; +31.6 ps; +31.9 ps
      - 0
      - +4.4 ps each

@@ -150,7 +150,7 @@ The change kept (plan, sections 6 and 10; design review R3):
 On the rebuilt layout, after the tree, the tag macros' clocks came 2 to 30 ps
 before the flops' mean at SS, setup was +10 ps and 1,039 hold cells were
 added (estimated wires). Equivalence of the synthesised netlist to the RTL
-passed (eqcheck). The top bench, the unit benches, the four-state reset
+passed (equivalence check). The top bench, the unit benches, the four-state reset
 check and the new assertions passed; each new assertion was seen to fail on
 a mutated copy.
 

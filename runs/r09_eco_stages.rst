@@ -59,7 +59,7 @@ repair                          none needed               on global routes: setu
 setup, func, SS                 +19 ps                    +23 ps
 hold, func and shift, FF        +2 ps                     +2 ps
 router violations, M7 check     0, reservation kept       0, reservation kept
-eqcheck, final netlist to RTL   EQUIVALENT, 30 s          EQUIVALENT, 32 s
+equivalence, final netlist      EQUIVALENT, 30 s          EQUIVALENT, 32 s
 =============================== ========================= =========================
 
 Sign-off of the ECO configurations (``signoff run signoff/rfe_ecoN.toml -D
@@ -106,8 +106,8 @@ and mended before the results above.
   state and the trial's wait term differ only when the next row uses the
   bank, which random words missed, so the claims of banks 6 and 7 took the
   old function: the stage's simulation after the edit found 5 inputs that
-  differ, and eqcheck gave NOT-EQUIVALENT. Words now only pick candidates,
-  and a proof decides.
+  differ, and the equivalence check gave NOT-EQUIVALENT. Words now only
+  pick candidates, and a proof decides.
 - Without word matches the copy went down to the registers: 1,132 cells
   added and -465 ps at SS, against 82 cells and +44 ps with proven matches.
 - Setup repair in full resized 2,322 cells for a 35 ps miss. The stage now
@@ -125,8 +125,8 @@ and mended before the results above.
   were read for the wrong inputs; the stage's simulation check stopped the
   run (2 inputs differ). The output names are padded now.
 - A trial of ECO 2 with single bits named, in place of register families,
-  ended INCONCLUSIVE in eqcheck after 1,425 s; with families it was
-  EQUIVALENT.
+  ended INCONCLUSIVE in the equivalence check after 1,425 s; with families
+  it was EQUIVALENT.
 
 4. Whole sign-off
 =================
@@ -139,7 +139,7 @@ is run r10 (``runs/r10_eco_signoff.rst``).
 
 - Inputs outside the named registers whose simulation words agree are
   taken as unchanged without a proof; only the proof of the final netlist
-  (eqcheck, sign-off's equiv and rtl) covers them.
+  (the equivalence check, sign-off's equiv and rtl) covers them.
 - ECO 2's logic is copied from the new netlist's structure: 52 cells and
   one repair buffer besides its 12 flops, where the estimate of section
   14.5 of the specification takes 30 gates. No recipe of its equations, as

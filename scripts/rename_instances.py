@@ -5,8 +5,8 @@
 # Run as: python3 scripts/rename_instances.py NAMES NETLIST
 # NAMES holds one 'OLD NEW' pair a line, as the metal-only ECO stage writes
 # them: the spare flops that act as new registers keep their names in the
-# layout, and the copy of the netlist that eqcheck reads takes the RTL's
-# names, which its register matching needs. NETLIST is rewritten in place.
+# layout, and the copy of the netlist that the equivalence check reads takes
+# the RTL's names, which its register matching needs. NETLIST is rewritten in place.
 # Each old name must name exactly one cell, and no new name may be in use;
 # otherwise nothing is written and the exit status is 1.
 import re

@@ -77,7 +77,7 @@ global-route picture is `doc/images/rfe_congestion.png`.
 | protocol models (`make model`) | pass; the ECO 1 case between two slots is not reached at the model's size |
 | base design | **signed off**: SIGNOFF PASS with the release bars (r12; first in r08) |
 | ECO 1 (fill priority), ECO 2 (missing descriptor) | **signed off**: SIGNOFF PASS each with the release bars (r12; first in r10), on the routed base |
-| ECO 1 in metal only (release 1.1) | **signed off**: SIGNOFF PASS with the release bars (r14; first in r13); 0 cells added, removed, resized or moved; 68 spare gates and 16 spare flops used; eqcheck EQUIVALENT |
+| ECO 1 in metal only (release 1.1) | **signed off**: SIGNOFF PASS with the release bars (r14; first in r13); 0 cells added, removed, resized or moved; 68 spare gates and 16 spare flops used; equivalence check EQUIVALENT |
 | release 1.1 | **commit 491fe3d**: `make signoff` from a clean checkout, four whole sign-offs with the release bars, all PASS, 183 minutes on 8 threads (r14); CI pass in 18 minutes at 491fe3d and at 9b3875e |
 | rebuild from a clean checkout | base, ECO 1 and ECO 2 rebuilt from an empty `build/` in r11 and again in r12: DEF, netlists and routed databases byte for byte those that r08 and r10 signed off |
 | release 1.0 | **marked at commit abebae9**: `make signoff` from a clean checkout, three whole sign-offs with the release bars, all PASS, 154 minutes on 8 threads (r12) |
@@ -99,7 +99,7 @@ release bars; the same layouts gave SIGNOFF PASS in runs r08 and r10).
 | verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
 | cells added, moved | at most 300, 1,000 | - | 38, 0 | 65, 0 |
 | macros, pins, clock tree | frozen | - | frozen (new flops on existing leaves) | frozen (new flops on existing leaves) |
-| proof against the patched RTL | equivalent | equiv, rtl pass | eqcheck EQUIVALENT; equiv, rtl pass | eqcheck EQUIVALENT; equiv, rtl pass |
+| proof against the patched RTL | equivalent | equiv, rtl pass | equivalence check EQUIVALENT; equiv, rtl pass | equivalence check EQUIVALENT; equiv, rtl pass |
 | setup slack, func SS | at least 0 | +31.9 ps | +31.9 ps | +31.6 ps |
 | hold slack, FF (func, shift) | at least 0 | +4.4 ps | +4.4 ps | +4.4 ps |
 | hold slack, SS (func, shift) | at least 0 | +27.4, +15.7 ps | +26.0, +14.3 ps | +27.5, +16.1 ps |
@@ -122,7 +122,7 @@ wires of M1 to M7 change. The table below compares it with ECO 1 of release
 | cells added, removed, resized, moved | 0 each (metal only) | 38, 16, 0, 0 | 0, 0, 0, 0 |
 | base layers, clock tree, pins | frozen | clock tree, pins | base layers (fill and taps too), clock tree, pins |
 | spare cells used | - | 49 | 84 of 450 (68 gates, 16 flops) |
-| proof against the patched RTL | equivalent | eqcheck EQUIVALENT; equiv, rtl pass | eqcheck EQUIVALENT; equiv, rtl pass |
+| proof against the patched RTL | equivalent | equivalence check EQUIVALENT; equiv, rtl pass | equivalence check EQUIVALENT; equiv, rtl pass |
 | setup slack, func SS | at least 0 | +31.9 ps | +31.9 ps |
 | hold slack, FF (func, shift) | at least 0 | +4.4 ps | +4.4 ps |
 | slack at the changed registers | at least 0 | setup +19.1 ps (stage, r12) | setup +52.0 ps, hold +38.2 ps (stage, r13) |
@@ -153,12 +153,12 @@ Nothing is pending at sign-off. The points below are known and stay open.
 | hold at FF | +4.4 ps in all three configurations (r12); the post-route repair stops at a 2 ps margin, so a top that times the block flat keeps little of it |
 | mutant 92 | survives in every configuration: `~skid_valid` stuck at 1 in `u_out.idle`, equivalent at the ports (`runs/r06_mutants.rst`); sign-off's own proof of it timed out |
 | ECO 2 size | 52 cells and one repair buffer besides its 12 registers, copied from the patched netlist's structure, against the 30 gates that the specification estimates (section 14.5); within the 300-cell limit (65 added) |
-| ECO stage proofs | the stage proves only the registers it names as changed; every other register input rests on random simulation until the final proofs (eqcheck, sign-off's equiv and rtl), which pass |
+| ECO stage proofs | the stage proves only the registers it names as changed; every other register input rests on random simulation until the final proofs (the flow's equivalence check, sign-off's equiv and rtl), which pass |
 | protocol model | the ECO 1 case between a row's two slots is not reached at the model's size; the bench covers it |
 | estimates | power and static drop rest on the macros' typical views and the plan's macro powers; paths through macros use typical views only; drc ran on 110 of the die's 546 windows (sign-off's draw); asap7 has no LVS deck, so lvs traces metal and vias to the cells' pins |
 | one make per folder | two makes side by side in one `build/` race on the content stamps (r11) |
 | ECO 2 in metal only | does not fit the base's spares (about 116 two-input gates needed near the front end, 36 free within 60 um); the next base revision needs the spare plan of specification section 15.6 (analysis, not built) |
-| spare names in the proof | the metal-only revision's 16 spare flops keep their names; the flow's eqcheck proves a copy of the netlist with the RTL's names (INCONCLUSIVE after 1,321 s without them, r13) |
+| spare names in the proof | the metal-only revision's 16 spare flops keep their names; the flow's equivalence check proves a copy of the netlist with the RTL's names (INCONCLUSIVE after 1,321 s without them, r13) |
 | unit bench `eco_claim` | its targeted phase reaches a claim between two slots only at a release delay of 0 cycles and a four-cycle wait only at 0 and 1; it passes because its checks span all four delays (r13) |
 | unit bench file list | `tb/unit/rfe_back.f` lists `ICGx1_ASAP7_75t_R.sv` and `rfe_icg.sv` twice (Verilator MODDUP warning, no effect on verdicts) |
 | repeated code | the metal-only stage repeats the claim-cone walk of `flow/eco1.tcl` and the detailed-route step of `flow/eco.tcl`, so that the release 1.0 stages stay unchanged |
