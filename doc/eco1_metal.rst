@@ -142,6 +142,10 @@ total            50             100, 84        200, 152       100, 80
 The gates used were 13 AO22, 13 AOI22, 14 NOR2, 8 NAND2 and 20 INV. The
 critical gates of every bank lie within 9.7 um of its claim flop, the
 ``waiting`` gates within 37.1 um and the ``old`` gates within 70.9 um.
+The spare map (``doc/images/rfe_eco1_metal_spares.png``, drawn by
+``scripts/spare_map.py`` from the final DEF and the stage report of run r13)
+shows each claim flop with its spares and the routed nets that they drive,
+in one colour for each bank, over the layout.
 
 15.5 ECO 2 after this revision
 ------------------------------

@@ -130,11 +130,14 @@ wires of M1 to M7 change. The table below compares it with ECO 1 of release
 | chains | base lengths | 11,426 flops | 11,426 flops, base lengths |
 
 The map below (`doc/images/rfe_eco1_metal_spares.png`, written by
-`scripts/spare_map.py` from r13's final DEF and stage report) shows the
-macros in grey, the eight claim flops in blue and the 50 spare islands:
-white where no cell is used, yellow to red as more of an island's cells are
-used. The gates behind the late claim input stand within 9.7 um of their
-claim; ten gates fed early come from islands 33 to 71 um away.
+`scripts/spare_map.py` from r13's final DEF and stage report) draws the
+layout with the macros in grey and the 50 spare islands, white where no
+cell is used and yellow to red as more of an island's cells are used. Each
+claim flop, the spares that serve it and the routed wires of the 84 nets
+that they drive are drawn in the bank's colour, and the area around the
+claims is shown enlarged 10.6 times on the right. The gates behind the late
+claim input stand within 9.7 um of their claim; ten gates fed early come
+from islands 33 to 71 um away.
 
 ![Spare islands used by ECO 1 in metal only](doc/images/rfe_eco1_metal_spares.png)
 
