@@ -2,11 +2,15 @@
 # synth.tcl : synthesis of rfe at the SS corner
 # -----------------------------------------------------------------------------
 
-# Words: output folder, package file, and "stages" to write the inner stages
-# that guide the equivalence check. The package is rtl/rfe_pkg.sv, or a copy
-# under build/ with another RFE_READS.
-lassign $argv out package stages
+# Words: output folder, package file, "stages" to write the inner stages
+# that guide the equivalence check, and the func constraints. The package is
+# rtl/rfe_pkg.sv, or a copy under build/ with another RFE_READS; the
+# constraints are the base's unless a speed grade names its own.
+lassign $argv out package stages sdc
 file mkdir $out
+if {$sdc eq ""} {
+    set sdc constraints/rfe_func.sdc
+}
 
 set threads 4
 set kit $env(FLOW_HOME)/platforms/asap7
@@ -81,7 +85,7 @@ set_keep_hierarchy -all -across
 # Constraints and build
 # -----------------------------------------------------------------------------
 
-read_sdc -read_dir /opt/signoff constraints/rfe_func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # The clock gates are instantiated; one whose enable is constant would
 # otherwise be removed.
@@ -171,7 +175,7 @@ close $netlist
 
 set summary [open $out/summary.rpt w]
 puts $summary "package    $package"
-puts $summary "period     943 ps, func, SS 0.63 V 100 C"
+puts $summary "period     [format %.0f [get_property [get_clocks core_clk] period]] ps, func, SS 0.63 V 100 C"
 puts $summary "setup slack, layout estimate: [format %.1f [lindex [lsort -real $estimate_slack] 0]] ps"
 puts $summary "setup slack, ideal clock, unbuffered wide nets: [format %.1f [worst_slack -max]] ps"
 puts $summary ""

@@ -16,9 +16,10 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr --version 2>/dev/
 # Synthesis
 # -----------------------------------------------------------------------------
 
-# $(call synthesize,OUT,PACKAGE[,stages]): netlist OUT/rfe.v and reports in OUT.
-# The run record makes the exit code tell a refused input or a tool fault.
-synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+# $(call synthesize,OUT,PACKAGE[,stages[,SDC]]): netlist OUT/rfe.v and reports
+# in OUT; SDC replaces the base's func constraints. The run record makes the
+# exit code tell a refused input or a tool fault.
+synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -31,6 +32,10 @@ layout_stage = BUILD=$(2) NETLIST=$(LAYOUT_NETLIST) THREADS=$(THREADS) laypnr -e
 # $(call odb_to_def,ODB,DEF): the placed database as DEF, for the early sign-off,
 # which does not read the layout tool's database.
 odb_to_def = ODB=$(1) DEF=$(2) laypnr -exit -no_splash -threads 1 tools/odb_to_def.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# $(call congestion_dump,ODB,BUILD,PREFIX): routes ODB globally in memory and
+# writes PREFIX.csv, the tracks of every gcell and layer, and PREFIX_macros.csv.
+congestion_dump = BUILD=$(2) ODB=$(1) CSV=$(3).csv MACROS=$(3)_macros.csv THREADS=$(THREADS) laypnr -exit -no_splash -threads $(THREADS) -log $(3).log scripts/congestion_map.tcl > /dev/null || { tail -20 $(3).log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Equivalence
