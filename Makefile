@@ -23,6 +23,7 @@ include tools/tools.mk
 -include model/model.mk
 include eco/eco.mk
 include eco/eco1_metal.mk
+include grade/rfe_1200.mk
 
 .PHONY: ci bench signoff-bench synth equiv equiv-place signoff-early signoff-early-place \
         signoff layout-checks layout-check-cases floorplan place cts route finish clean FORCE
@@ -190,7 +191,8 @@ equiv-place: $(LAYOUT)/place.v $(SYN)/rfe.v
 # scripts that the stages source count for every stage.
 STAGES      := floorplan place cts route finish
 FLOW_SHARED := flow/settings.tcl $(addprefix scripts/,clock_report.tcl def_to_gds.py layout_picture.py \
-               m7_reserve.tcl check_m7.tcl scan_reorder.tcl scan_stitch.tcl scan_swap.tcl spare_cells.tcl)
+               m7_reserve.tcl check_m7.tcl pins_from_def.tcl scan_reorder.tcl scan_stitch.tcl scan_swap.tcl \
+               spare_cells.tcl)
 CONSTRAINTS := constraints/rfe_func.sdc constraints/rfe_shift.sdc
 
 # From RTL freeze the outline is fixed: make CORE_UNITS=N gives the floorplan
@@ -220,6 +222,25 @@ $(eval $(call layout_rule,place,$(LAYOUT)/floorplan.odb))
 $(eval $(call layout_rule,cts,$(LAYOUT)/place.odb))
 $(eval $(call layout_rule,route,$(LAYOUT)/cts.odb))
 $(eval $(call layout_rule,finish,$(LAYOUT)/route.odb))
+
+# Global-route usage of a layout folder: its clock-tree database routed again
+# in memory as the route stage routes it, then a map of the share of free
+# tracks in use in each gcell and a report of the tightest gcells and edges.
+# The database is read as it stands and never rebuilt, so another folder can
+# be mapped: make congestion-map LAYOUT=build/rfe-1200/layout. CONGESTION_RUN
+# names the run in the title.
+CONGESTION_ODB ?= $(LAYOUT)/cts.odb
+CONGESTION_RUN ?=
+CONGESTION_MAP := $(LAYOUT)/reports/congestion_map
+
+.PHONY: congestion-map
+congestion-map:
+	mkdir -p $(LAYOUT)/reports
+	rm -f $(CONGESTION_MAP).csv $(CONGESTION_MAP)_macros.csv $(CONGESTION_MAP).png $(CONGESTION_MAP).txt
+	$(call congestion_dump,$(CONGESTION_ODB),$(LAYOUT),$(CONGESTION_MAP))
+	python3 scripts/congestion_map.py $(CONGESTION_MAP).csv $(CONGESTION_MAP)_macros.csv \
+	    $(CONGESTION_MAP).png $(CONGESTION_MAP).txt \
+	    "rfe, $(CONGESTION_ODB)$(if $(CONGESTION_RUN), ($(CONGESTION_RUN)))"
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# rfe_func.sdc : functional mode constraints, core_clk at 943 ps
+# rfe_func.sdc : functional mode constraints of core_clk
 # -----------------------------------------------------------------------------
 
 # Units are the ASAP7 Liberty units: ps and fF.
@@ -8,7 +8,13 @@
 # Clock
 # -----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 943 [get_ports core_clk]
+# 943 ps in the base. A speed grade sets the period in ps before it reads
+# this file (rfe_1200_func.sdc).
+if {![info exists ::core_clk_period]} {
+    set ::core_clk_period 943
+}
+
+create_clock -name core_clk -period $::core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -90,7 +96,7 @@ set_output_delay {*}$outside -min 0 [get_ports {miss_valid miss_data[*]}]
 # outside samples in func. One period from the flop's clock pin bounds them,
 # so that check_setup finds every output timed.
 if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]]} {
-    set_max_delay 943 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_max_delay $::core_clk_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
     # No register beyond the chain outputs captures them in func: no hold check.
     set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -277,41 +277,49 @@ set reserved_tracks [reserve_m7_tracks $block]
 # Pins
 # -----------------------------------------------------------------------------
 
-proc ports_matching {pattern} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
+# A speed grade takes every signal pin of the base's final DEF (PIN_DEF), so
+# that the chip's floorplan takes either layout.
+if {[info exists ::env(PIN_DEF)]} {
+  source [file join $project_dir scripts pins_from_def.tcl]
+  set copied_pins [copy_pins_from_def $block $::env(PIN_DEF)]
+  puts "pins: $copied_pins copied from $::env(PIN_DEF)"
+} else {
+  proc ports_matching {pattern} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
     }
+    return $names
   }
-  return $names
+
+  # North: command link, reset and clock, between the north banks and the tags.
+  set north_pins [concat [ports_matching cmd_*] core_rst_n core_clk]
+  set_io_pin_constraint -pin_names $north_pins \
+    -region top:[format %.3f $banks_east]-[format %.3f $tags_west]
+
+  # East: rows out at mid-height, beside the output stage.
+  set east_span 80.0
+  set mid_y     [expr {($core_y0 + $core_y1) / 2}]
+  set_io_pin_constraint -pin_names [ports_matching row_*] \
+    -region right:[format %.3f [expr {$mid_y - $east_span / 2}]]-[format %.3f [expr {$mid_y + $east_span / 2}]]
+
+  # West: fill in and miss out, beside the fill buffer and the miss queue.
+  set_io_pin_constraint -pin_names [concat [ports_matching fill_*] [ports_matching miss_*]] \
+    -region left:*
+
+  # South: chain i's input and output in the i-th eighth of the edge, where its
+  # flops are stitched.
+  set eighth [expr {$die_x1 / 8}]
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
+      -region bottom:[format %.3f [expr {$chain * $eighth + 1}]]-[format %.3f [expr {($chain + 1) * $eighth - 1}]]
+  }
+  set_io_pin_constraint -pin_names scan_en -region bottom:*
+
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5
 }
-
-# North: command link, reset and clock, between the north banks and the tags.
-set north_pins [concat [ports_matching cmd_*] core_rst_n core_clk]
-set_io_pin_constraint -pin_names $north_pins \
-  -region top:[format %.3f $banks_east]-[format %.3f $tags_west]
-
-# East: rows out at mid-height, beside the output stage.
-set east_span 80.0
-set mid_y     [expr {($core_y0 + $core_y1) / 2}]
-set_io_pin_constraint -pin_names [ports_matching row_*] \
-  -region right:[format %.3f [expr {$mid_y - $east_span / 2}]]-[format %.3f [expr {$mid_y + $east_span / 2}]]
-
-# West: fill in and miss out, beside the fill buffer and the miss queue.
-set_io_pin_constraint -pin_names [concat [ports_matching fill_*] [ports_matching miss_*]] \
-  -region left:*
-
-# South: chain i's input and output in the i-th eighth of the edge, where its
-# flops are stitched.
-set eighth [expr {$die_x1 / 8}]
-for {set chain 0} {$chain < 8} {incr chain} {
-  set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
-    -region bottom:[format %.3f [expr {$chain * $eighth + 1}]]-[format %.3f [expr {($chain + 1) * $eighth - 1}]]
-}
-set_io_pin_constraint -pin_names scan_en -region bottom:*
-
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5
 
 # -----------------------------------------------------------------------------
 # Scan flops

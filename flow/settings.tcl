@@ -195,3 +195,12 @@ proc standard_cell_area {block} {
   }
   return $area
 }
+
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# A speed grade's own values replace those above and the stages' defaults.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source [file join $project_dir $::env(GRADE_SETTINGS)]
+}

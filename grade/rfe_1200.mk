@@ -1,0 +1,67 @@
+# -----------------------------------------------------------------------------
+# rfe_1200.mk : the 1.2 GHz grade, synthesis to sign-off
+# -----------------------------------------------------------------------------
+
+# The grade rfe-1200 is the base's RTL and outline with core_clk at 833 ps in
+# func. It has its own synthesis, layout and sign-off in GRADE_BUILD; the
+# base's stages run unchanged, with the grade's constraints, its settings and
+# the base's pins given by the environment.
+
+grade_default_goal := $(.DEFAULT_GOAL)
+
+GRADE_BUILD    ?= $(BUILD)/rfe-1200
+GRADE_SYN      := $(GRADE_BUILD)/syn
+GRADE_LAYOUT   := $(GRADE_BUILD)/layout
+GRADE_SDC      := constraints/rfe_1200_func.sdc
+GRADE_SETTINGS := flow/rfe_1200.tcl
+
+.PHONY: rfe-1200 rfe-1200-synth rfe-1200-place rfe-1200-early rfe-1200-equiv rfe-1200-signoff
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(GRADE_SYN)/rfe.v.sha256: FORCE
+	$(call stamp,$(SYNTH_INPUTS) $(GRADE_SDC),synthesize $(PACKAGE) stages $(GRADE_SDC))
+
+$(GRADE_SYN)/rfe.v: $(GRADE_SYN)/rfe.v.sha256
+	$(call synthesize,$(GRADE_SYN),$(PACKAGE),stages,$(GRADE_SDC))
+
+rfe-1200-synth: $(GRADE_SYN)/rfe.v
+	cat $(GRADE_SYN)/summary.rpt
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# The floorplan takes its pins from the base's final DEF, so every stage of
+# the grade follows the base's finish stage.
+$(GRADE_BUILD)/base/final.def.sha256: $(LAYOUT)/final.def FORCE
+	$(call stamp,$(LAYOUT)/final.def,copy)
+
+$(GRADE_BUILD)/base/final.def: $(GRADE_BUILD)/base/final.def.sha256
+	cp $(LAYOUT)/final.def $@
+
+GRADE_FLOW = $(FLOW_SHARED) $(CONSTRAINTS) $(GRADE_SDC) $(GRADE_SETTINGS) $(GRADE_BUILD)/base/final.def
+
+# $(call grade_stage_rule,STAGE,INPUT)
+define grade_stage_rule
+$(GRADE_LAYOUT)/$(1).odb.sha256: $(2) $(GRADE_BUILD)/base/final.def FORCE
+	$$(call stamp,$(2) flow/$(1).tcl $$(GRADE_FLOW),layout $(1) CORE_UNITS=$$(CORE_UNITS) grade rfe-1200)
+
+$(GRADE_LAYOUT)/$(1).odb: private LAYOUT_NETLIST = $(GRADE_SYN)/rfe.v
+$(GRADE_LAYOUT)/$(1).odb: $(GRADE_LAYOUT)/$(1).odb.sha256
+	export SDC=$(GRADE_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS) PIN_DEF=$(GRADE_BUILD)/base/final.def
+	$$(call layout_stage,$(1),$(GRADE_LAYOUT))
+endef
+
+$(eval $(call grade_stage_rule,floorplan,$(GRADE_SYN)/rfe.v))
+$(eval $(call grade_stage_rule,place,$(GRADE_LAYOUT)/floorplan.odb))
+$(eval $(call grade_stage_rule,cts,$(GRADE_LAYOUT)/place.odb))
+$(eval $(call grade_stage_rule,route,$(GRADE_LAYOUT)/cts.odb))
+$(eval $(call grade_stage_rule,finish,$(GRADE_LAYOUT)/route.odb))
+
+rfe-1200-place: $(GRADE_LAYOUT)/place.odb
+rfe-1200: $(GRADE_LAYOUT)/finish.odb
+
+.DEFAULT_GOAL := $(grade_default_goal)
