@@ -14,7 +14,13 @@
 # Clock
 # -----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 943 [get_ports core_clk]
+# 943 ps in the base. A speed grade sets the period in ps before it reads
+# this file (rfe_1200_views.sdc).
+if {![info exists ::core_clk_period]} {
+    set ::core_clk_period 943
+}
+
+create_clock -name core_clk -period $::core_clk_period [get_ports core_clk]
 
 # The uncertainty enters the model's minimum period only. The top applies its
 # own to the paths that cross the block's pins.

@@ -65,7 +65,13 @@ read_spef $spef_file
 # Timing model
 # -----------------------------------------------------------------------------
 
-read_sdc [file join $project_dir constraints rfe_views.sdc]
+# The base's model constraints, unless a speed grade names its own file, which
+# sets its period and reads these (VIEWS_SDC).
+if {[info exists ::env(VIEWS_SDC)]} {
+  read_sdc [file normalize $::env(VIEWS_SDC)]
+} else {
+  read_sdc [file join $project_dir constraints rfe_views.sdc]
+}
 
 set model_file [file join $views_dir $view_name.lib]
 write_timing_model -library_name $view_name -cell_name rfe $model_file
@@ -83,6 +89,12 @@ foreach {key value} [list nom_voltage $corner_voltage nom_temperature $corner_te
   }
 }
 regexp {\n  nom_process : ([-0-9.]+);} $model -> corner_process
+
+# The model's minimum period comes from the layout's own paths, not from the
+# clock, so it is logged beside the period that the SDC gives.
+set minimum_period none
+regexp {minimum_period;\s+rise_constraint\(scalar\) \{\s+values\("([-0-9.]+)"\)} $model -> minimum_period
+puts "views: core_clk period [get_property [get_clocks core_clk] period] ps, model minimum period $minimum_period ps"
 
 # The model has nominal values but no operating conditions group. The kit's
 # group is added, so that a reader of the view finds the corner by name.
