@@ -227,8 +227,10 @@ $(eval $(call layout_rule,finish,$(LAYOUT)/route.odb))
 # in memory as the route stage routes it, then a map of the share of free
 # tracks in use in each gcell and a report of the tightest gcells and edges.
 # The database is read as it stands and never rebuilt, so another folder can
-# be mapped: make congestion-map LAYOUT=build/rfe-1200/layout. CONGESTION_RUN
-# names the run in the title.
+# be mapped: make congestion-map LAYOUT=build/rfe-1200/layout. A grade's
+# folder takes the SDC and GRADE_SETTINGS that its stages ran with, since
+# the router orders nets by their slack. CONGESTION_RUN names the run in the
+# title.
 CONGESTION_ODB ?= $(LAYOUT)/cts.odb
 CONGESTION_RUN ?=
 CONGESTION_MAP := $(LAYOUT)/reports/congestion_map
@@ -238,7 +240,7 @@ congestion-map:
 	mkdir -p $(LAYOUT)/reports
 	rm -f $(CONGESTION_MAP).csv $(CONGESTION_MAP)_macros.csv $(CONGESTION_MAP).png $(CONGESTION_MAP).txt
 	$(call congestion_dump,$(CONGESTION_ODB),$(LAYOUT),$(CONGESTION_MAP))
-	python3 scripts/congestion_map.py $(CONGESTION_MAP).csv $(CONGESTION_MAP)_macros.csv \
+	python3 -B scripts/congestion_map.py $(CONGESTION_MAP).csv $(CONGESTION_MAP)_macros.csv \
 	    $(CONGESTION_MAP).png $(CONGESTION_MAP).txt \
 	    "rfe, $(CONGESTION_ODB)$(if $(CONGESTION_RUN), ($(CONGESTION_RUN)))"
 
