@@ -29,6 +29,10 @@ synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $
 # and writes BUILD/STAGE.odb; the floorplan reads LAYOUT_NETLIST.
 layout_stage = BUILD=$(2) NETLIST=$(LAYOUT_NETLIST) THREADS=$(THREADS) laypnr -exit -no_splash -threads $(THREADS) -log $(2)/$(1).log flow/$(1).tcl > /dev/null || { tail -40 $(2)/$(1).log; exit 1; }
 
+# $(call layout_script,SCRIPT,BUILD,NAME): runs SCRIPT on the databases of BUILD,
+# with its log in BUILD/NAME.log
+layout_script = BUILD=$(2) THREADS=$(THREADS) laypnr -exit -no_splash -threads $(THREADS) -log $(2)/$(3).log $(1) > /dev/null || { tail -40 $(2)/$(3).log; exit 1; }
+
 # $(call odb_to_def,ODB,DEF): the placed database as DEF, for the early sign-off,
 # which does not read the layout tool's database.
 odb_to_def = ODB=$(1) DEF=$(2) laypnr -exit -no_splash -threads 1 tools/odb_to_def.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
