@@ -166,21 +166,27 @@ $(LAYOUT)/place.v: $(LAYOUT)/place.v.sha256
 	    || { tail -20 $@.log; exit 1; }
 
 equiv-place: $(LAYOUT)/place.v $(SYN)/rfe.v
-	mkdir -p $(BUILD)/equiv-place
-	folder=$$(realpath $(BUILD)/equiv-place)
+	$(call netlist_equiv,$(BUILD)/equiv-place,$(LAYOUT)/place.v,$(SYN)/stages)
+
+# $(call netlist_equiv,FOLDER,NETLIST,STAGES): a netlist with stitched chains
+# against the RTL, guided by the inner stages of its synthesis
+define netlist_equiv
+	mkdir -p $(1)
+	folder=$$(realpath $(1))
 	rm -rf $$folder/in
 	mkdir -p $$folder/in
 	$(call equiv_reference,$$folder/in/ref.v,$(RTL),scan_out)
 	perl -0777 -pe 's/\A(.*?\);)/$$1 =~ s{,\s*scan_out\)}{)}r =~ s{\bscan_out,\s*}{}r/se;
-	                s/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' $(LAYOUT)/place.v > $$folder/in/net.v
+	                s/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' $(2) > $$folder/in/net.v
 	if grep -q -e '^ output .*scan_out' -e '^module rfe (.*scan_out' $$folder/in/net.v; then
 	    echo "scan_out is still a port of $$folder/in/net.v"
 	    exit 1
 	fi
-	cp -r $(SYN)/stages $$folder/in/stages
+	cp -r $(3) $$folder/in/stages
 	$(call equiv_job,$$folder,scan)
 	$(call equiv_check,$$folder)
 	tail -n 3 $$folder/run.log
+endef
 
 # -----------------------------------------------------------------------------
 # Layout

@@ -66,29 +66,37 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# Minimum delays are 0 ps, data changing at the mean clock arrival. A speed
+# grade may set a hold margin in ps that its ports keep for a top that times
+# the block flat; the minimum delays then lie that far below 0.
+if {![info exists ::port_hold_margin]} {
+    set ::port_hold_margin 0
+}
+set port_min_delay [expr {0 - $::port_hold_margin}]
+
 # command in, north
 set_input_delay {*}$outside -max 380 [get_ports {cmd_valid cmd_data[*] core_rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_data[*] core_rst_n}]
+set_input_delay {*}$outside -min $port_min_delay [get_ports {cmd_valid cmd_data[*] core_rst_n}]
 set_output_delay {*}$outside -max 380 [get_ports cmd_ready]
-set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
+set_output_delay {*}$outside -min $port_min_delay [get_ports cmd_ready]
 
 # rows out, east
 set_input_delay {*}$outside -max 380 [get_ports row_ready]
-set_input_delay {*}$outside -min 0 [get_ports row_ready]
+set_input_delay {*}$outside -min $port_min_delay [get_ports row_ready]
 set_output_delay {*}$outside -max 380 [get_ports {row_valid row_data[*] row_sb[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {row_valid row_data[*] row_sb[*]}]
+set_output_delay {*}$outside -min $port_min_delay [get_ports {row_valid row_data[*] row_sb[*]}]
 
 # fill in, west
 set_input_delay {*}$outside -max 500 [get_ports {fill_valid fill_id[*] fill_beat[*] fill_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_id[*] fill_beat[*] fill_data[*]}]
+set_input_delay {*}$outside -min $port_min_delay [get_ports {fill_valid fill_id[*] fill_beat[*] fill_data[*]}]
 set_output_delay {*}$outside -max 470 [get_ports fill_ready]
-set_output_delay {*}$outside -min 0 [get_ports fill_ready]
+set_output_delay {*}$outside -min $port_min_delay [get_ports fill_ready]
 
 # miss out, west
 set_input_delay {*}$outside -max 500 [get_ports miss_ready]
-set_input_delay {*}$outside -min 0 [get_ports miss_ready]
+set_input_delay {*}$outside -min $port_min_delay [get_ports miss_ready]
 set_output_delay {*}$outside -max 470 [get_ports {miss_valid miss_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {miss_valid miss_data[*]}]
+set_output_delay {*}$outside -min $port_min_delay [get_ports {miss_valid miss_data[*]}]
 
 # scan, south: func gives the chain outputs no budget. They are tied low until
 # the flops become scan flops after the floorplan, and have no path till then.

@@ -4,14 +4,19 @@
 
 # The base's RTL, bench and outline with core_clk at 833 ps in func. Its
 # design description gives the bench and the power workload that period.
+# Its build folder is grade (make's GRADE_BUILD): -D grade=DIR points the
+# run at another.
 include = "signoff/rfe-1200.limits.toml"
 name    = "rfe-1200"
 design  = "designs/rfe_1200.json"
 
+[vars]
+grade = "build/rfe-1200"
+
 [files]
-synth = "build/rfe-1200/syn/rfe.v"
-def   = "build/rfe-1200/layout/final.def"
-gds   = "build/rfe-1200/layout/final.gds"
+synth = "$grade/syn/rfe.v"
+def   = "$grade/layout/final.def"
+gds   = "$grade/layout/final.gds"
 
 # Macros: kit views, own behavioural models (the kit's have wrong ports or OR
 # their writes)
@@ -68,6 +73,6 @@ reason = "reserved bits of the command word, ignored by every packet format"
 # and the outline stay those of the base's final layout, which make copies
 # into the grade's folder.
 [frozen]
-start  = "build/rfe-1200/base/final.def"
+start  = "$grade/base/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade must drop into the chip's floorplan in place of the base"
