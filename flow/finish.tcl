@@ -76,6 +76,9 @@ write_verilog -remove_cells [concat $fillers $tap_master] \
 
 set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
 extract_parasitics -for_timing
+if {$reread_on_extraction} {
+  reread_constraints_scenes
+}
 
 set report_file [file join $report_dir finish.rpt]
 set report [open $report_file w]

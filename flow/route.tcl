@@ -110,7 +110,11 @@ finish_route
 # Setup and hold on the routed wires, each round routed and extracted again
 # and undone if it loses. Hold as above: the ends that miss 2 ps, no others.
 set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
-repair_routed_timing -hold_margin 2 -hold_args {-hold_missed_only}
+if {$reread_on_extraction} {
+  extract_parasitics -for_timing
+  reread_constraints_scenes
+}
+repair_routed_timing -hold_margin $routed_hold_margin -hold_args {-hold_missed_only}
 set violations [finish_route]
 
 write_db [file join $build_dir route.odb]

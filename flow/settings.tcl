@@ -197,6 +197,19 @@ proc standard_cell_area {block} {
 }
 
 # -----------------------------------------------------------------------------
+# Closing values
+# -----------------------------------------------------------------------------
+
+# The base reads its constraints after the tree and before extraction, so its
+# port budgets count from the mean arrival of the estimated tree. Set to 1,
+# the route and finish stages read them again on extracted wires, as
+# sign-off does, before the last repair and the reports.
+set reread_on_extraction 0
+
+# Hold margin of the repair on extracted wires, in ps
+set routed_hold_margin 2
+
+# -----------------------------------------------------------------------------
 # Speed grade
 # -----------------------------------------------------------------------------
 
