@@ -19,6 +19,10 @@ BENCH  := $(BUILD)/bench
 # is written in a run of its own: make signoff SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?= --release
 
+# Jobs of each whole sign-off. The layout stages keep THREADS, on which their
+# results depend; sign-off's figures do not depend on its job count.
+SIGNOFF_THREADS ?= $(THREADS)
+
 include tools/tools.mk
 -include model/model.mk
 include eco/eco.mk
@@ -51,11 +55,12 @@ FORCE:
 
 # Bench and sign-off's function checks, synthesis and its proof, then the
 # flow through global placement, its layout checks, the early sign-off on the
-# placed DEF and the proof of the placed netlist. The place stage fails on an
+# placed DEF and the proof of the placed netlist; last, the 1.2 GHz grade's
+# synthesis and its early sign-off. The place stage fails on an
 # unconstrained endpoint, an illegal cell or macro and an open supply; the
 # early sign-off fails on a constraint that matches nothing.
 ci: bench signoff-bench synth equiv signoff-early place layout-checks layout-check-cases \
-    signoff-early-place equiv-place
+    signoff-early-place equiv-place rfe-1200-early
 
 signoff-bench:
 	signoff run signoff/rfe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
@@ -279,18 +284,20 @@ layout-check-cases:
 # The whole sign-off of the base's final layout, then the project's own
 # checks of it: layout checks on the final DEF, the chain flush on the final
 # netlist and the four-state reset check. Then each ECO from the base, to
-# GDS, with its own whole sign-off and checks (eco/eco.mk), and the
-# metal-only revision of ECO 1 in the same way (eco/eco1_metal.mk), one
-# sign-off at a time. Every step runs; any failure fails the target.
+# GDS, with its own whole sign-off and checks (eco/eco.mk), the metal-only
+# revision of ECO 1 in the same way (eco/eco1_metal.mk), and last the 1.2 GHz
+# grade, laid out from its own synthesis (grade/rfe_1200.mk), one sign-off at
+# a time. Every step runs; any failure fails the target.
 signoff: finish
 	status=0
-	signoff run signoff/rfe.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1
+	signoff run signoff/rfe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1
 	scripts/check_layout.sh $(LAYOUT)/final.def || status=1
 	$(MAKE) scan-flush || status=1
 	$(MAKE) xcheck || status=1
 	$(MAKE) eco1-signoff || status=1
 	$(MAKE) eco2-signoff || status=1
 	$(MAKE) eco1-metal-signoff || status=1
+	$(MAKE) rfe-1200-signoff || status=1
 	exit $$status
 
 # -----------------------------------------------------------------------------

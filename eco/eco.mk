@@ -137,7 +137,7 @@ $(1)-equiv: $(2)/layout/finish.odb
 # fails the target.
 $(1)-signoff: $(1)
 	status=0
-	signoff run signoff/rfe_$(1).toml -j $$(THREADS) -D eco=$(2) --out $(2)/signoff $$(SIGNOFF_FLAGS) || status=1
+	signoff run signoff/rfe_$(1).toml -j $$(SIGNOFF_THREADS) -D eco=$(2) --out $(2)/signoff $$(SIGNOFF_FLAGS) || status=1
 	DEF=$(2)/layout/final.def BASE_DEF=$(2)/base/final.def \
 	    openroad -no_init -exit scripts/check_frozen_macros.tcl > $(2)/layout/check_frozen_macros.log 2>&1 || status=1
 	grep -E '^(PASS|FAIL)|frozen' $(2)/layout/check_frozen_macros.log || status=1

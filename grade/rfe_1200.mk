@@ -90,7 +90,7 @@ rfe-1200-equiv: $(GRADE_LAYOUT)/finish.odb
 # target.
 rfe-1200-signoff: rfe-1200
 	status=0
-	signoff run signoff/rfe_1200.toml -j $(THREADS) -D grade=$(GRADE_BUILD) --out $(GRADE_BUILD)/signoff $(SIGNOFF_FLAGS) || status=1
+	signoff run signoff/rfe_1200.toml -j $(SIGNOFF_THREADS) -D grade=$(GRADE_BUILD) --out $(GRADE_BUILD)/signoff $(SIGNOFF_FLAGS) || status=1
 	scripts/check_layout.sh $(GRADE_LAYOUT)/final.def || status=1
 	SCAN_FLUSH_OUT=$(GRADE_BUILD)/verif/scan scripts/scan_flush.sh $(GRADE_LAYOUT)/final.v || status=1
 	$(MAKE) xcheck XCHECK=$(GRADE_BUILD)/verif/xcheck || status=1

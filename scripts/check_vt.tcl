@@ -9,6 +9,7 @@ set slvt_cap_pct 35.0
 
 set cells 0
 set slvt  0
+set lvt   0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [physical_only $master]} {
@@ -17,6 +18,8 @@ foreach inst [$block getInsts] {
   incr cells
   if {[string match *_SL [$master getName]]} {
     incr slvt
+  } elseif {[string match *_L [$master getName]]} {
+    incr lvt
   }
 }
 
@@ -24,7 +27,8 @@ if {$cells == 0} {
   check_fail "no cells"
 } else {
   set percent [expr {100.0 * $slvt / $cells}]
-  set text [format "SLVT %d of %d cells, %.2f%%" $slvt $cells $percent]
+  set text [format "SLVT %d of %d cells, %.2f%% (LVT %d, %.2f%%)" $slvt $cells $percent \
+    $lvt [expr {100.0 * $lvt / $cells}]]
   if {$percent > $slvt_cap_pct} {
     check_fail "$text, over $slvt_cap_pct%"
   } else {
