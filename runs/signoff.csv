@@ -16,6 +16,23 @@ rfe,setup_slack_ns,0.031863
 rfe,synth_cells,47995
 rfe,timed_endpoints,62183
 rfe,wire_length_um,595408
+rfe-1200,bench_first_row_latency,12
+rfe-1200,bench_luma16_cycles,23
+rfe-1200,bench_luma16_shared_cycles,46
+rfe-1200,cell_area_um2,9280.02
+rfe-1200,core_area_um2,50441
+rfe-1200,die_area_um2,52633.8
+rfe-1200,die_aspect,1.25
+rfe-1200,excepted_endpoints,16
+rfe-1200,exceptions,4
+rfe-1200,hold_slack_ns,0.004117
+rfe-1200,max_delays_ns,0.833
+rfe-1200,period_ns,0.833
+rfe-1200,power_mw,169.6
+rfe-1200,setup_slack_ns,0.012548
+rfe-1200,synth_cells,48707
+rfe-1200,timed_endpoints,62183
+rfe-1200,wire_length_um,609245
 rfe-eco1,bench_fill_ready_low_max,4
 rfe-eco1,bench_fill_wait_max,4
 rfe-eco1,bench_first_row_latency,12

@@ -111,6 +111,11 @@ def read_macros(path):
         fail(f"{path}: a macro row is short or not numeric")
 
 
+def percent(ratio):
+    # A direction with no free track in the gcell has no share
+    return "-" if numpy.isnan(ratio) else f"{100 * ratio:.1f}%"
+
+
 def share(demand, capacity):
     with numpy.errstate(invalid="ignore", divide="ignore"):
         return numpy.where(capacity > 0, demand / capacity, numpy.nan)
@@ -190,7 +195,7 @@ def write_report(path, title, grid, maps, places):
         fullest = int(numpy.nanargmax(numpy.where(numpy.isnan(ratios), -1, ratios)))
         text.append(f"{rank:>2}  {f'({x0:.2f}, {y0:.2f}) - ({x1:.2f}, {y1:.2f})':<36}"
                     f"{f'{used.sum():.0f} / {free.sum():.0f}':>18}{100 * maps['all'][place]:>7.1f}%"
-                    f"{100 * maps['H'][place]:>7.1f}%{100 * maps['V'][place]:>7.1f}%"
+                    f"{percent(maps['H'][place]):>8}{percent(maps['V'][place]):>8}"
                     f"  {layers[fullest][0]} {used[fullest]:.0f} / {free[fullest]:.0f}")
 
     text += ["", f"3. Tightest edges by layer (one in each {SPACING_UM:.0f} um square)", "",
