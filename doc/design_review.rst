@@ -9,9 +9,10 @@ it, each hunting one class of fault: ordinary operation (O), limits, errors
 and mode changes (L), and budgets (B). A second review of the plan added two
 cases (R2), and the protocol model check three more (M). The clock gates put
 on the tag macros after RTL freeze (plan, section 6) had one review of their
-own (R3), by a reader given the requirements, the plan and the change. Each
-finding, its fix and the test or run that covers it are listed in the table
-below. The state names the run that last showed it (runs are listed under
+own (R3), by a reader given the requirements, the plan and the change. The
+1.2 GHz grade ``rfe-1200`` had one reading for budgets, limits and mode
+changes (SG), with M for a major and m for a minor finding. Each finding,
+its fix and the test or run that covers it are listed in the table below. The state names the run that last showed it (runs are listed under
 runs/).
 
 .. list-table::
@@ -192,3 +193,59 @@ runs/).
        table describe them.
      - reading
      - closed
+   * - SG-1
+     - A grade with a shorter tree (below 300 ps at SS, base 396 ps) was
+       said to drop into a top balanced to the base: the grade would capture
+       about 96 ps early, taking ``miss_ready`` from about +22 ps to -74 ps,
+       and every output would lose about 50 ps of hold at FF. Sign-off
+       cannot see it, since budgets count from the block's own mean arrival.
+     - B
+     - No insertion target. The grade is pin-compatible (outline, pins,
+       abstract); its insertion is reported in its views and integration
+       notes, and a top balances to the grade's views.
+     - integration notes, section 9: insertion and skew at SS and FF beside
+       the base's; the grade's Liberty views carry the tree's paths
+     - closed: insertion 371.9 ps at SS and 196.4 ps at FF against the base's 396.3 ps and 206.0 ps, in the integration notes (run r16)
+   * - SG-2
+     - The stage budget at 833 ps left out OCV and the scan flops' clock to
+       output and setup (about 130 ps at SS, RVT), and the west-edge inputs
+       were missing from the long paths.
+     - M
+     - Budgets restated with OCV and the kit's flop figures (about 635 ps of
+       logic and wire per stage); the west-edge inputs listed; their
+       registers stay at the west edge.
+     - placement trial: worst paths by endpoint class, ports included
+       (``make rfe-1200-place-trial``)
+     - pass: run r15 lists each class; west-edge inputs +62 ps placed, fill inputs +46 ps at sign-off (r16)
+   * - SG-3
+     - The fill write path of r08 ends at bank 4, the nearest bank pair, so
+       it is no wire-length limit; moving the fill buffer east would lengthen
+       it by about 105 um (about -74 ps at 833 ps).
+     - M
+     - The fill buffer stays at the west edge; paths are split into cells,
+       wires and hold pads before means are chosen.
+     - placement trial: split of each worst path (``place_trial_paths.rpt``)
+     - pass: worst path of r16 is this one, 565 ps of cells, 41 ps of wire, no pad, +12.5 ps at SS; fill buffer at the west edge
+   * - SG-4
+     - A hold pad at a macro pin lies in series with every setup path into
+       that pin; 10 ps more hold margin at FF costs about 17 ps at SS. The
+       -42 ps exit, judged before the tree, sees no pads.
+     - M
+     - The exit figure includes a trial hold repair; 10 ps of hold at every
+       port for a top that times the block flat (the grade's minimum port
+       delays are -10 ps); other margins chosen with their setup cost.
+     - placement trial with a trial hold repair; sign-off ``slack`` with the
+       grade's constraints (hold at FF by endpoint class in the run record)
+     - pass: trial repair of r15 (161 pads, -34.3 ps placed); port hold +4.1 ps at FF beyond the 10 ps margin (r16)
+   * - SG-5
+     - The limits held area and aspect but not the outline or the pins: a
+       250.0 x 200.0 um die passes both and moves every north and east pin,
+       and the pin placer may reorder pins within an edge.
+     - m
+     - Die width and height locked as goals; the grade's floorplan copies
+       every pin from the base's final DEF; a ``[frozen]`` table keeps
+       ports, pins, pin order and outline against it.
+     - sign-off ``frozen`` and ``goals`` of ``rfe-1200``; the LEF pin
+       comparison of ``make views`` (seen to fail on a pin moved by one
+       track)
+     - pass: ``frozen`` 4 of 4 and ``goals`` 10 of 10 (r16); 706 LEF pins equal the base's

@@ -170,4 +170,41 @@ driving cell on the clock port (``constraints/rfe_views.sdc``), so that the
 FF view carries the fast corner's delays: the clock-to-output of
 ``row_valid`` at the smallest load and slew is 564.1 ps at SS, 382.5 ps at TT
 and 281.2 ps at FF in the base's views (run r12). The views are build
-outputs and are not committed.
+outputs and are not committed. The 1.2 GHz grade's views go to
+``build/views/rfe-1200/``, from its own constraints at 833 ps
+(``constraints/rfe_1200_views.sdc``), and ``make views`` fails unless the
+grade's LEF pins (names, directions, layers and rectangles) equal the
+base's.
+
+9. The 1.2 GHz grade
+====================
+
+The grade ``rfe-1200`` (specification, section 16) runs ``core_clk`` at
+833 ps in ``func``. It has the base's outline, pins, LEF abstract, supply
+pins, M7 reservation, scan chains (lengths and inversions as in section 4)
+and port budgets in ps, so the chip's floorplan takes either layout. Its
+netlist, placement and clock tree are its own. A top that takes the grade
+balances its clock to the grade's views, not to the base's: the grade's
+tree arrives about 21 ps earlier at SS and 9 ps earlier at FF, as the table
+below gives (finish stage reports of runs r08 and r16).
+
+========================= ================== ================== ================== ==================
+Figure                    base SS            base FF            rfe-1200 SS        rfe-1200 FF
+========================= ================== ================== ================== ==================
+insertion delay, mean     396.3 ps           206.0 ps           375.3 ps           196.6 ps
+flops, midway range       369.7 to 416.8 ps  188.3 to 222.6 ps  356.0 to 408.6 ps  185.5 to 214.9 ps
+skew, midway              47.1 ps            34.3 ps            52.6 ps            29.3 ps
+port registers from mean  19.4 ps            14.6 ps            31.5 ps            18.3 ps
+========================= ================== ================== ================== ==================
+
+Every port path of the grade keeps 10 ps of hold at each corner beyond the
+budgets of section 2, for a top that times the block flat: its constraints
+set each port's minimum delay to -10 ps, and sign-off passed with +4.1 ps
+at FF on top of that (run r16). The grade's SS timing model gives a minimum
+period of 826.0 ps (TT 616.3 ps, FF 499.0 ps).
+
+In the workload at TT the grade draws 169.6 mW, 151.2 mW of it in the
+macros at the grade's analysis powers (6.8, 2.3 and 1.2 mW), against
+149.2 mW for the base. Its static drop is 1.33% (9.3 mV) on the worse rail,
+against the base's 1.18%. Both are estimates on the macros' typical views
+(run r16).

@@ -272,10 +272,13 @@ design carries their hooks.
 
 Sections 13 and 14 specify each change as its ECO makes it. Section 15
 gives ECO 1 again as a metal-only revision on the base's spare cells, for
-an approval that comes after the base layers are fixed.
+an approval that comes after the base layers are fixed. Section 16 gives the
+1.2 GHz grade of the same block.
 
 .. include:: eco1.rst
 
 .. include:: eco2.rst
 
 .. include:: eco1_metal.rst
+
+.. include:: rfe_1200.rst

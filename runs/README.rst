@@ -5,10 +5,10 @@ Reference fetch engine: runs
 .. README.rst : table of the layout and sign-off runs
 
 Each run that decided something has a record beside this table. Slack is at
-SS in ``func`` for setup and at FF for hold; area is the standard-cell area
-without taps, fill or macros. ``runs/signoff.csv`` holds the figures of the
+SS in ``func`` for setup, at the configuration's own period, and at FF for
+hold; area is the standard-cell area without taps, fill or macros. ``runs/signoff.csv`` holds the figures of the
 last whole sign-off of each configuration (``rfe``, ``rfe-eco1``,
-``rfe-eco2``, ``rfe-eco1-metal``), written by its ``--record``.
+``rfe-eco2``, ``rfe-eco1-metal``, ``rfe-1200``), written by its ``--record``.
 
 The runs are given in the table below.
 
@@ -172,8 +172,32 @@ The runs are given in the table below.
      - 9,104.4; 9,106.3; 9,110.4; 9,104.4
      - 56,297; 56,319; 56,330; 56,297
 
+   * - r15
+     - grade ``rfe-1200`` at 833 ps, base's flow and floorplan, commit b2c8500
+     - placement trial with a trial hold repair; tree, routes and GDS; sign-off ``slack``, ``electrical``, ``frozen``: hold FAIL at the ports and in ``shift``
+     - -34.3 ps placed; +26.3 ps at sign-off
+     - -0.387 ns placed; 0
+     - -14.3 ps (FF, with the 10 ps port margin)
+     - 0 edges
+     - 0 markers
+     - 9,274.7
+     - 58,617
+
+   * - r16
+     - grade ``rfe-1200``, flow of afc8507 (port margin, constraints read again on extracted wires)
+     - whole sign-off PASS (``--record``); own checks pass
+     - +12.5 ps
+     - 0
+     - +4.1 ps
+     - 0 edges
+     - 0 markers
+     - 9,280.0
+     - 58,831
+
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
 ``r06_mutants.rst``, ``r07_ir_grid.rst``, ``r08_signoff.rst``,
 ``r09_eco_stages.rst``, ``r10_eco_signoff.rst``, ``r11_clean_rebuild.rst``,
-``r12_release.rst``, ``r13_eco1_metal.rst``, ``r14_release.rst``.
+``r12_release.rst``, ``r13_eco1_metal.rst``, ``r14_release.rst``,
+``r15_grade_trial.rst``, ``r16_grade_signoff.rst``. Pictures of the trial
+are under ``runs/images/``.

@@ -1,0 +1,107 @@
+.. rfe_1200.rst : the 1.2 GHz speed grade rfe-1200
+
+16. Speed grade rfe-1200 (release 1.2)
+======================================
+
+The grade ``rfe-1200`` is the same block clocked at 833 ps (1.2 GHz) in
+``func``. Its RTL (``RFE_READS`` = 3), bench, macros, outline, pins, M7
+reservation, supply pins, scan chains, modes, clock name and reset are the
+base's, and the port budgets stay in ps, since the neighbours' delays do not
+shrink with this block's clock. It is pin-compatible with the base: the
+chip's floorplan takes either layout. Its timing views and clock insertion
+are its own, and a top balances to the grade's views.
+
+The grade has its own synthesis, floorplan, placement, tree and routes in
+``build/rfe-1200/``. The base's stage scripts run unchanged, with the
+grade's constraints, its settings (``flow/rfe_1200.tcl``) and the base's
+pins given to them by ``grade/rfe_1200.mk``. Its sign-off configuration is
+``signoff/rfe_1200.toml``, with a design description of its own
+(``designs/rfe_1200.json``) whose clock is 833 ps, so that the bench and the
+power workload run at the grade's period.
+
+16.1 Budgets
+------------
+
+The stage budget at SS is derived in the table below, with the kit's figures
+for an RVT scan flop.
+
+================================= =========
+Item                              ps
+================================= =========
+period                            833
+setup uncertainty                 -28
+OCV, 5% of a launch and capture   about -40
+scan flop clock to output, setup  about -130
+logic and wire per stage          about 635
+================================= =========
+
+An LVT flop gives back about 25 ps. A data macro's read stage keeps about
+450 to 500 ps after the macro's 240 ps of clock to output (typical view with
+its 10% derate). The port budgets leave the inside of the block the time
+below, before OCV and the port's own flop.
+
+============================ ============ ============ ==================
+Ports                        Budget       Inside       Register
+============================ ============ ============ ==================
+``cmd_*``, ``core_rst_n``    380 ps in    425 ps       north edge
+``row_*``                    380 ps out   425 ps       east edge
+``fill_*``, ``miss_ready``   500 ps in    305 ps       west edge
+``miss_*``, ``fill_ready``   470 ps out   335 ps       west edge
+============================ ============ ============ ==================
+
+16.2 Constraints
+----------------
+
+``constraints/rfe_1200_func.sdc`` sets the period to 833 ps and reads the
+base's ``func`` constraints. It also lowers every port's minimum delay from
+0 to -10 ps, so that each port path keeps 10 ps of hold at every corner for
+a top that times the block flat. The limits allow a minimum delay at or
+below 0. ``shift`` is the base's, at 10 ns.
+
+16.3 Layout
+-----------
+
+The floorplan places the macros, rows, taps, grid and M7 reservation as the
+base's does, and copies every signal pin (704 pins: name, layer, rectangle
+and status) from the base's final DEF (``scripts/pins_from_def.tcl``). The
+stages that follow are the base's. Two values differ, both in
+``flow/rfe_1200.tcl``:
+
+- The route and finish stages read the constraints again on extracted
+  wires, before the last repair and before the reports. Read after the
+  tree and before extraction, as the base reads them, the port budgets
+  count from the register at the estimated tree's mean arrival, and the
+  grade's port hold looked 13 to 30 ps better than sign-off found (run r15).
+- The repair on extracted wires keeps 4 ps of hold in place of 2, since the
+  reference register of the port budgets moves with each round of repair.
+
+16.4 Results
+------------
+
+The grade was signed off at the first attempt after its placement trial
+(run r15): SIGNOFF PASS in run r16, with the figures below. Timing is
+sign-off's, on extracted parasitics with 5% OCV. Power and drop rest on the
+macros' typical views and are estimates.
+
+=============================== ============= ==============================
+Figure                          Limit         rfe-1200 (run r16)
+=============================== ============= ==============================
+setup slack, func SS            at least 0    +12.5 ps
+hold slack, func FF and SS      at least 0    +4.1 ps and +23.2 ps, ports
+                                              with 10 ps more
+hold slack, shift FF and SS     at least 0    +4.1 ps and +12.4 ps
+clock insertion, skew (SS)      -             371.9 ps, 50.9 ps
+port skew                       sign-off's    32.4 ps
+SLVT share                      at most 35%   0% (LVT 29.3%)
+static drop, worst rail         3%            1.33% (9.3 mV)
+power, workload at TT           -             169.6 mW
+bench figures                   23, 46, 13    23, 46, 12
+=============================== ============= ==============================
+
+The worst setup path runs from the fill buffer's read pointer through the
+bank's claim and issue's busy test to the enables of banks 4 and 5, and
+shares its last 318 ps with the row-advance loop (tag result to the data
+macros' enables), which was the worst path of the placement trial. No path
+needed an RTL change. About a third of that tail is the wire and its
+inverters from the issue logic to the south-west bank pairs; a register
+inside the loop is ruled out by the one-cycle row advance (section 4).
