@@ -71,6 +71,25 @@ Power and drop rest on the macros' typical views and the macro powers of
 the grade's limits (6.8, 2.3 and 1.2 mW), so they are estimates. The LVT
 share of the base is that of its final DEF read by the same check.
 
+The grade's figures before and after the fix (r15 judged with the same
+constraints, ``--only slack,electrical,frozen``) are given in the table
+below.
+
+=============================== ===================== =====================
+Figure                          r15                   r16
+=============================== ===================== =====================
+setup slack, func SS            +26.3 ps              +12.5 ps
+hold slack, func FF, SS         -14.3 ps, -15.1 ps    +4.1 ps, +23.2 ps
+hold slack, shift FF, SS        -6.8 ps, -5.1 ps      +4.1 ps, +12.4 ps
+hold cells after the tree       904                   1,103
+routed cells                    58,617                58,831
+=============================== ===================== =====================
+
+The hold fix cost 13.8 ps of setup at SS. The placements of r15 and r16
+gave the same slack (-34.3 ps, TNS -0.387 ns); after the tree r16 had 199
+more hold cells, and its global-route repair ended with less in hand
+(+3 ps against +13 ps in r15).
+
 3. Timing
 =========
 
