@@ -101,7 +101,9 @@ bench figures                   23, 46, 13    23, 46, 12
 The worst setup path runs from the fill buffer's read pointer through the
 bank's claim and issue's busy test to the enables of banks 4 and 5, and
 shares its last 318 ps with the row-advance loop (tag result to the data
-macros' enables), which was the worst path of the placement trial. No path
-needed an RTL change. About a third of that tail is the wire and its
+macros' enables), which was the worst path of the placement trial. No hold
+pad lies on the worst setup paths, so no pad had to be moved to the
+min-path branch ahead of a macro pin's select, and no scripted repair on
+the routed database was needed. No path needed an RTL change. About a third of that tail is the wire and its
 inverters from the issue logic to the south-west bank pairs; a register
 inside the loop is ruled out by the one-cycle row advance (section 4).
