@@ -22,31 +22,28 @@ m7      layout_m7_signal_on_reserved
 
 passed=0
 failed=0
+# judge NAME CASE LOG STATUS
+judge() {
+  if [ "$4" -eq 1 ] && grep -q "^FAIL" "$3"; then
+    echo "$1 rejects $2: $(grep -m1 '^FAIL' "$3")"
+    passed=$((passed + 1))
+  else
+    echo "$1 exits $4 on $2, not 1 with a FAIL line (see $3)"
+    failed=$((failed + 1))
+  fi
+}
+
 while read -r check case; do
   [ -z "$check" ] && continue
   log="build/layout-checks/$check.log"
   DEF="tests/cases/$case.def" openroad -no_init -exit "scripts/check_$check.tcl" >"$log" 2>&1
-  status=$?
-  if [ "$status" -eq 1 ] && grep -q "^FAIL" "$log"; then
-    echo "check_$check rejects $case: $(grep -m1 '^FAIL' "$log")"
-    passed=$((passed + 1))
-  else
-    echo "check_$check exits $status on $case, not 1 with a FAIL line (see $log)"
-    failed=$((failed + 1))
-  fi
+  judge "check_$check" "$case" "$log" $?
 done <<< "$cases"
 
 # LEF pins of a speed grade against the base's, one pin moved
 log="build/layout-checks/lef_pins.log"
 python3 scripts/compare_lef_pins.py tests/cases/lef_pins_base.lef tests/cases/lef_pins_moved.lef >"$log" 2>&1
-status=$?
-if [ "$status" -eq 1 ] && grep -q "^FAIL" "$log"; then
-  echo "compare_lef_pins rejects lef_pins_moved: $(grep -m1 '^FAIL' "$log")"
-  passed=$((passed + 1))
-else
-  echo "compare_lef_pins exits $status on lef_pins_moved, not 1 with a FAIL line (see $log)"
-  failed=$((failed + 1))
-fi
+judge compare_lef_pins lef_pins_moved "$log" $?
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
