@@ -194,10 +194,22 @@ The runs are given in the table below.
      - 9,280.0
      - 58,831
 
+   * - r17
+     - clean clone of 996b066 (release 1.2)
+     - ``make signoff``: the four released configurations and the grade ``rfe-1200`` to GDS, five whole sign-offs with the release bars, all PASS; own checks pass; ``make views`` with the grade's LEF pins equal to the base's
+     - +31.9 ps; +31.9 ps; +31.6 ps; +31.9 ps; +12.5 ps
+     - 0
+     - +4.4 ps each; +4.1 ps (grade)
+     - 0 edges
+     - 0 markers
+     - 9,104.4; 9,106.3; 9,110.4; 9,104.4; 9,280.0
+     - 56,297; 56,319; 56,330; 56,297; 58,831
+
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
 ``r06_mutants.rst``, ``r07_ir_grid.rst``, ``r08_signoff.rst``,
 ``r09_eco_stages.rst``, ``r10_eco_signoff.rst``, ``r11_clean_rebuild.rst``,
 ``r12_release.rst``, ``r13_eco1_metal.rst``, ``r14_release.rst``,
-``r15_grade_trial.rst``, ``r16_grade_signoff.rst``. Pictures of the trial
+``r15_grade_trial.rst``, ``r16_grade_signoff.rst``, ``r17_release.rst``
+(file sums of its outputs in ``r17_release.sha256``). Pictures of the trial
 are under ``runs/images/``.

@@ -57,7 +57,7 @@ Own checks of the metal-only layout, in the same make:
 ::
 
    rename_instances: 16 cells of .../build/eco1-metal/equiv/in/net.v renamed
-   Verdict: EQUIVALENT (exit 0)
+   equivalence check of the final netlist: EQUIVALENT, exit 0
 
 Figures
 =======

@@ -35,7 +35,7 @@ The last lines of the sign-off and of the own checks are given below.
    6 passed, 0 failed
    chains hold 11426 flops, all 11426 scan flops of the netlist
    xcheck: 429 cycles, 95 rows and 3 acknowledgements after the second reset
-   Verdict: EQUIVALENT (exit 0)
+   equivalence check of the final netlist: EQUIVALENT, exit 0
 
 The design is signed off at 833 ps with one attempt after the trial. The
 pending list stays empty.
