@@ -89,11 +89,13 @@ $(2)/base/final.def.sha256: $(ECO_BASE)/final.def FORCE
 $(2)/base/final.def: $(2)/base/final.def.sha256
 	cp $(ECO_BASE)/final.def $$@
 
-# The ECO stage: the base database to the patched netlist
+# The ECO stage: the base database to the patched netlist. The netlist is
+# private to the ECO's targets: the base's stages, which are prerequisites
+# here, must keep their own.
 $(2)/layout/route.odb.sha256: $(2)/base/route.odb $(2)/syn/rfe.v $(ECO_BASE_SYN)/rfe.v FORCE
 	$$(call stamp,$(2)/base/route.odb $(2)/syn/rfe.v $(ECO_BASE_SYN)/rfe.v flow/$(1).tcl $(ECO_FLOW),eco $(1))
 
-$(2)/layout/route.odb: LAYOUT_NETLIST = $(2)/syn/rfe.v
+$(2)/layout/route.odb: private LAYOUT_NETLIST = $(2)/syn/rfe.v
 $(2)/layout/route.odb: $(2)/layout/route.odb.sha256
 	export BASE_ODB=$(2)/base/route.odb BASE_NETLIST=$(ECO_BASE_SYN)/rfe.v
 	$$(call layout_stage,$(1),$(2)/layout)
@@ -102,7 +104,7 @@ $(2)/layout/route.odb: $(2)/layout/route.odb.sha256
 $(2)/layout/finish.odb.sha256: $(2)/layout/route.odb FORCE
 	$$(call stamp,$(2)/layout/route.odb $(ECO_FINISH),layout finish)
 
-$(2)/layout/finish.odb: LAYOUT_NETLIST = $(2)/syn/rfe.v
+$(2)/layout/finish.odb: private LAYOUT_NETLIST = $(2)/syn/rfe.v
 $(2)/layout/finish.odb: $(2)/layout/finish.odb.sha256
 	$$(call layout_stage,finish,$(2)/layout)
 
