@@ -3,10 +3,11 @@
 # -----------------------------------------------------------------------------
 
 # Words: output folder, package file, "stages" to write the inner stages
-# that guide the equivalence check, and the func constraints. The package is
-# rtl/rfe_pkg.sv, or a copy under build/ with another RFE_READS; the
-# constraints are the base's unless a speed grade names its own.
-lassign $argv out package stages sdc
+# that guide the equivalence check, the func constraints and the defines.
+# The package is rtl/rfe_pkg.sv, or a copy under build/ with another
+# RFE_READS; the constraints are the base's unless a speed grade names its
+# own. Only a revision sets defines (RFE_LP for the gated data clocks).
+lassign $argv out package stages sdc defines
 file mkdir $out
 if {$sdc eq ""} {
     set sdc constraints/rfe_func.sdc
@@ -68,7 +69,11 @@ foreach file [lsort [glob rtl/rfe*.sv]] {
         lappend sources $file
     }
 }
-read_rtl -top rfe {*}$sources
+set define_options {}
+foreach name $defines {
+  lappend define_options -define $name
+}
+read_rtl -top rfe {*}$define_options {*}$sources
 set_reset_inputs core_rst_n
 
 # Registers pair by name with the RTL for sign-off's structural check: none is

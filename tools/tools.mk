@@ -16,10 +16,11 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr --version 2>/dev/
 # Synthesis
 # -----------------------------------------------------------------------------
 
-# $(call synthesize,OUT,PACKAGE[,stages[,SDC]]): netlist OUT/rfe.v and reports
-# in OUT; SDC replaces the base's func constraints. The run record makes the
-# exit code tell a refused input or a tool fault.
-synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+# $(call synthesize,OUT,PACKAGE[,stages[,SDC[,DEFINES]]]): netlist OUT/rfe.v and
+# reports in OUT; SDC replaces the base's func constraints, and DEFINES, one
+# word, is a define or a quoted list of them. The run record makes the exit
+# code tell a refused input or a tool fault.
+synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Layout
