@@ -270,6 +270,12 @@ reset passes every run: no beat can request in the first three cycles after
 reset, and the age clears itself in the first, so no port sees the
 difference.
 
+The targeted phase of ``eco_claim`` reaches a claim between two slots only
+at a release delay of 0 cycles, and a four-cycle wait only at 0 and 1 cycles
+(run r13). It passes because its checks span all four delays. The protocol
+model check does not reach the case between two slots at its size, so the
+bench's ``fill_second_slot`` case is the test that covers it.
+
 13.5 Estimated gate change
 --------------------------
 
@@ -314,3 +320,40 @@ NAND2, AND2                 ``fill_age[1]`` next state ``waits & ~(a1n & a0n)``
 That is 80 to 88 cells for the eight banks, within the 300 that an ECO may
 add, before any buffer or hold cell that the repair adds. No placed cell
 needs to move.
+
+13.6 Sign-off
+-------------
+
+ECO 1 is made by ``eco/eco1.patch``, which make applies to a copy of the
+RTL, bench and model, and by the scripted stage ``flow/eco1.tcl`` on a copy
+of the routed base. Its sign-off against the requirements' ECO limits is
+given in the table below, from release run r12 at commit abebae9 with the
+release bars. The same layout gave SIGNOFF PASS in run r10.
+
+============================= ================= ================== ===================
+Figure                        Limit             Base (r12)         ECO 1 (r12)
+============================= ================= ================== ===================
+verdict                       SIGNOFF PASS      PASS, 29 checks    PASS, 30 checks
+cells added, moved            at most 300,      \-                 38, 0
+                              1,000
+macros, pins, clock tree      frozen            \-                 frozen, new flops
+                                                                   on existing leaves
+proof against the patched RTL equivalent        ``equiv``,         equivalence check
+                                                ``rtl`` pass       EQUIVALENT;
+                                                                   ``equiv``, ``rtl``
+                                                                   pass
+setup slack, func SS          at least 0        +31.9 ps           +31.9 ps
+hold slack, FF (func, shift)  at least 0        +4.4 ps            +4.4 ps
+hold slack, SS (func, shift)  at least 0        +27.4, +15.7 ps    +26.0, +14.3 ps
+static drop, worst rail       3%                1.18%              1.18%
+M7 reservation                0 shapes on       0                  0
+                              reserved tracks
+macros against the base       unmoved           \-                 24 of 24
+chain flush                   every scan flop   11,426 in 8        11,426
+                              on a chain        chains
+bench figures                 23, 46, 13 at     23, 46, 12         23, 46, 12;
+                              most                                 ``fill_wait_max`` 4
+============================= ================= ================== ===================
+
+Section 15 gives ECO 1 again, made in metal only, for an approval that
+comes after the base layers are fixed.

@@ -113,6 +113,36 @@ The stage therefore writes the pairs of names
 its own copy of the final netlist (``scripts/rename_instances.py``). It is
 then EQUIVALENT in 26 s.
 
+The revision is made by the stage ``flow/eco1_metal.tcl``. It is compared
+with ECO 1 of release 1.0 in the table below, from release runs r12 and r14
+with the release bars.
+
+==================================== ============ ==================== ======================
+Figure                               Limit        ECO 1 (r12)          ECO 1 in metal only
+                                                                       (r14)
+==================================== ============ ==================== ======================
+verdict                              SIGNOFF PASS PASS, 30 checks,     PASS, 30 checks,
+                                                  release bars         release bars
+cells added, removed, resized, moved 0 each       38, 16, 0, 0         0, 0, 0, 0
+                                     (metal only)
+base layers, clock tree, pins        frozen       clock tree, pins     base layers (fill and
+                                                                       taps too), clock tree,
+                                                                       pins
+spare cells used                     \-           49                   84 of 450 (68 gates,
+                                                                       16 flops)
+proof against the patched RTL        equivalent   equivalence check    equivalence check
+                                                  EQUIVALENT;          EQUIVALENT; ``equiv``,
+                                                  ``equiv``, ``rtl``   ``rtl`` pass
+                                                  pass
+setup slack, func SS                 at least 0   +31.9 ps             +31.9 ps
+hold slack, FF (func, shift)         at least 0   +4.4 ps              +4.4 ps
+slack at the changed registers       at least 0   setup +19.1 ps       setup +52.0 ps, hold
+                                                  (stage, r12)         +38.2 ps (stage, r13)
+static drop, worst rail              3%           1.18%                1.18%
+chains                               base lengths 11,426 flops         11,426 flops, base
+                                                                       lengths
+==================================== ============ ==================== ======================
+
 15.4 Spares after the revision
 ------------------------------
 
@@ -142,10 +172,20 @@ total            50             100, 84        200, 152       100, 80
 The gates used were 13 AO22, 13 AOI22, 14 NOR2, 8 NAND2 and 20 INV. The
 critical gates of every bank lie within 9.7 um of its claim flop, the
 ``waiting`` gates within 37.1 um and the ``old`` gates within 70.9 um.
-The spare map (``doc/images/rfe_eco1_metal_spares.png``, drawn by
-``scripts/spare_map.py`` from the final DEF and the stage report of run r13)
-shows each claim flop with its spares and the routed nets that they drive,
-in one colour for each bank, over the layout.
+
+The spare map below is drawn by ``scripts/spare_map.py`` from the final DEF
+and the stage report of run r13. It shows the layout with the macros in grey
+and the 50 spare islands, white where no cell is used and yellow to red as
+more of an island's cells are used. Each claim flop, the spares that serve
+it and the routed wires of the 84 nets that they drive are drawn in the
+bank's colour, and the area around the claims is shown enlarged 10.6 times
+on the right.
+
+.. figure:: images/rfe_eco1_metal_spares.png
+   :width: 90%
+   :alt: Spare islands used by ECO 1 in metal only
+
+   Spare islands used by ECO 1 in metal only (run r13)
 
 15.5 ECO 2 after this revision
 ------------------------------

@@ -399,3 +399,43 @@ The gates on ``lk.ack`` and ``lk.col_valid`` follow the lookup register's
 load select (``step``), which ends in the tracker's stall. They add one gate
 on that path to five of the 78 bits of the lookup register. Timing after the
 change was not analysed.
+
+14.6 Sign-off
+-------------
+
+ECO 2 is made by ``eco/eco2.patch``, which make applies to a copy of the
+RTL, bench and model, and by the scripted stage ``flow/eco2.tcl`` on a copy
+of the routed base. Its sign-off against the requirements' ECO limits is
+given in the table below, from release run r12 at commit abebae9 with the
+release bars. The same layout gave SIGNOFF PASS in run r10.
+
+============================= ================= ================== ===================
+Figure                        Limit             Base (r12)         ECO 2 (r12)
+============================= ================= ================== ===================
+verdict                       SIGNOFF PASS      PASS, 29 checks    PASS, 30 checks
+cells added, moved            at most 300,      \-                 65, 0
+                              1,000
+macros, pins, clock tree      frozen            \-                 frozen, new flops
+                                                                   on existing leaves
+proof against the patched RTL equivalent        ``equiv``,         equivalence check
+                                                ``rtl`` pass       EQUIVALENT;
+                                                                   ``equiv``, ``rtl``
+                                                                   pass
+setup slack, func SS          at least 0        +31.9 ps           +31.6 ps
+hold slack, FF (func, shift)  at least 0        +4.4 ps            +4.4 ps
+hold slack, SS (func, shift)  at least 0        +27.4, +15.7 ps    +27.5, +16.1 ps
+static drop, worst rail       3%                1.18%              1.18%
+M7 reservation                0 shapes on       0                  0
+                              reserved tracks
+macros against the base       unmoved           \-                 24 of 24
+chain flush                   every scan flop   11,426 in 8        11,436, lengths as
+                              on a chain        chains             the stage counted
+bench figures                 23, 46, 13 at     23, 46, 12         23, 46, 12
+                              most
+============================= ================= ================== ===================
+
+The stage copied 52 cells from the structure of the patched netlist and
+added one repair buffer besides its 12 registers, 65 cells in all (run r12).
+That is more than the 30 gates that section 14.5 estimates, and within the
+300 that an ECO may add. Section 15.5 shows that ECO 2 would not fit the
+spare cells left after ECO 1 in metal only.

@@ -200,6 +200,20 @@ Signals route on M2 to M7. Every third M7 track (pitch 64 nm) is reserved for
 the decoder's reconstruction buses and carries a routing obstruction over the
 whole block. M8 and M9 carry power, with the supply pins on M9.
 
+The global-route map of the base in the figure below was written by ``make
+congestion-map`` from the clock-tree database of release 1.1. It colours
+each gcell by the share of its free tracks in use on M2 to M7. No edge is
+over capacity, and the fullest gcell uses 88.9%, in the centre channel. On
+M4 at the macros' pin edges a gcell's use can read one or two tracks low,
+because the map routes the blocked tracks itself.
+
+.. figure:: images/rfe_congestion.png
+   :width: 90%
+   :alt: Global-route usage of rfe
+
+   Global-route usage of the base, share of free tracks in use per gcell
+   (clock-tree database of release 1.1)
+
 9. Power
 ========
 
@@ -225,6 +239,22 @@ The tag cluster draws the densest current of the block. With the grid of run
 r05 (one M5 strap across each tag macro, M8 and M9 every 21.6 um) the drop
 reached 9.2% (VDD) and 11.4% (VSS) there. Taken one layer at a time, an ideal
 M5, M6 or M7 removed 48 to 56 mV of the 80 mV (run r07).
+
+With the grid of the table above, the drop of run r08 is 1.18% on ``VDD``
+and 1.17% on ``VSS`` (8.2 mV each). Its drop maps are given in the figures
+below. Each shows the worst pin in each 2.5 um square, blue at no drop and
+red at the 3% limit. The drop is an estimate, since it rests on the macros'
+typical views and the macro powers above.
+
+.. figure:: images/rfe_drop_vdd.png
+   :alt: Static drop of VDD
+
+   Static drop of ``VDD``, workload at TT (run r08)
+
+.. figure:: images/rfe_drop_vss.png
+   :alt: Static drop of VSS
+
+   Static drop of ``VSS``, workload at TT (run r08)
 
 10. Scan and clock gating
 =========================

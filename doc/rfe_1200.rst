@@ -79,31 +79,76 @@ stages that follow are the base's. Two values differ, both in
 ------------
 
 The grade was signed off at the first attempt after its placement trial
-(run r15): SIGNOFF PASS in run r16, with the figures below. Timing is
-sign-off's, on extracted parasitics with 5% OCV. Power and drop rest on the
-macros' typical views and are estimates.
+(run r15): SIGNOFF PASS in run r16, with the figures of the table below.
+Timing is sign-off's, on extracted parasitics with 5% OCV. Power and drop
+rest on the macros' typical views and are estimates.
 
-=============================== ============= ==============================
-Figure                          Limit         rfe-1200 (run r16)
-=============================== ============= ==============================
-setup slack, func SS            at least 0    +12.5 ps
-hold slack, func FF and SS      at least 0    +4.1 ps and +23.2 ps, ports
-                                              with 10 ps more
-hold slack, shift FF and SS     at least 0    +4.1 ps and +12.4 ps
-clock insertion, skew (SS)      -             371.9 ps, 50.9 ps
-port skew                       sign-off's    32.4 ps
-SLVT share                      at most 35%   0% (LVT 29.3%)
-static drop, worst rail         3%            1.33% (9.3 mV)
-power, workload at TT           -             169.6 mW
-bench figures                   23, 46, 13    23, 46, 12
-=============================== ============= ==============================
+=============================== ========================== ==================================
+Figure                          Limit                      rfe-1200 (run r16)
+=============================== ========================== ==================================
+setup slack, func SS            at least 0                 +12.5 ps
+setup slack, func TT and FF     at least 0                 +131.6 ps and +179.0 ps
+hold slack, func FF, TT and SS  at least 0, and 10 ps more  +4.1 ps, +13.2 ps and +23.2 ps
+                                at every port
+setup slack, shift SS           at least 0                 +5.03 ns
+hold slack, shift FF and SS     at least 0                 +4.1 ps and +12.4 ps
+port budgets                    380, 500 and 470 ps from   sign-off's sdc, slack and clocks
+                                the mean clock arrival     pass
+port skew                       sign-off's                 32.4 ps
+clock insertion, SS and FF      none, reported for the top 371.9 ps and 196.4 ps
+clock skew, SS                  none                       50.9 ps
+outline, pins                   the base's: die 256.5 x    sign-off's frozen (ports, pins,
+                                205.2 um, every pin's      pin order, outline) and goals
+                                place, layer and order     pass; 706 LEF pins equal the
+                                                           base's (``make views``)
+placed cells, synthesised cells about 50,000 placed, 24    58,831 and 48,707; 24 macros
+                                macros
+utilisation                     46% at the start           48.4% final (9,280.0 um2 of cells)
+SLVT share                      at most 35%                0% (LVT 29.3%)
+routing, M7 reservation         M1 to M7, every third M7   0 violations, 0 signal or supply
+                                track free                 shapes on reserved tracks
+static drop, worst rail         3%, macros at 6.8, 2.3 and 1.33% (9.3 mV)
+                                1.2 mW
+power, workload at TT           \-                         169.6 mW, 151.2 mW of it macros
+DRC, LVS                        no class beyond a stock    pass (64,089 markers in 13 stock
+                                block's                    rules)
+bench figures at 833 ps         23, 46, 13                 23, 46, 12
+coverage, mutants               90% of lines and branches; 100% and 99.3%; 100% and 95%
+                                sign-off's bars
+own checks                      layout checks, chain       6 of 6; 11,426 flops in 8 chains;
+                                flush, four-state reset    pass; EQUIVALENT
+                                check, proof of the final
+                                netlist
+=============================== ========================== ==================================
 
 The worst setup path runs from the fill buffer's read pointer through the
-bank's claim and issue's busy test to the enables of banks 4 and 5, and
-shares its last 318 ps with the row-advance loop (tag result to the data
-macros' enables), which was the worst path of the placement trial. No hold
-pad lies on the worst setup paths, so no pad had to be moved to the
-min-path branch ahead of a macro pin's select, and no scripted repair on
-the routed database was needed. No path needed an RTL change. About a third of that tail is the wire and its
-inverters from the issue logic to the south-west bank pairs; a register
-inside the loop is ruled out by the one-cycle row advance (section 4).
+bank's claim and issue's busy test to the enables of banks 4 and 5 (565 ps
+of cells and 41 ps of wire). It shares its last 318 ps with the row-advance
+loop (tag result to the data macros' enables), which was the worst path of
+the placement trial. No hold pad lies on the worst setup paths, so no pad
+had to be moved to the min-path branch ahead of a macro pin's select, and
+no scripted repair on the routed database was needed. No path needed an RTL
+change. About a third of that tail is the wire and its inverters from the
+issue logic to the south-west bank pairs, and a register inside the loop is
+ruled out by the one-cycle row advance (section 4).
+
+A top balances its clock to the grade's own views. The integration notes
+(Reference fetch engine: integration notes, section 9) give the grade's
+clock insertion beside the base's.
+
+The grade's final layout and the global-route map of its tree database are
+shown below (run r16). The map shows no edge over capacity, and the fullest
+gcell uses 87.5% of its free tracks, in the pin channel of bank pair 0.
+
+.. figure:: images/rfe_1200_final.png
+   :width: 70%
+   :alt: Final layout of rfe-1200
+
+   Final layout of rfe-1200 (run r16)
+
+.. figure:: images/rfe_1200_congestion.png
+   :width: 90%
+   :alt: Global-route usage of rfe-1200
+
+   Global-route usage of rfe-1200, share of free tracks in use per gcell
+   (run r16)
