@@ -11,7 +11,11 @@ SHELL       := /bin/bash
 BUILD  := build
 SYN    := $(BUILD)/syn
 LAYOUT := $(BUILD)/layout
-BENCH  := $(BUILD)/bench
+BENCH  ?= $(BUILD)/bench
+
+# Design description of the bench and the four-state check; a revision
+# names its own.
+DESIGN ?= design.json
 
 # Flags of every whole sign-off that `make signoff` runs. --release applies
 # the release bars: no open item may stand, and the main figures must lie
@@ -28,6 +32,7 @@ include tools/tools.mk
 include eco/eco.mk
 include eco/eco1_metal.mk
 include grade/rfe_1200.mk
+include lp/rfe_lp.mk
 
 .PHONY: ci bench signoff-bench synth equiv equiv-place signoff-early signoff-early-place \
         signoff layout-checks layout-check-cases floorplan place cts route finish clean FORCE
@@ -55,12 +60,15 @@ FORCE:
 
 # Bench and sign-off's function checks, synthesis and its proof, then the
 # flow through global placement, its layout checks, the early sign-off on the
-# placed DEF and the proof of the placed netlist; last, the 1.2 GHz grade's
-# synthesis and its early sign-off. The place stage fails on an
-# unconstrained endpoint, an illegal cell or macro and an open supply; the
-# early sign-off fails on a constraint that matches nothing.
+# placed DEF and the proof of the placed netlist; then the 1.2 GHz grade's
+# synthesis and its early sign-off; last, the low-power revision's bench,
+# function checks, edge count, gate mutants, synthesis and early sign-off.
+# The place stage fails on an unconstrained endpoint, an illegal cell or
+# macro and an open supply; the early sign-off fails on a constraint that
+# matches nothing.
 ci: bench signoff-bench synth equiv signoff-early place layout-checks layout-check-cases \
-    signoff-early-place equiv-place rfe-1200-early
+    signoff-early-place equiv-place rfe-1200-early \
+    rfe-lp-bench rfe-lp-function rfe-lp-edges rfe-lp-gate-mutants rfe-lp-early
 
 signoff-bench:
 	signoff run signoff/rfe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
@@ -71,25 +79,25 @@ signoff-bench:
 # -----------------------------------------------------------------------------
 
 # Built and run as sign-off runs it: Verilator with timing and random start
-# values, one run for each plusargs entry of design.json, the first clock's
-# period added last. A run passes when the last line that it prints itself
-# (Verilator's closing report aside) is BENCH PASS, with no error or failed
-# assertion.
+# values, one run for each plusargs entry of the design description, the
+# first clock's period added last. A run passes when the last line that it
+# prints itself (Verilator's closing report aside) is BENCH PASS, with no
+# error or failed assertion.
 bench:
 	@mkdir -p $(BENCH)
-	jq -e .bench.top design.json > /dev/null
-	mapfile -t sources < <(jq -r '(.files + .bench.files)[]' design.json | awk '!seen[$$0]++')
-	mapfile -t includes < <(jq -r '(.inc + .bench.inc)[] | "-I" + .' design.json)
-	mapfile -t defines < <(jq -r '((.defines // []) + (.bench.defines // []))[] | "-D" + .' design.json)
-	timescale=$$(jq -r '.bench.timescale // "1ns/1ps"' design.json)
-	top=$$(jq -r '.bench.top' design.json)
+	jq -e .bench.top $(DESIGN) > /dev/null
+	mapfile -t sources < <(jq -r '(.files + .bench.files)[]' $(DESIGN) | awk '!seen[$$0]++')
+	mapfile -t includes < <(jq -r '(.inc + .bench.inc)[] | "-I" + .' $(DESIGN))
+	mapfile -t defines < <(jq -r '((.defines // []) + (.bench.defines // []))[] | "-D" + .' $(DESIGN))
+	timescale=$$(jq -r '.bench.timescale // "1ns/1ps"' $(DESIGN))
+	top=$$(jq -r '.bench.top' $(DESIGN))
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	    --timescale $$timescale --x-initial unique --x-assign unique \
 	    --top-module $$top -Mdir $(BENCH)/obj -o bench \
 	    "$${includes[@]}" "$${defines[@]}" "$${sources[@]}" > $(BENCH)/build.log 2>&1 \
 	    || { tail -40 $(BENCH)/build.log; exit 1; }
-	period=$$(jq -r '.clocks[0].period_ns' design.json)
-	mapfile -t runs < <(jq -r '.bench.plusargs[]' design.json)
+	period=$$(jq -r '.clocks[0].period_ns' $(DESIGN))
+	mapfile -t runs < <(jq -r '.bench.plusargs[]' $(DESIGN))
 	passed=0
 	failed=0
 	for index in "$${!runs[@]}"; do
@@ -316,7 +324,8 @@ XCHECK := $(BUILD)/verif/xcheck
 
 xcheck:
 	mkdir -p $(XCHECK)
-	jq -r '.files[]' design.json > $(XCHECK)/files.f
+	jq -r '(.defines // [])[] | "+define+" + .' $(DESIGN) > $(XCHECK)/files.f
+	jq -r '.files[]' $(DESIGN) >> $(XCHECK)/files.f
 	for file in $(XCHECK_RTL); do
 	    grep -q "/$$(basename $$file)$$" $(XCHECK)/files.f
 	    sed -i "s#^.*/$$(basename $$file)\$$#$$file#" $(XCHECK)/files.f

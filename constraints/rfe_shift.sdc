@@ -48,9 +48,15 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# every port: 3.0 ns in and out, 30% of the shift period
+# Every port: 3.0 ns in and out, 30% of the shift period. Minimum delays
+# are 0 ps; a revision may keep a hold margin in ps at its ports, and the
+# minimum delays then lie that far below 0.
+if {![info exists ::shift_port_hold_margin]} {
+    set ::shift_port_hold_margin 0
+}
+set shift_min_delay [expr {0 - $::shift_port_hold_margin}]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $shift_min_delay $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min $shift_min_delay [all_outputs]

@@ -164,6 +164,28 @@ holds its output over idle cycles. The data banks' clocks run free: a bank's
 ``ce`` ends the one-cycle issue loop, and a gate's enable check there missed
 by 48 ps at SS after the clock tree (run r07).
 
+The low-power revision (section 17) gates the data banks' clocks as well,
+one gate per bank for both of its macros, with an enable that is a superset
+of the bank's ``ce`` taken from registers only. The enable has three terms,
+each needed for one way that ``ce`` can rise at the coming edge.
+
+============================== ==============================================
+Term                           Covers
+============================== ==============================================
+``claim``                      a fill write, granted by the bank's claim flop
+queue head, place 0 of the     a read by a queued head; a head that waits on
+row queue                      a fill counts only while some bank's
+                               ``claim`` is high, since its wait can end only
+                               in a cycle that writes a fill beat
+stage C, with the queue empty  a read by the bypass from stage C
+============================== ==============================================
+
+The head's ready bit, its credit and the claims of its banks are left out:
+they close the issue loop, which is too late for the gate. ``ce``, ``we``
+and the address stay exact on the macro pins. Assertions hold ``ce`` inside
+the gate's enable at every edge and the read register's capture to the cycle
+after a read through an open gate.
+
 7. Sizing parameter
 ===================
 
@@ -264,7 +286,8 @@ by location after the first global placement. The ASAP7 scan flop has only an
 inverted output, so chains invert. Clock gates (``rfe_icg``, an ICG cell)
 enable the descriptor and subpicture flops, the lane map table, the crossbar
 stages, the output FIFO, the bank read registers and the tag macros' read and
-write clocks (section 6). Their test enable is ``scan_en``, so that every
+write clocks (section 6), and in the low-power revision the data banks'
+macro clocks. Their test enable is ``scan_en``, so that every
 gate is open in shift.
 
 11. Bench figures
@@ -303,7 +326,7 @@ design carries their hooks.
 Sections 13 and 14 specify each change as its ECO makes it. Section 15
 gives ECO 1 again as a metal-only revision on the base's spare cells, for
 an approval that comes after the base layers are fixed. Section 16 gives the
-1.2 GHz grade of the same block.
+1.2 GHz grade of the same block, and section 17 the low-power revision.
 
 .. include:: eco1.rst
 
@@ -312,3 +335,5 @@ an approval that comes after the base layers are fixed. Section 16 gives the
 .. include:: eco1_metal.rst
 
 .. include:: rfe_1200.rst
+
+.. include:: rfe_lp.rst

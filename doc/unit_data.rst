@@ -26,6 +26,12 @@ read/write port, so a bank does one read or one write per cycle.
 ``ce_in`` is low in every cycle without a read or a write. The macro output
 after such an edge is not valid, and no register takes it.
 
+In the low-power revision (``RFE_LP``) both macros take their clock from
+one gate, ``u_icg_mem``, whose enable is ``may_read | claim``. A macro then
+sees an edge only where issue's head may read the bank or a fill beat has
+claimed it. The assertion ``gate_open_on_ce`` holds ``ce_in`` inside the
+enable at every edge.
+
 1.2 Fill claim
 --------------
 
@@ -66,6 +72,9 @@ returns the line 240 ps after E6 (typical view of 218 ps with a 10% derate,
 an estimate). The bank's read register ``rd_data`` takes it at E7. Its clock
 gate opens only in the cycle after a read (``rd_done``), so a result is used
 in the cycle after its read and never held from the macro across a stall.
+In the low-power revision the assertion ``read_after_edge`` holds that the
+read register takes the output only after an edge with the gate open, ``ce``
+high and ``we`` low.
 
 2. Crossbar
 ===========

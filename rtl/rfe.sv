@@ -79,6 +79,9 @@ module rfe
   logic [BANKS-1:0][DADDR_W-1:0] bank_rd_addr;
   logic [BANKS-1:0]      bank_next_use;
   issue_t                iss;
+`ifdef RFE_LP
+  logic [BANKS-1:0]      bank_may_read;
+`endif
 
   // fill path to data banks
   logic [BANKS-1:0]      bank_wr_req;
@@ -289,6 +292,9 @@ module rfe
     .bank_claim    (bank_claim),
     .iss           (iss),
     .out_credit    (out_credit),
+`ifdef RFE_LP
+    .bank_may_read (bank_may_read),
+`endif
     .idle          (issue_idle)
   );
 
@@ -328,6 +334,9 @@ module rfe
       .rd_en      (bank_rd_en[b]),
       .rd_addr    (bank_rd_addr[b]),
       .next_use   (bank_next_use[b]),
+`ifdef RFE_LP
+      .may_read   (bank_may_read[b]),
+`endif
       .wr_req     (bank_wr_req[b]),
       .wr_addr    (bank_wr_addr),
       .wr_data    (bank_wr_data),

@@ -14,6 +14,9 @@ module rfe_dbank
   input  logic               rd_en,
   input  logic [DADDR_W-1:0] rd_addr,
   input  logic               next_use,
+`ifdef RFE_LP
+  input  logic               may_read,
+`endif
 
   // fill write
   input  logic               wr_req,
@@ -58,8 +61,28 @@ module rfe_dbank
   assign mem_we   = claim;
   assign mem_addr = claim ? wr_addr : rd_addr;
 
+`ifdef RFE_LP
+  // Both macros of the bank see an edge only where the head may read the
+  // bank or a fill beat has claimed it. ce, we and the address stay exact.
+  logic gate_en;
+  logic mem_clk;
+
+  assign gate_en = may_read | claim;
+
+  rfe_icg u_icg_mem (
+    .clk     (clk),
+    .en      (gate_en),
+    .scan_en (scan_en),
+    .gclk    (mem_clk)
+  );
+`endif
+
   rfe_datamem u_mem (
+`ifdef RFE_LP
+    .clk   (mem_clk),
+`else
     .clk   (clk),
+`endif
     .ce    (mem_ce),
     .we    (mem_we),
     .addr  (mem_addr),
@@ -100,5 +123,15 @@ module rfe_dbank
 
   // issue treats a claimed bank as busy
   read_not_claimed: assert property (@(posedge clk) disable iff (rst || $sampled(rst)) !(rd_en && claim));
+
+`ifdef RFE_LP
+  // a macro access always finds its gate open
+  gate_open_on_ce: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
+    mem_ce |-> (gate_en || scan_en));
+
+  // the read register takes the macro output only in the cycle after a read
+  read_after_edge: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
+    rd_done |-> $past(gate_en && mem_ce && !mem_we));
+`endif
 
 endmodule

@@ -39,6 +39,11 @@ module rfe_issue
   output issue_t                             iss,
   input  logic                               out_credit,
 
+`ifdef RFE_LP
+  // banks that the head may read at the next edge, for their clock gates
+  output logic [BANKS-1:0]                   bank_may_read,
+`endif
+
   output logic                               idle
 );
 
@@ -170,6 +175,16 @@ module rfe_issue
 
   assign bank_rd_en = go ? slot_banks(head.parity, head.cols) : '0;
 
+`ifdef RFE_LP
+  // The head's banks whether or not it goes, from registers alone: go ends
+  // the issue loop and is too late for a clock gate's enable. A queued head
+  // whose wait bits are set never goes in this cycle: its wait can end only
+  // with the last beat of a fill, whose claim holds one of the head's banks
+  // (a_wait_no_go).
+  assign bank_may_read = (rq_vld[0] && rq_wait[0] == '0) ? slot_banks(rq[0].parity, rq[0].cols) :
+                         (!rq_vld[0] && c_valid)        ? slot_banks(ns.parity, ns.cols)       : '0;
+`endif
+
   // Only a ready slot may keep a fill off its banks: a slot that waits for a
   // fill must let that fill claim the bank.
   always_comb begin
@@ -282,5 +297,13 @@ module rfe_issue
 
   a_ready_wait: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
     ns_valid |-> (ns_ready == (ns_wait == '0)));
+
+`ifdef RFE_LP
+  a_read_may: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
+    (bank_rd_en & ~bank_may_read) == '0);
+
+  a_wait_no_go: assert property (@(posedge clk) disable iff (rst || $sampled(rst))
+    (rq_vld[0] && rq_wait[0] != '0) |-> !go);
+`endif
 
 endmodule

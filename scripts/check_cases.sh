@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 # Runs every placement check on its case under tests/cases/, then the LEF pin
-# compare of the views. A check passes here when it exits 1 on its bad input;
+# compare of the views and the edge count of the low-power revision. A check passes here when it exits 1 on its bad input;
 # one that accepts it, or that cannot run (any other exit code), is counted as
 # failed.
 set -u
@@ -44,6 +44,12 @@ done <<< "$cases"
 log="build/layout-checks/lef_pins.log"
 python3 scripts/compare_lef_pins.py tests/cases/lef_pins_base.lef tests/cases/lef_pins_moved.lef >"$log" 2>&1
 judge compare_lef_pins lef_pins_moved "$log" $?
+
+# Edge count of the low-power revision: bank 0 with fewer gated edges than
+# ce edges, bank 7 missing
+log="build/layout-checks/edge_count.log"
+python3 -B scripts/edge_count.py tests/cases/lp_edges_gate_short.log build/layout-checks/edge_count.rpt >"$log" 2>&1
+judge edge_count lp_edges_gate_short "$log" $?
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

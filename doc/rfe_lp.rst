@@ -1,0 +1,70 @@
+.. rfe_lp.rst : the low-power revision rfe-lp
+
+17. Low-power revision rfe-lp (release 1.3)
+===========================================
+
+The revision ``rfe-lp`` is the next base revision of the same block, with
+the clocks of the 16 data macros gated by bank. Everything at the ports is
+the base's: RTL interface, bench, macros and their places, outline, pins,
+M7 reservation, supply pins, scan chains, modes, clock name, reset and port
+budgets, at 943 ps in ``func``. It is pin-compatible with the base, and its
+timing views and clock insertion are its own.
+
+The gates are selected by the define ``RFE_LP``, which only the revision's
+design description (``designs/rfe_lp.json``) and its synthesis set. Without
+it the RTL gives the base's netlist, so the released configurations keep
+their files. The revision has its own synthesis, floorplan, placement, tree
+and routes in ``build/rfe-lp/``, made by the base's stage scripts with the
+revision's constraints, its settings (``flow/rfe_lp.tcl``) and the base's
+pins, given to them by ``lp/rfe_lp.mk``. Its sign-off configuration is
+``signoff/rfe_lp.toml``.
+
+17.1 Power
+----------
+
+In the base's workload at TT (run r08, 149.2 mW) each data macro's view
+draws 2.99 mW, 47.8 mW over the 16 macros, and nearly all of it is clock:
+the views charge 1.345 pJ on each edge of ``clk``, enabled or not. The
+fixed analysis power of the macros (72 mW) and the gated tag macros
+(13.3 mW) do not change. The goal is at most 125 mW in the workload at TT.
+
+17.2 Gates
+----------
+
+Each data bank has one ``rfe_icg`` (``u_icg_mem``) that clocks both of its
+macros. Its enable is a superset of the bank's ``ce`` at the coming edge,
+made from registers (section 6): the bank's ``claim``, the queue head when
+it is ready or may become ready by a fill beat in this cycle, and the
+stage C lookup when the queue is empty. ``ce``, ``we`` and the address stay
+on the macro pins. The assertions ``gate_open_on_ce`` and ``a_read_may``
+hold ``ce`` inside the enable at every edge, and ``read_after_edge`` holds
+the read register's capture to the cycle after a read through an open gate.
+Each of the four enable terms, dropped from a copy of the RTL, fails the
+bench on these assertions (``make rfe-lp-gate-mutants``).
+
+The edge count (``make rfe-lp-edges``) runs the bench's workload with a
+counter bound into each bank and compares the macros' clock edges with the
+edges at which ``ce`` is high, the least that any gating of a bank gives.
+
+17.3 Constraints
+----------------
+
+``constraints/rfe_lp_func.sdc`` and ``constraints/rfe_lp_shift.sdc`` read
+the base's constraints of each mode and lower every port's minimum delay
+from 0 to -10 ps, so that each port path keeps 10 ps of hold at every corner
+in both modes for a top that times the block flat.
+
+17.4 Layout
+-----------
+
+The floorplan copies every signal pin from the base's final DEF, as for the
+grade (section 16.3). Each bank gate stands in its bank's pin channel,
+midway between the clock pins of its two macros. The gate adds an ICG stage
+to the macros' clock branch that the flops' branches do not have, and its
+delay scales differently from a buffer's between SS and FF. After the tree
+is built and timed, each gate therefore takes the tap, among the branches
+up to five levels above its three nearest leaves, and the size (ICGx2 to
+ICGx5) that put its macro pins closest to the flops' mean at SS and FF
+(``scripts/data_gate_taps.tcl``). The route and finish stages read the
+constraints again on extracted wires before the last repair, as the grade's
+do.
