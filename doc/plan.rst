@@ -173,12 +173,14 @@ each needed for one way that ``ce`` can rise at the coming edge.
 Term                           Covers
 ============================== ==============================================
 ``claim``                      a fill write, granted by the bank's claim flop
-queue head, place 0 of the     a read by a queued head; a head that waits on
-row queue                      a fill counts only while some bank's
-                               ``claim`` is high, since its wait can end only
-                               in a cycle that writes a fill beat
+queue head, place 0 of the     a read by a queued head that waits on no fill
+row queue
 stage C, with the queue empty  a read by the bypass from stage C
 ============================== ==============================================
+
+A queued head whose wait bits are set never issues in the same cycle: its
+wait can end only with the last beat of a fill, and that beat's claim holds
+the head's own bank (assertion ``a_wait_no_go``).
 
 The head's ready bit, its credit and the claims of its banks are left out:
 they close the issue loop, which is too late for the gate. ``ce``, ``we``

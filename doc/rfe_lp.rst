@@ -34,13 +34,14 @@ fixed analysis power of the macros (72 mW) and the gated tag macros
 Each data bank has one ``rfe_icg`` (``u_icg_mem``) that clocks both of its
 macros. Its enable is a superset of the bank's ``ce`` at the coming edge,
 made from registers (section 6): the bank's ``claim``, the queue head when
-it is ready or may become ready by a fill beat in this cycle, and the
-stage C lookup when the queue is empty. ``ce``, ``we`` and the address stay
+it waits on no fill, and the stage C lookup when the queue is empty. ``ce``, ``we`` and the address stay
 on the macro pins. The assertions ``gate_open_on_ce`` and ``a_read_may``
-hold ``ce`` inside the enable at every edge, and ``read_after_edge`` holds
-the read register's capture to the cycle after a read through an open gate.
-Each of the four enable terms, dropped from a copy of the RTL, fails the
-bench on these assertions (``make rfe-lp-gate-mutants``).
+hold ``ce`` inside the enable at every edge, ``a_wait_no_go`` holds a
+waiting head from issuing, and ``read_after_edge`` holds the read register's
+capture to the cycle after a read through an open gate. Each of the three
+enable terms, dropped from a copy of the RTL, fails the bench on these
+assertions, and so does a copy whose issue reads a claimed bank (``make
+rfe-lp-gate-mutants``).
 
 The edge count (``make rfe-lp-edges``) runs the bench's workload with a
 counter bound into each bank and compares the macros' clock edges with the

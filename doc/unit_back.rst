@@ -282,8 +282,10 @@ the random test showed 66 such claims at seed 1, every row correct).
 
 In the low-power revision (``RFE_LP``), issue also drives
 ``bank_may_read``, the banks that the head may read at the coming edge,
-from registers alone: place 0 of the queue when it is valid and either
-waits on nothing or sees a bank's ``claim`` high, else the stage C lookup.
+from registers alone: place 0 of the queue when it is valid and waits on
+nothing, else the stage C lookup. A head with wait bits set cannot issue in
+the cycle that completes its wait, since the last fill beat claims the
+head's own bank (assertion ``a_wait_no_go``).
 Each bank ORs it with its own ``claim`` to open the clock gate of its
 macros (plan, section 6). The assertion ``a_read_may`` holds
 ``bank_rd_en`` inside ``bank_may_read``.
