@@ -11,7 +11,10 @@ cases (R2), and the protocol model check three more (M). The clock gates put
 on the tag macros after RTL freeze (plan, section 6) had one review of their
 own (R3), by a reader given the requirements, the plan and the change. The
 1.2 GHz grade ``rfe-1200`` had one reading for budgets, limits and mode
-changes (SG), with M for a major and m for a minor finding. Each finding,
+changes (SG), with M for a major and m for a minor finding. The low-power
+revision ``rfe-lp`` had one reading of its plan across operation, mode
+changes and budgets (LP), and one reading of its RTL change against the
+specification by a reader who had no part in it (LR). Each finding,
 its fix and the test or run that covers it are listed in the table below. The state names the run that last showed it (runs are listed under
 runs/).
 
@@ -249,3 +252,78 @@ runs/).
        comparison of ``make views`` (seen to fail on a pin moved by one
        track)
      - pass: ``frozen`` 4 of 4 and ``goals`` 10 of 10 (r16); 706 LEF pins equal the base's
+   * - LP-1
+     - The worst macro path of r08 (fill read pointer to bank 4, +35.9 ps
+       at SS) ends behind a bank gate. Built as the tag gates are, the
+       gated clock comes up to 30 ps early at SS; the unshared ICG stage
+       takes about 5 ps more of OCV; a late gated clock at FF adds hold
+       pads in series with setup. Together about -29 ps, unseen at
+       placement with ideal clocks.
+     - M
+     - Each bank gate's tap and size are chosen from the timed tree at SS
+       and FF, with its macro pins near the flops' mean at both corners
+       (``scripts/data_gate_taps.tcl``); banks 4 and 5 are checked after
+       the tree, before routing.
+     - tree stage report: latency at the eight gate outputs and macro pins
+       beside the flops' mean, worst setup at SS and hold at FF into each
+       bank; sign-off ``slack`` of ``rfe-lp``
+     - open
+   * - LP-2
+     - The power target rested on a bank's ``ce`` taken as high on a third
+       of the cycles; it is high on about 15%, so a 130 mW bound would pass
+       an enable open on 58% of cycles.
+     - m
+     - Goal of 125 mW; the fill term is the registered claim; the edge
+       count of the workload is made per bank.
+     - ``make rfe-lp-edges`` (run r18); sign-off goal ``power_mw`` of
+       ``rfe-lp``
+     - edge count: 12.4% of bank-cycles gated against 12.4% with ``ce``
+       high (r18); power open
+   * - LR-1
+     - The queue head's term, counted while any bank was claimed, never let
+       a read through: a waiting head's wait ends with its fill's last
+       beat, whose claim is on the head's own bank, so it cannot issue in
+       that cycle. The term opened the gates on 5,250 waiting cycles, 16.1%
+       of bank-cycles against 12.8% without it.
+     - M
+     - Term removed; the property it relied on is an assertion.
+     - ``a_wait_no_go`` on all 12 bench runs; the mutant ``go_claim`` fails
+       12 of 12 runs on it (r18)
+     - closed (r18)
+   * - LR-2
+     - The credits were left out of the enable, though they are flops: with
+       ``row_ready`` low a ready first slot kept its banks clocked on every
+       cycle (4.24 times the ``ce`` edges in the backpressure run).
+     - m
+     - The queue head and stage C terms require a second slot or a free
+       credit (``credit_ok``, a register compare).
+     - edge count (r18)
+     - closed: 1.00 times the ``ce`` edges in the workload (r18)
+   * - LR-3
+     - ``read_after_edge`` follows from the other assertions, and none of
+       them looks at the gated clock itself: a dropped edge between two
+       reads of one line would go unseen by the data check.
+     - m
+     - The edge counter bound into each bank counts every edge with ``ce``
+       high that the gated clock did not pass, and the count fails on any.
+     - ``make rfe-lp-edges``; seen to fail on the ``claim`` mutant run
+       without assertions (r18)
+     - closed (r18); no directed case of two reads of one line was added
+   * - LR-4
+     - The patches of ECO 1 and its metal-only revision apply to the new
+       ``rfe_dbank.sv`` only with a fuzz of 2, and ``eco/apply.sh`` accepts
+       fuzz without a word.
+     - m
+     - None yet: the patched copies are correct, and the ECO netlists are
+       compared with run r17's by their sums in the release run.
+     - release run file sums
+     - open
+   * - LR-5
+     - The bank gate's latch has no reset: the enable and the 16 data
+       macro clocks are unknown for the first two edges of a power-up
+       reset in a four-state run, and the gates follow ``scan_en``.
+     - m
+     - Harmless, since the valid bits are cleared under reset, as in the
+       base where these clocks run free; stated in the integration notes.
+     - four-state reset check of ``rfe-lp``
+     - open: note for a top

@@ -174,16 +174,19 @@ Term                           Covers
 ============================== ==============================================
 ``claim``                      a fill write, granted by the bank's claim flop
 queue head, place 0 of the     a read by a queued head that waits on no fill
-row queue
-stage C, with the queue empty  a read by the bypass from stage C
+row queue                      and is a second slot or has a credit
+stage C, with the queue empty  a read by the bypass from stage C, a second
+                               slot or with a credit
 ============================== ==============================================
 
 A queued head whose wait bits are set never issues in the same cycle: its
 wait can end only with the last beat of a fill, and that beat's claim holds
 the head's own bank (assertion ``a_wait_no_go``).
 
-The head's ready bit, its credit and the claims of its banks are left out:
-they close the issue loop, which is too late for the gate. ``ce``, ``we``
+The stage C lookup's ready bit and the claims on the head's other banks
+are left out: the ready bit comes from the tag compare of the same cycle,
+too late for the gate's enable check, and a claimed bank is open through
+its own claim. ``ce``, ``we``
 and the address stay exact on the macro pins. Assertions hold ``ce`` inside
 the gate's enable at every edge and the read register's capture to the cycle
 after a read through an open gate.

@@ -34,7 +34,8 @@ fixed analysis power of the macros (72 mW) and the gated tag macros
 Each data bank has one ``rfe_icg`` (``u_icg_mem``) that clocks both of its
 macros. Its enable is a superset of the bank's ``ce`` at the coming edge,
 made from registers (section 6): the bank's ``claim``, the queue head when
-it waits on no fill, and the stage C lookup when the queue is empty. ``ce``, ``we`` and the address stay
+it waits on no fill, and the stage C lookup when the queue is empty, the
+last two only for a second slot or with a free credit. ``ce``, ``we`` and the address stay
 on the macro pins. The assertions ``gate_open_on_ce`` and ``a_read_may``
 hold ``ce`` inside the enable at every edge, ``a_wait_no_go`` holds a
 waiting head from issuing, and ``read_after_edge`` holds the read register's

@@ -283,7 +283,8 @@ the random test showed 66 such claims at seed 1, every row correct).
 In the low-power revision (``RFE_LP``), issue also drives
 ``bank_may_read``, the banks that the head may read at the coming edge,
 from registers alone: place 0 of the queue when it is valid and waits on
-nothing, else the stage C lookup. A head with wait bits set cannot issue in
+nothing, else the stage C lookup, in both cases only for a second slot or
+with a free credit. A head with wait bits set cannot issue in
 the cycle that completes its wait, since the last fill beat claims the
 head's own bank (assertion ``a_wait_no_go``).
 Each bank ORs it with its own ``claim`` to open the clock gate of its

@@ -34,8 +34,11 @@ rfe-lp-function:
 	    --out $(LP_BUILD)/signoff-function
 
 # Data macro clock edges in the workload run, gated against the edges with
-# ce high, from a counter bound into every bank
-LP_EDGES := $(LP_BUILD)/edges
+# ce high, from a counter bound into every bank. LP_EDGES_ARGS adds plusargs:
+# +verilator+noassert lets a mutant of the gate run to the end, so that the
+# count's own check of missed edges can be seen to fail.
+LP_EDGES      := $(LP_BUILD)/edges
+LP_EDGES_ARGS ?=
 
 rfe-lp-edges:
 	mkdir -p $(LP_EDGES)
@@ -46,7 +49,8 @@ rfe-lp-edges:
 	    "$${sources[@]}" tb/unit/rfe_lp_edges.sv > $(LP_EDGES)/build.log 2>&1 \
 	    || { tail -40 $(LP_EDGES)/build.log; exit 1; }
 	period=$$(jq -r '.clocks[0].period_ns' $(LP_DESIGN))
-	timeout 120 $(LP_EDGES)/obj/bench +verilator+seed+1 +test=workload +period_ns=$$period > $(LP_EDGES)/workload.log 2>&1
+	timeout 120 $(LP_EDGES)/obj/bench +verilator+seed+1 $(LP_EDGES_ARGS) +test=workload +period_ns=$$period \
+	    > $(LP_EDGES)/workload.log 2>&1
 	[ "$$(grep -v '^- ' $(LP_EDGES)/workload.log | grep -v '^EDGES' | tail -n 1)" = "BENCH PASS" ]
 	python3 -B scripts/edge_count.py $(LP_EDGES)/workload.log $(LP_EDGES)/edges.rpt
 
@@ -80,7 +84,8 @@ $(LP_BUILD)/base/final.def.sha256: $(LAYOUT)/final.def FORCE
 $(LP_BUILD)/base/final.def: $(LP_BUILD)/base/final.def.sha256
 	cp $(LAYOUT)/final.def $@
 
-LP_FLOW = $(FLOW_SHARED) $(CONSTRAINTS) $(LP_SDC) $(LP_SHIFT_SDC) $(LP_SETTINGS) $(LP_BUILD)/base/final.def
+LP_FLOW = $(FLOW_SHARED) scripts/data_gate_taps.tcl $(CONSTRAINTS) $(LP_SDC) $(LP_SHIFT_SDC) $(LP_SETTINGS) \
+          $(LP_BUILD)/base/final.def
 
 # $(call lp_stage_rule,STAGE,INPUT)
 define lp_stage_rule

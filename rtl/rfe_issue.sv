@@ -180,9 +180,14 @@ module rfe_issue
   // the issue loop and is too late for a clock gate's enable. A queued head
   // whose wait bits are set never goes in this cycle: its wait can end only
   // with the last beat of a fill, whose claim holds one of the head's banks
-  // (a_wait_no_go).
-  assign bank_may_read = (rq_vld[0] && rq_wait[0] == '0) ? slot_banks(rq[0].parity, rq[0].cols) :
-                         (!rq_vld[0] && c_valid)        ? slot_banks(ns.parity, ns.cols)       : '0;
+  // (a_wait_no_go). A first slot without a credit waits too.
+  logic queue_may_go;
+  logic stage_c_may_go;
+
+  assign queue_may_go   = rq_vld[0] && rq_wait[0] == '0 && (rq[0].slot || credit_ok);
+  assign stage_c_may_go = !rq_vld[0] && c_valid && (ns.slot || credit_ok);
+  assign bank_may_read  = queue_may_go   ? slot_banks(rq[0].parity, rq[0].cols) :
+                          stage_c_may_go ? slot_banks(ns.parity, ns.cols)       : '0;
 `endif
 
   // Only a ready slot may keep a fill off its banks: a slot that waits for a

@@ -6,8 +6,8 @@
 # Usage: edge_count.py LOG REPORT. LOG is the workload run of the bench with
 # rfe_lp_edges bound into each bank. The ideal is an edge exactly where the
 # bank's ce is high, the least that any gating of the bank gives. Exits 1 on
-# a missing or unparsed bank line, or a bank with fewer gated edges than ce
-# edges, since its gate would then have dropped an access.
+# a missing or unparsed bank line, a bank with an edge with ce high that its
+# gate did not pass, or with fewer gated edges than ce edges.
 
 import re
 import sys
@@ -16,7 +16,7 @@ BANKS = 8
 MACROS_PER_BANK = 2
 
 log_path, report_path = sys.argv[1], sys.argv[2]
-pattern = re.compile(r"^EDGES \S*g_bank\[(\d+)\]\S* clock (\d+) gated (\d+) ce (\d+)$")
+pattern = re.compile(r"^EDGES \S*g_bank\[(\d+)\]\S* clock (\d+) gated (\d+) ce (\d+) missed (\d+)$")
 banks = {}
 errors = []
 
@@ -29,9 +29,11 @@ with open(log_path) as log:
         if not match:
             errors.append(f"unparsed line: {line}")
             continue
-        bank, clock, gated, ce = (int(value) for value in match.groups())
+        bank, clock, gated, ce, missed = (int(value) for value in match.groups())
         if bank in banks:
             errors.append(f"bank {bank} reported twice")
+        if missed:
+            errors.append(f"bank {bank}: {missed} edges with ce high not passed by the gate")
         banks[bank] = (clock, gated, ce)
 
 for bank in range(BANKS):

@@ -19,8 +19,8 @@ mkdir -p "$out"
 # name, file, text of the term, text without it, assertion that must fire
 mutants=(
   "claim#rfe_dbank.sv#assign gate_en = may_read | claim;#assign gate_en = may_read;#gate_open_on_ce"
-  "queue_head#rfe_issue.sv#(rq_vld[0] && rq_wait[0] == '0) ? slot_banks(rq[0].parity, rq[0].cols) :#1'b0 ? '0 :#a_read_may"
-  "stage_c#rfe_issue.sv#(!rq_vld[0] && c_valid)        ? slot_banks(ns.parity, ns.cols)       :#1'b0 ? '0 :#a_read_may"
+  "queue_head#rfe_issue.sv#queue_may_go   ? slot_banks(rq[0].parity, rq[0].cols) :#1'b0           ? '0 :#a_read_may"
+  "stage_c#rfe_issue.sv#stage_c_may_go ? slot_banks(ns.parity, ns.cols)       :#1'b0           ? '0 :#a_read_may"
   "go_claim#rfe_issue.sv#~(|(slot_banks(head.parity, head.cols) & bank_claim)) &#1'b1 &#a_wait_no_go"
 )
 
