@@ -26,6 +26,7 @@ set cells_placed [standard_cell_count $block]
 # off instead. Both are joined to the register tree below.
 set macro_clock_pins {}
 set macro_gate_pins {}
+set data_gate_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -37,7 +38,11 @@ foreach inst [$block getInsts] {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
       set gate_pin [[$driver getInst] findITerm CLK]
-      if {$gate_pin ni $macro_gate_pins} {
+      if {[string match fakeram* [[$inst getMaster] getName]]} {
+        if {$gate_pin ni $data_gate_pins} {
+          lappend data_gate_pins $gate_pin
+        }
+      } elseif {$gate_pin ni $macro_gate_pins} {
         lappend macro_gate_pins $gate_pin
       }
     } else {
@@ -45,7 +50,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach iterm [concat $macro_clock_pins $macro_gate_pins] {
+foreach iterm [concat $macro_clock_pins $macro_gate_pins $data_gate_pins] {
   $iterm disconnect
 }
 
@@ -193,6 +198,36 @@ foreach gate_pin $macro_gate_pins {
       [ord::dbu_to_microns $distance] [$leaf_buffer getName]]
   }
 }
+
+# Data bank gates (low-power revision): each stands in the bank's pin
+# channel, midway between the clock pins of its two macros, and starts from
+# the tag gates' tap. Its tap and size are chosen below from the timed tree.
+proc gate_macro_pins {gate} {
+  return [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+}
+
+foreach gate_pin $data_gate_pins {
+  set gate [$gate_pin getInst]
+  set sum_x 0
+  set sum_y 0
+  set macro_pins [gate_macro_pins $gate]
+  foreach iterm $macro_pins {
+    lassign [beside_pin $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $macro_pins]}]
+  set y [expr {$sum_y / [llength $macro_pins]}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $gate swapMaster $macro_gate_master
+
+  lassign [nearest_leaf $leaves $x $y] leaf_buffer distance
+  $gate_pin connect [branch_above $leaf_buffer 3]
+}
 global_connect
 detailed_placement
 
@@ -225,12 +260,23 @@ repair_clock_tree -no_timing
 reread_constraints_scenes
 estimate_parasitics -placement
 
+if {[llength $data_gate_pins] > 0} {
+  source [file join $project_dir scripts data_gate_taps.tcl]
+  set data_gate_report [choose_data_gate_taps $block $data_gate_pins $leaves]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Slew and load of the nets that the tree changed
 repair_design
 
 # Setup at SS in func; the shift mode and FF have slack to spare.
 set_opt_config -keep_reset_gates 1
-repair_timing -setup
+if {$tree_setup_margin > 0} {
+  repair_timing -setup -setup_margin $tree_setup_margin
+} else {
+  repair_timing -setup
+}
 
 # Hold in both modes at SS and FF, with 10 ps in hand for the difference
 # between this estimate and extraction. Every macro input needs 50 ps of
@@ -267,6 +313,13 @@ puts $report ""
 puts $report "macro clock pins: macro, pin, buffer or gate, its clock net, distance to the nearest leaf buffer"
 puts $report [join $macro_leaf_report "\n"]
 puts $report ""
+if {[llength $data_gate_pins] > 0} {
+  puts $report "data bank gates: tap and size, latency at the macro pins against the flops' mean"
+  puts $report [join $data_gate_report "\n"]
+  puts $report "data banks' macro inputs, worst slack after repair"
+  puts $report [join [data_bank_slacks $data_gate_pins] "\n"]
+  puts $report ""
+}
 puts $report "scan chains after reordering (chain, flops, first, last, clock leaves)"
 foreach chain $chains {
   puts $report "  $chain"

@@ -17,7 +17,8 @@ if {[info exists ::env(BUILD)]} {
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 
-# Synthesized netlist and the func constraints; both may be pointed elsewhere.
+# Synthesized netlist and the constraints of both modes; each may be pointed
+# elsewhere.
 if {[info exists ::env(NETLIST)]} {
   set netlist_file [file normalize $::env(NETLIST)]
 } else {
@@ -28,7 +29,11 @@ if {[info exists ::env(SDC)]} {
 } else {
   set sdc_file [file join $project_dir constraints rfe_func.sdc]
 }
-set shift_sdc_file [file join $project_dir constraints rfe_shift.sdc]
+if {[info exists ::env(SHIFT_SDC)]} {
+  set shift_sdc_file [file normalize $::env(SHIFT_SDC)]
+} else {
+  set shift_sdc_file [file join $project_dir constraints rfe_shift.sdc]
+}
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -209,11 +214,15 @@ set reread_on_extraction 0
 # Hold margin of the repair on extracted wires, in ps
 set routed_hold_margin 2
 
+# Setup margin of the repair after the tree, in ps
+set tree_setup_margin 0
+
 # -----------------------------------------------------------------------------
-# Speed grade
+# Speed grade and revision
 # -----------------------------------------------------------------------------
 
-# A speed grade's own values replace those above and the stages' defaults.
+# A speed grade's or a revision's own values replace those above and the
+# stages' defaults.
 if {[info exists ::env(GRADE_SETTINGS)]} {
   source [file join $project_dir $::env(GRADE_SETTINGS)]
 }

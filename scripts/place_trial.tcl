@@ -11,6 +11,15 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join $project_dir scripts path_split.tcl]
 set_thread_count $thread_count
 
+# Worst setup slack into a list of pins in one scene, in ps
+proc worst_slack_to {pins scene} {
+  set path_ends [find_timing_paths -path_delay max -scene $scene -to $pins -group_path_count 1]
+  if {[llength $path_ends] == 0} {
+    error "no timing path to [get_full_name [lindex $pins 0]] in $scene"
+  }
+  return [expr {[[lindex $path_ends 0] slack] * 1e12}]
+}
+
 read_kit_scenes
 read_db [file join $build_dir place.odb]
 read_constraints_scenes
@@ -36,3 +45,41 @@ puts $report "  hold pads      [expr {$cells_after - $cells_before}] cells"
 close $report
 
 report_path_split [file join $report_dir place_trial_paths.rpt] func_ss 4
+
+# Data bank gates, where the revision has them: the enable check at each
+# gate and the worst path into each bank's macros
+set block [ord::get_db_block]
+set gate_lines {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macros {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+      lappend macros [$iterm getInst]
+    }
+  }
+  if {[llength $macros] == 0} {
+    continue
+  }
+  set enable [sta::db_to_sta_pin [$inst findITerm ENA]]
+  set enable_slack [worst_slack_to [list $enable] func_ss]
+  set macro_inputs {}
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+        lappend macro_inputs [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+  lappend gate_lines [format "  %-34s enable %7.1f ps  macro inputs %7.1f ps" [$inst getName] \
+    $enable_slack [worst_slack_to $macro_inputs func_ss]]
+}
+if {[llength $gate_lines] > 0} {
+  set report [open [file join $report_dir place_trial.rpt] a]
+  puts $report ""
+  puts $report "data bank gates, func_ss setup (ideal clocks): enable check, worst macro input of the bank"
+  puts $report [join [lsort $gate_lines] "\n"]
+  close $report
+}
