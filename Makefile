@@ -293,9 +293,10 @@ layout-check-cases:
 # checks of it: layout checks on the final DEF, the chain flush on the final
 # netlist and the four-state reset check. Then each ECO from the base, to
 # GDS, with its own whole sign-off and checks (eco/eco.mk), the metal-only
-# revision of ECO 1 in the same way (eco/eco1_metal.mk), and last the 1.2 GHz
-# grade, laid out from its own synthesis (grade/rfe_1200.mk), one sign-off at
-# a time. Every step runs; any failure fails the target.
+# revision of ECO 1 in the same way (eco/eco1_metal.mk), the 1.2 GHz grade,
+# laid out from its own synthesis (grade/rfe_1200.mk), and last the
+# low-power revision (lp/rfe_lp.mk), one sign-off at a time. Every step
+# runs; any failure fails the target.
 signoff: finish
 	status=0
 	signoff run signoff/rfe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1
@@ -306,6 +307,7 @@ signoff: finish
 	$(MAKE) eco2-signoff || status=1
 	$(MAKE) eco1-metal-signoff || status=1
 	$(MAKE) rfe-1200-signoff || status=1
+	$(MAKE) rfe-lp-signoff || status=1
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -82,6 +82,13 @@ pass, and there were none.
 The four edges above the ideal, one each in banks 0, 1, 5 and 6, were
 not traced to their cycles.
 
+The counter's own check was seen to fail on a bad input: the ``claim``
+mutant below, run with ``+verilator+noassert`` so that it reaches its end
+(``make rfe-lp-edges LP_EDGES_ARGS=+verilator+noassert`` on the mutant's
+design description), stopped at the bench's error limit at cycle 109, and
+``scripts/edge_count.py`` failed it with 4 to 8 missed edges in banks 1, 2,
+5 and 6.
+
 3. Gate mutants
 ===============
 
