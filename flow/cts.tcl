@@ -74,6 +74,41 @@ clock_tree_synthesis \
 
 set cells_tree [standard_cell_count $block]
 
+# Inner tree nodes built as BUFx4 (revision only, trunk_buffer set): once
+# the tree was evened out, one such node drove 14 branches and took 82 ps
+# at SS, and the port registers below it came 53 ps after the flops' mean
+# (run r20). Each is swapped for trunk_buffer in place, so that the tree
+# keeps its shape.
+set trunk_report {}
+if {$trunk_buffer ne ""} {
+  set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "BUFx4_ASAP7_75t_R"} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set branches 0
+    set registers 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr branches
+      } else {
+        incr registers
+      }
+    }
+    if {$branches > 0 && $registers == 0} {
+      $inst swapMaster $trunk_master
+      lappend trunk_report [format "  %-30s %2d branches, BUFx4 to %s" [$inst getName] $branches $trunk_buffer]
+    }
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # -----------------------------------------------------------------------------
@@ -318,6 +353,11 @@ if {[llength $data_gate_pins] > 0} {
   puts $report [join $data_gate_report "\n"]
   puts $report "data banks' macro inputs, worst slack after repair"
   puts $report [join [data_bank_slacks $data_gate_pins] "\n"]
+  puts $report ""
+}
+if {$trunk_buffer ne ""} {
+  puts $report "inner tree nodes swapped from BUFx4"
+  puts $report [join $trunk_report "\n"]
   puts $report ""
 }
 puts $report "scan chains after reordering (chain, flops, first, last, clock leaves)"

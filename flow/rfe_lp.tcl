@@ -13,3 +13,8 @@ set routed_hold_margin 4
 # lies on the paths into banks 4 and 5, which must keep 10 ps at SS before
 # routing.
 set tree_setup_margin 10
+
+# Inner tree nodes made BUFx4 by the builder are swapped for BUFx12: in the
+# first attempt (run r20) the port registers below one such node came
+# 52.8 ps after the flops' mean at SS, over sign-off's 47.15 ps.
+set trunk_buffer BUFx12_ASAP7_75t_R

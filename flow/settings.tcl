@@ -217,6 +217,10 @@ set routed_hold_margin 2
 # Setup margin of the repair after the tree, in ps
 set tree_setup_margin 0
 
+# Inner tree nodes that the builder made BUFx4 are swapped for this buffer;
+# empty keeps them.
+set trunk_buffer ""
+
 # -----------------------------------------------------------------------------
 # Speed grade and revision
 # -----------------------------------------------------------------------------
