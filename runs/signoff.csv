@@ -88,3 +88,20 @@ rfe-eco2,setup_slack_ns,0.031624
 rfe-eco2,synth_cells,48105
 rfe-eco2,timed_endpoints,62237
 rfe-eco2,wire_length_um,596453
+rfe-lp,bench_first_row_latency,12
+rfe-lp,bench_luma16_cycles,23
+rfe-lp,bench_luma16_shared_cycles,46
+rfe-lp,cell_area_um2,9209.47
+rfe-lp,core_area_um2,50441
+rfe-lp,die_area_um2,52633.8
+rfe-lp,die_aspect,1.25
+rfe-lp,excepted_endpoints,16
+rfe-lp,exceptions,4
+rfe-lp,hold_slack_ns,0.00422
+rfe-lp,max_delays_ns,0.943
+rfe-lp,period_ns,0.943
+rfe-lp,power_mw,109.051
+rfe-lp,setup_slack_ns,0.060342
+rfe-lp,synth_cells,47989
+rfe-lp,timed_endpoints,62207
+rfe-lp,wire_length_um,603699
