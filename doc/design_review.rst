@@ -267,7 +267,10 @@ runs/).
      - tree stage report: latency at the eight gate outputs and macro pins
        beside the flops' mean, worst setup at SS and hold at FF into each
        bank; sign-off ``slack`` of ``rfe-lp``
-     - open
+     - pass: gates within 7.5 ps of the mean after the tree, banks 4 and 5
+       +39.4 and +43.1 ps at SS; sign-off setup +60.3 ps (r21). After
+       routing the macro pins lie up to 13.4 ps before the mean at SS, more
+       than the plan's 5 ps
    * - LP-2
      - The power target rested on a bank's ``ce`` taken as high on a third
        of the cycles; it is high on about 15%, so a 130 mW bound would pass
@@ -277,8 +280,8 @@ runs/).
        count of the workload is made per bank.
      - ``make rfe-lp-edges`` (run r18); sign-off goal ``power_mw`` of
        ``rfe-lp``
-     - edge count: 12.4% of bank-cycles gated against 12.4% with ``ce``
-       high (r18); power open
+     - pass: 12.4% of bank-cycles gated against 12.4% with ``ce`` high
+       (r18); ``power_mw`` 109.1 mW against the goal of 125 mW (r21)
    * - LR-1
      - The queue head's term, counted while any bank was claimed, never let
        a read through: a waiting head's wait ends with its fill's last

@@ -172,9 +172,10 @@ FF view carries the fast corner's delays: the clock-to-output of
 and 281.2 ps at FF in the base's views (run r12). The views are build
 outputs and are not committed. The 1.2 GHz grade's views go to
 ``build/views/rfe-1200/``, from its own constraints at 833 ps
-(``constraints/rfe_1200_views.sdc``), and ``make views`` fails unless the
-grade's LEF pins (names, directions, layers and rectangles) equal the
-base's.
+(``constraints/rfe_1200_views.sdc``), and those of the low-power revision
+to ``build/views/rfe-lp/``, from its own constraints of both modes.
+``make views`` fails unless the LEF pins (names, directions, layers and
+rectangles) of the grade and of the revision equal the base's.
 
 9. The 1.2 GHz grade
 ====================
@@ -208,3 +209,45 @@ macros at the grade's analysis powers (6.8, 2.3 and 1.2 mW), against
 149.2 mW for the base. Its static drop is 1.33% (9.3 mV) on the worse rail,
 against the base's 1.18%. Both are estimates on the macros' typical views
 (run r16).
+
+10. The low-power revision
+==========================
+
+The revision ``rfe-lp`` (specification, section 17) is the base with the
+16 data macros' clocks gated by bank, at 943 ps. Its outline, pins, LEF
+abstract, supply pins, M7 reservation, scan chains and port budgets are the
+base's, so the chip's floorplan takes either layout. Its netlist,
+placement and clock tree are its own, and a top that takes it balances to
+its own views. Its tree is given beside the base's in the table below
+(finish stage reports of runs r08 and r21).
+
+========================= ================== ================== ================== ==================
+Figure                    base SS            base FF            rfe-lp SS          rfe-lp FF
+========================= ================== ================== ================== ==================
+insertion delay, mean     396.3 ps           206.0 ps           389.6 ps           203.1 ps
+flops, midway range       369.7 to 416.8 ps  188.3 to 222.6 ps  348.0 to 435.2 ps  183.5 to 217.7 ps
+skew, midway              47.1 ps            34.3 ps            87.2 ps            34.2 ps
+port registers from mean  19.4 ps            14.6 ps            40.1 ps            14.4 ps
+========================= ================== ================== ================== ==================
+
+Sign-off gives the revision's port registers 39.3 ps from the mean at SS,
+22.6 ps at TT and 13.9 ps at FF, within its 47.15 ps (run r21). Every port
+path keeps 10 ps of hold at each corner in both ``func`` and ``shift``
+beyond the budgets of section 2: its constraints set each port's minimum
+delay to -10 ps in both modes, and sign-off passed with +4.2 ps at FF on
+top of that. The released configurations keep no such margin (+4.4 ps at
+FF, run r12), and the grade keeps it in ``func`` only.
+
+In the workload at TT the revision draws 109.1 mW against the base's
+149.2 mW, 93.2 mW of it in the macros at their analysis powers, and its
+static drop is 0.98% (6.9 mV) on the worse rail against the base's 1.18%
+(run r21). The data macros see an edge on 12.4% of the cycles, 50,316
+edges in all against 50,308 with ``ce`` high (run r18). Both figures rest on the
+macros' typical views.
+
+A top should note three differences from the base. The bank gates have no
+reset, so in a four-state simulation the data macros' clocks are unknown for
+the first two edges of a power-up reset; the macros' contents are never
+used before a fill. The gates open with ``scan_en``, so ``scan_en`` must be
+driven low in ``func``, as for the tag macros. The data macros hold their
+outputs between reads, which no logic uses.

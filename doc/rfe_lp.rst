@@ -67,6 +67,36 @@ delay scales differently from a buffer's between SS and FF. After the tree
 is built and timed, each gate therefore takes the tap, among the branches
 up to five levels above its three nearest leaves, and the size (ICGx2 to
 ICGx5) that put its macro pins closest to the flops' mean at SS and FF
-(``scripts/data_gate_taps.tcl``). The route and finish stages read the
-constraints again on extracted wires before the last repair, as the grade's
-do.
+(``scripts/data_gate_taps.tcl``). Taps more than three levels above the
+leaves were tried and dropped: a gate's wire on a trunk net moved the
+flops' mean by 13 to 25 ps (run r20). The repair after the tree keeps
+10 ps of setup in hand, and the inner tree nodes that the builder made
+BUFx4 are swapped in place for BUFx12, since one of them, driving 14
+branches, put 129 port registers more than 47.15 ps after the mean at SS
+(run r20). The route and finish stages read the constraints again on
+extracted wires before the last repair, as the grade's do.
+
+17.5 Results
+------------
+
+The revision's figures at sign-off are given beside the base's in the table
+below (runs r12 and r21).
+
+=================================== ================== ==================
+Figure                              rfe (r12)          rfe-lp (r21)
+=================================== ================== ==================
+setup slack, func, SS               +31.9 ps           +60.3 ps
+hold slack, func and shift, FF      +4.4 ps            +4.2 ps, beyond
+                                                       10 ps at the ports
+port skew, SS                       25.6 ps            39.3 ps
+power, workload, TT                 149.2 mW           109.1 mW
+data macros, workload, TT           47.8 mW            7.9 mW
+static drop, TT                     1.18%              0.98%
+placed cells                        56,297             57,487
+=================================== ================== ==================
+
+After the tree the bank gates' macro pins lay within 7.5 ps of the flops'
+mean at SS and within 4.9 ps at FF, and the worst paths into banks 4 and 5
+kept +39.4 ps and +43.1 ps at SS and +47.1 ps and +53.7 ps of hold at FF
+(estimated wires). After routing they lie 13.4 ps before to 2.2 ps after
+the mean at SS, and 10.3 ps before to 6.0 ps after it at FF.

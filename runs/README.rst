@@ -8,7 +8,8 @@ Each run that decided something has a record beside this table. Slack is at
 SS in ``func`` for setup, at the configuration's own period, and at FF for
 hold; area is the standard-cell area without taps, fill or macros. ``runs/signoff.csv`` holds the figures of the
 last whole sign-off of each configuration (``rfe``, ``rfe-eco1``,
-``rfe-eco2``, ``rfe-eco1-metal``, ``rfe-1200``), written by its ``--record``.
+``rfe-eco2``, ``rfe-eco1-metal``, ``rfe-1200``, ``rfe-lp``), written by its
+``--record``.
 
 The runs are given in the table below.
 
@@ -204,6 +205,46 @@ The runs are given in the table below.
      - 0 markers
      - 9,104.4; 9,106.3; 9,110.4; 9,104.4; 9,280.0
      - 56,297; 56,319; 56,330; 56,297; 58,831
+   * - r18
+     - RTL of f3ccc4f to 85ee279, ``rfe-lp``
+     - bench workload, edge count of four enables; gate mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r19
+     - ``rfe-lp``, RTL 85ee279, flow of e7258bd
+     - place, trial hold repair
+     - +60.6 ps
+     - 0
+     - +10.1 ps
+     - 112% peak (estimate)
+     - -
+     - 8,881.1
+     - 54,433
+   * - r20
+     - ``rfe-lp``, flow of e7258bd
+     - whole sign-off FAIL (port skew 52.8 ps at SS, no record row)
+     - +28.4 ps
+     - 0
+     - +3.5 ps
+     - 0 edges
+     - 0 markers
+     - 9,297.6
+     - 58,421
+   * - r21
+     - ``rfe-lp``, flow of d8e1737 (trunk nodes BUFx12)
+     - whole sign-off PASS (``--record``)
+     - +60.3 ps
+     - 0
+     - +4.2 ps
+     - 0 edges
+     - 0 markers
+     - 9,209.5
+     - 57,487
 
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
@@ -211,5 +252,7 @@ Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r09_eco_stages.rst``, ``r10_eco_signoff.rst``, ``r11_clean_rebuild.rst``,
 ``r12_release.rst``, ``r13_eco1_metal.rst``, ``r14_release.rst``,
 ``r15_grade_trial.rst``, ``r16_grade_signoff.rst``, ``r17_release.rst``
-(file sums of its outputs in ``r17_release.sha256``). Pictures of the trial
+(file sums of its outputs in ``r17_release.sha256``), ``r18_lp_edges.rst``,
+``r19_lp_place_trial.rst``, ``r20_lp_attempt1.rst``, ``r21_lp_signoff.rst``
+and ``r22_release.rst``. Pictures of the trial
 are under ``runs/images/``.

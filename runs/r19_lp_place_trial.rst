@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Run r19: placement trial of the low-power revision, 943 ps
-=========================================================
+==========================================================
 
 .. r19_lp_place_trial.rst : rfe-lp placed with its bank gates, trial hold repair
 

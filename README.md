@@ -8,8 +8,9 @@ and pads each 32-lane row. The block is one flat ASAP7 layout with 24 SRAM
 macros on a die of 256.5 x 205.2 um, timed at 943 ps (1.06 GHz) at SS. Five
 configurations share its outline and pins: the base `rfe`, the functional
 ECOs `rfe-eco1` (fill priority) and `rfe-eco2` (missing descriptor), ECO 1
-made in metal only (`rfe-eco1-metal`) and the speed grade `rfe-1200` at
-833 ps (1.2 GHz). A low-power revision, `rfe-lp`, is being built.
+made in metal only (`rfe-eco1-metal`), the speed grade `rfe-1200` at
+833 ps (1.2 GHz) and the low-power revision `rfe-lp`, whose 16 data macros
+take their clock through one gate per bank.
 
 <img src="doc/images/rfe_final.png" alt="Final layout of rfe" width="420">
 
@@ -24,32 +25,33 @@ record gives.
 
 | figure | limit | rfe | rfe-eco1 | rfe-eco2 | rfe-eco1-metal | rfe-1200 | rfe-lp |
 |---|---|---|---|---|---|---|---|
-| setup slack, func, SS | at least 0 | +31.9 ps (r12) | +31.9 ps (r12) | +31.6 ps (r12) | +31.9 ps (r14) | +12.5 ps (r16) | pending |
-| setup slack, shift, SS | at least 0 | +6.09 ns (r12) | - | - | - | +5.03 ns (r16) | pending |
-| hold slack, func, FF | at least 0 | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r14) | +4.1 ps (r16) | pending |
-| hold slack, func, SS | at least 0 | +27.4 ps (r12) | +26.0 ps (r12) | +27.5 ps (r12) | +27.4 ps (r14) | +23.2 ps (r16) | pending |
-| hold slack, shift, FF | at least 0 | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r14) | +4.1 ps (r16) | pending |
-| hold slack, shift, SS | at least 0 | +15.7 ps (r12) | +14.3 ps (r12) | +16.1 ps (r12) | +15.6 ps (r14) | +12.4 ps (r16) | pending |
-| hold margin kept at the ports, func, FF | none; 10 ps in rfe-1200 and rfe-lp | none (r12) | none (r12) | none (r12) | none (r14) | 10 ps, and +4.1 ps beyond it (r16) | pending |
-| port skew, SS | sign-off's | 25.6 ps (r12) | 25.6 ps (r12) | 25.7 ps (r12) | 25.7 ps (r14) | 32.4 ps (r16) | pending |
-| clock insertion, SS and FF | none, reported for the top | 394.8 ps (r08); 206.0 ps (r08, finish stage) | - | - | - | 371.9 ps; 196.4 ps (r16) | pending |
-| clock skew, SS | none | 47.2 ps (r12) | 47.2 ps (r12) | 47.4 ps (r12) | 47.4 ps (r14) | 50.9 ps (r16) | pending |
-| power, workload, TT | none; 125 mW for rfe-lp | 149.2 mW, 133.2 mW of it macros (r12) | 149.1 mW (r12) | 149.2 mW (r12) | 149.1 mW (r14) | 169.6 mW, 151.2 mW of it macros (r16) | pending |
-| static drop, workload, TT | 3% per rail | VDD 1.18%, VSS 1.17% (8.2 mV, r12) | 1.18% (r12) | 1.18% (r12) | 1.18% (8.2 mV, r14) | 1.33% (9.3 mV, r16) | pending |
-| SLVT share, LVT share | SLVT at most 35% of cells | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 29.3% (r16) | pending |
-| placed cells, synthesised cells | about 50,000 placed, 24 macros | 56,297; 47,995 (r12) | 56,319; 48,083 (r12) | 56,330; 48,105 (r12) | 56,297 (r14); 48,083 (r13) | 58,831; 48,707 (r16) | pending |
-| utilisation, cell area | 46% at the start | 48.0%, 9,104.4 um2 (r12) | 9,106.3 um2 (r12) | 9,110.4 um2 (r12) | 9,104.4 um2 (r14) | 48.4%, 9,280.0 um2 (r16) | pending |
-| shapes on reserved M7 tracks | 0 | 0 (r12) | 0 (r12) | 0 (r12) | 0 (r14) | 0 (r16) | pending |
-| router violations, DRC, LVS | no class beyond a stock block's | 0; pass, 65,267 markers in 13 stock rules (r12) | 0; pass (r12) | 0; pass (r12) | 0; pass (r14) | 0; pass, 64,089 stock markers (r16) | pending |
-| bench: luma16_cycles and luma16_shared_cycles (cycles), first_row_latency (edges) | 23, 46, 13 at most | 23, 46, 12 (r12) | 23, 46, 12; `fill_wait_max` 4 (r12) | 23, 46, 12 (r12) | 23, 46, 12; `fill_wait_max` 4 (r13) | 23, 46, 12 at 833 ps (r16) | pending |
-| coverage of lines and branches; mutants, all and control | 90% each; sign-off's bars | 100%, 99.3%; 100%, 95% (r12) | 100%, 99.3%; 100%, 95% (r12) | 100%, 99.3%; 100%, 95% (r12) | - | 100%, 99.3%; 100%, 95% (r16) | pending |
+| setup slack, func, SS | at least 0 | +31.9 ps (r12) | +31.9 ps (r12) | +31.6 ps (r12) | +31.9 ps (r14) | +12.5 ps (r16) | +60.3 ps (r21) |
+| setup slack, shift, SS | at least 0 | +6.09 ns (r12) | - | - | - | +5.03 ns (r16) | +4.94 ns (r21) |
+| hold slack, func, FF | at least 0 | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r14) | +4.1 ps (r16) | +4.2 ps (r21) |
+| hold slack, func, SS | at least 0 | +27.4 ps (r12) | +26.0 ps (r12) | +27.5 ps (r12) | +27.4 ps (r14) | +23.2 ps (r16) | +12.1 ps (r21) |
+| hold slack, shift, FF | at least 0 | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r14) | +4.1 ps (r16) | +4.2 ps (r21) |
+| hold slack, shift, SS | at least 0 | +15.7 ps (r12) | +14.3 ps (r12) | +16.1 ps (r12) | +15.6 ps (r14) | +12.4 ps (r16) | +12.1 ps (r21) |
+| hold margin kept at the ports, FF | none; 10 ps in rfe-1200 (func) and rfe-lp (func and shift) | none (r12) | none (r12) | none (r12) | none (r14) | 10 ps, and +4.1 ps beyond it (r16) | 10 ps in func and shift, and +4.2 ps beyond it (r21) |
+| port skew, SS | sign-off's | 25.6 ps (r12) | 25.6 ps (r12) | 25.7 ps (r12) | 25.7 ps (r14) | 32.4 ps (r16) | 39.3 ps (r21) |
+| clock insertion, SS and FF | none, reported for the top | 394.8 ps (r08); 206.0 ps (r08, finish stage) | - | - | - | 371.9 ps; 196.4 ps (r16) | 386.9 ps; 203.4 ps (r21) |
+| clock skew, SS | none | 47.2 ps (r12) | 47.2 ps (r12) | 47.4 ps (r12) | 47.4 ps (r14) | 50.9 ps (r16) | 87.6 ps (r21) |
+| power, workload, TT | none; at most 125 mW for rfe-lp | 149.2 mW, 133.2 mW of it macros (r12) | 149.1 mW (r12) | 149.2 mW (r12) | 149.1 mW (r14) | 169.6 mW, 151.2 mW of it macros (r16) | 109.1 mW, 93.2 mW of it macros, data macros 7.9 mW (r21); macro clock edges 1.00 times the ideal (r18) |
+| static drop, workload, TT | 3% per rail | VDD 1.18%, VSS 1.17% (8.2 mV, r12) | 1.18% (r12) | 1.18% (r12) | 1.18% (8.2 mV, r14) | 1.33% (9.3 mV, r16) | 0.98% (6.9 mV, r21) |
+| SLVT share, LVT share | SLVT at most 35% of cells | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 29.3% (r16) | 0%, 16.8% (r21) |
+| placed cells, synthesised cells | about 50,000 placed, 24 macros | 56,297; 47,995 (r12) | 56,319; 48,083 (r12) | 56,330; 48,105 (r12) | 56,297 (r14); 48,083 (r13) | 58,831; 48,707 (r16) | 57,487; 47,989 (r21) |
+| utilisation, cell area | 46% at the start | 48.0%, 9,104.4 um2 (r12) | 9,106.3 um2 (r12) | 9,110.4 um2 (r12) | 9,104.4 um2 (r14) | 48.4%, 9,280.0 um2 (r16) | 48.3%, 9,209.5 um2 (r21) |
+| shapes on reserved M7 tracks | 0 | 0 (r12) | 0 (r12) | 0 (r12) | 0 (r14) | 0 (r16) | 0 (r21) |
+| router violations, DRC, LVS | no class beyond a stock block's | 0; pass, 65,267 markers in 13 stock rules (r12) | 0; pass (r12) | 0; pass (r12) | 0; pass (r14) | 0; pass, 64,089 stock markers (r16) | 0; pass, 66,730 stock markers (r21) |
+| bench: luma16_cycles and luma16_shared_cycles (cycles), first_row_latency (edges) | 23, 46, 13 at most | 23, 46, 12 (r12) | 23, 46, 12; `fill_wait_max` 4 (r12) | 23, 46, 12 (r12) | 23, 46, 12; `fill_wait_max` 4 (r13) | 23, 46, 12 at 833 ps (r16) | 23, 46, 12 (r21) |
+| coverage of lines and branches; mutants, all and control | 90% each; sign-off's bars | 100%, 99.3%; 100%, 95% (r12) | 100%, 99.3%; 100%, 95% (r12) | 100%, 99.3%; 100%, 95% (r12) | - | 100%, 99.3%; 100%, 95% (r16) | 100%, 99.3%; 100%, 95% (r21) |
 
 `RFE_READS` is 3, the setting whose placed count was nearer 50,000: 55,631
 cells against 59,386 at 4 (r02). The base's core is 251.1 x 200.88 um in a
 die of 52,634 um2 (r12). The figures are those of the layouts of commit
 996b066, whose release run r17 rebuilt every configuration and gave the
-sign-off figures of r12, r14 and r16 again. The ECOs and the grade are
-detailed in the specification, sections 13 to 16 (`doc/plan.rst`).
+sign-off figures of r12, r14 and r16 again, and of commit 74bdf81 for
+`rfe-lp` (run r21). The ECOs, the grade and the revision are detailed in
+the specification, sections 13 to 17 (`doc/plan.rst`).
 
 ## State
 
@@ -60,10 +62,15 @@ checks passed on all five layouts. Nothing is pending at sign-off. The
 releases and their runs are described in `doc/releases.rst`, and every run
 is listed in `runs/README.rst`.
 
-Release 1.3 is in progress. It adds `rfe-lp`, a base revision at 943 ps
-whose data macros' clocks are gated, with the base's outline, pins and
-bench and a power goal of at most 125 mW in the workload at TT. It is not
-signed off, and its column above is filled in from its runs.
+Release 1.3 adds `rfe-lp`. Its second layout attempt (run r21, flow of
+commit d8e1737) gave SIGNOFF PASS with `--record` and wrote its row of
+`runs/signoff.csv`; the first (run r20) failed the port register check at
+SS by 5.6 ps. In the workload at TT it draws 109.1 mW against the base's
+149.2 mW and the goal of 125 mW. The data macros see 50,316 clock edges in
+that workload, against 404,432 when free-running and 50,308 with an edge
+exactly where `ce` is high, the least that any gating gives (run r18), so
+sign-off's figure is within 0.01 mW of the ideal. The release run r22 of
+commit 74bdf81 is recorded in `runs/r22_release.rst`.
 
 The points below are known and stay open.
 
@@ -86,8 +93,16 @@ The points below are known and stay open.
 - Power, drop and paths through macros rest on typical views. DRC ran on
   110 of 546 windows, and ASAP7 has no LVS deck, so LVS traces metal and
   vias to the cells' pins.
-- Two makes in one `build/` race on the content stamps (r11). The fix of
-  the ECO rules after release 1.2 (commit e5c6986) has had no release run.
+- Two makes in one `build/` race on the content stamps (r11, and again
+  while `rfe-lp` was laid out).
+- `rfe-lp`: the clock skew at SS is 87.6 ps against the base's 47.2 ps,
+  the tree builder's own estimate being 12.6 ps for both; the port
+  registers keep 7.9 ps to sign-off's 47.15 ps (r21). After routing the
+  bank gates' macro pins lie 13 ps before to 2 ps after the flops' mean at
+  SS, against the plan's 5 ps (r21). The gates' latches have no reset, so
+  the data macros' clocks are unknown for two edges of a power-up reset in
+  a four-state run. The ECO 1 patches apply to the revision's
+  `rfe_dbank.sv` only with a fuzz of 2 (review LR-4 and LR-5).
 - `tb/unit/rfe_back.f` lists two files twice (a warning only), and the
   metal-only stage repeats steps of `flow/eco1.tcl` and `flow/eco.tcl`.
 
@@ -95,9 +110,12 @@ The points below are known and stay open.
 
 CI calls the test command `make ci` through `.ci/run`. It runs the bench
 and sign-off's function checks, the base's synthesis and placement, each
-with its proof against the RTL and an early sign-off, the layout checks, and
-the grade's synthesis and early sign-off. It took 11 minutes on 4 threads at
-996b066 (r17).
+with its proof against the RTL and an early sign-off, the layout checks,
+the grade's synthesis and early sign-off, and the revision's bench, function
+checks, edge count, gate mutants, synthesis and early sign-off. It took
+37 minutes on 4 threads at 6851817, in a fresh clone with an empty HOME on
+a machine shared with layout runs (the revision's steps added about 12 of
+them); the time at the final commit is in `runs/r22_release.rst`.
 
 The main make targets are given in the table below. A stage is redone when
 the content of its inputs changes. `build/` may be a link to a folder
@@ -106,9 +124,10 @@ elsewhere and is never committed.
 | target | what it does |
 |---|---|
 | `make signoff` | the release run: every configuration from a clean checkout to GDS, each with its whole sign-off (`--release`), layout checks, chain flush and four-state reset check; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` instead, and `SIGNOFF_THREADS` sets each sign-off's jobs |
-| `make views` | hand-off views of every layout, under `build/`: GDS, DEF, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC per mode; fails unless the grade's LEF pins equal the base's |
+| `make views` | hand-off views of every layout, under `build/`: GDS, DEF, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC per mode; fails unless the LEF pins of the grade and the revision equal the base's |
 | `make eco1`, `make eco2`, `make eco1-metal` | the ECO's patched copy and synthesis, its stage and the finish stage on a copy of the routed base; each `-signoff` target (`make eco1-signoff`) runs its whole sign-off and own checks, and `make eco1-metal-equiv` proves its final netlist |
 | `make rfe-1200`, `make rfe-1200-signoff` | the grade from its own synthesis at 833 ps with the base's pins, in a build folder of its own, and its sign-off and own checks; `make rfe-1200-place-trial` and `make rfe-1200-equiv` give its placed paths and its final proof |
+| `make rfe-lp`, `make rfe-lp-signoff` | the low-power revision from its own synthesis with `RFE_LP`, on the base's pins, and its sign-off and own checks, the edge count among them; `make rfe-lp-bench`, `rfe-lp-edges`, `rfe-lp-gate-mutants`, `rfe-lp-place-trial` and `rfe-lp-equiv` run its bench, the edge count of the workload, the gate enable mutants, its placed paths and its final proof |
 | `make scan-flush`, `make xcheck` | chain flush of the final netlist, and the four-state reset check |
 | `make congestion-map`, `make model` | global-route usage map of a layout folder; the protocol models (needs `rumur`, outside CI) |
 
@@ -125,7 +144,7 @@ KLayout, OpenROAD and `rumur` are used as well.
 |---|---|
 | `rtl/`, `tb/`, `tests/cases/` | RTL with the macros' models; bench, reference model and unit benches; directed cases |
 | `constraints/`, `flow/`, `scripts/` | SDC by mode; layout, ECO and view stages; own checks and map scripts |
-| `eco/`, `grade/`, `designs/` | ECO patches and make rules; the grade's make rules and design description |
+| `eco/`, `grade/`, `lp/`, `designs/` | ECO patches and make rules; make rules of the grade and the revision; their design descriptions |
 | `signoff/`, `model/`, `tools/` | sign-off configurations and locked limits; protocol models; tool steps |
 | `doc/` | specification (`doc/plan.rst`, `doc/interface.rst`), review table (`doc/design_review.rst`), model check, integration notes (`doc/integration.rst`), releases |
-| `runs/` | run table, run records and file sums of the release 1.2 outputs |
+| `runs/` | run table, run records and file sums of the release outputs |
