@@ -181,14 +181,15 @@ $(LAYOUT)/place.v: $(LAYOUT)/place.v.sha256
 equiv-place: $(LAYOUT)/place.v $(SYN)/rfe.v
 	$(call netlist_equiv,$(BUILD)/equiv-place,$(LAYOUT)/place.v,$(SYN)/stages)
 
-# $(call netlist_equiv,FOLDER,NETLIST,STAGES): a netlist with stitched chains
-# against the RTL, guided by the inner stages of its synthesis
+# $(call netlist_equiv,FOLDER,NETLIST,STAGES[,SOURCES]): a netlist with
+# stitched chains against the RTL (SOURCES, else the checkout's), guided by
+# the inner stages of its synthesis
 define netlist_equiv
 	mkdir -p $(1)
 	folder=$$(realpath $(1))
 	rm -rf $$folder/in
 	mkdir -p $$folder/in
-	$(call equiv_reference,$$folder/in/ref.v,$(RTL),scan_out)
+	$(call equiv_reference,$$folder/in/ref.v,$(or $(4),$(RTL)),scan_out)
 	perl -0777 -pe 's/\A(.*?\);)/$$1 =~ s{,\s*scan_out\)}{)}r =~ s{\bscan_out,\s*}{}r/se;
 	                s/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' $(2) > $$folder/in/net.v
 	if grep -q -e '^ output .*scan_out' -e '^module rfe (.*scan_out' $$folder/in/net.v; then

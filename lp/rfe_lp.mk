@@ -123,14 +123,17 @@ rfe-lp-early: $(LP_SYN)/rfe.v
 	signoff run signoff/rfe_lp.toml -j $(THREADS) --early $(LP_SYN)/rfe.v --out $(LP_BUILD)/signoff-early-syn
 
 # The final netlist against the RTL with RFE_LP defined, with scan_en at 0.
-# The define stands in a file of its own ahead of the sources.
-$(LP_BUILD)/defines.sv: $(LP_DESIGN)
-	@mkdir -p $(@D)
-	jq -r '.defines[] | "`define " + .' $(LP_DESIGN) > $@
-	grep -q '^`define RFE_LP$$' $@
+# The reference is read from copies of the RTL that each begin with the
+# define, since each file is a compilation unit of its own there.
+LP_EQUIV_RTL = $(addprefix $(LP_BUILD)/rtl/,$(notdir $(RTL)))
 
-rfe-lp-equiv: $(LP_LAYOUT)/finish.odb $(LP_BUILD)/defines.sv
-	$(call netlist_equiv,$(LP_BUILD)/equiv,$(LP_LAYOUT)/final.v,$(LP_SYN)/stages,$(LP_BUILD)/defines.sv $(RTL))
+rfe-lp-equiv: $(LP_LAYOUT)/finish.odb
+	mkdir -p $(LP_BUILD)/rtl
+	for file in $(RTL); do
+	    { jq -r '.defines[] | "`define " + .' $(LP_DESIGN); cat $$file; } > $(LP_BUILD)/rtl/$$(basename $$file)
+	done
+	grep -q '^`define RFE_LP$$' $(LP_BUILD)/rtl/rfe_dbank.sv
+	$(call netlist_equiv,$(LP_BUILD)/equiv,$(LP_LAYOUT)/final.v,$(LP_SYN)/stages,$(LP_EQUIV_RTL))
 
 # The whole sign-off of the revision, then the project's own checks of its
 # layout: the layout checks (SLVT share and M7 reservation among them) on the
