@@ -18,6 +18,7 @@ Release Commit   Configurations                           Run     Time, threads
 1.0     abebae9  ``rfe``, ``rfe-eco1``, ``rfe-eco2``      r12     154 min, 8
 1.1     491fe3d  those of 1.0 and ``rfe-eco1-metal``      r14     183 min, 8
 1.2     996b066  those of 1.1 and ``rfe-1200``            r17     123 min, 8
+1.3     74bdf81  those of 1.2 and ``rfe-lp``              r22     not ended
 ======= ======== ======================================== ======= ==============
 
 The runs are listed in the run table (``runs/README.rst``), and each has its
@@ -181,3 +182,33 @@ the base from the ECO's netlist. ``make signoff`` builds the base first, so
 the release runs were not affected, and the grade's rules already marked
 their netlist private. Commit e5c6986, after the release, marks the ECO's
 netlist private to its own stages.
+
+4. Release 1.3
+==============
+
+Release 1.3 adds the low-power revision ``rfe-lp`` (specification section
+17), in which each data bank's two macros take their clock through one gate
+whose enable is a superset of the bank's ``ce`` made from registers. The
+enable was judged by the workload's clock edges before any layout (run r18:
+1.00 times the edges with ``ce`` high), the placement by a trial (r19,
++60.6 ps at SS), and the layout by two attempts at sign-off: r20 failed the
+port register check at SS by 5.6 ps, and r21, with the tree's BUFx4 inner
+nodes swapped for BUFx12, gave SIGNOFF PASS with ``--record`` at 109.1 mW
+in the workload at TT against the goal of 125 mW.
+
+The release run r22 (``runs/r22_release.rst``) of commit 74bdf81 rebuilt
+all six configurations from a fresh clone. The released configurations'
+netlists, databases and DEFs equal run r17's byte for byte, and the
+revision's equal run r21's. The revision's whole sign-off with the release
+bars passed, and ``make views`` wrote the views of all six, with the
+revision's 706 LEF pins equal to the base's. The revision's own proof of
+its final netlist failed in r22 on a fault of the make rule, fixed in
+commit f816161, after which the same netlist proved EQUIVALENT. The whole
+``make signoff`` of r22 had not ended when the release's documents were
+committed.
+
+At this release the README was cut to the design, one picture, one table
+of targets and the state (finding 1 of the review of release 1.2), and the
+ECO rules' netlist was made private to the ECO's stages (finding 2,
+commit e5c6986), which r22's file sums show to leave the released files
+unchanged.

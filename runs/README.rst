@@ -245,6 +245,16 @@ The runs are given in the table below.
      - 0 markers
      - 9,209.5
      - 57,487
+   * - r22
+     - clean clone of 74bdf81 (release 1.3)
+     - all six configurations to GDS, file sums equal to r17's and r21's; ``rfe-lp`` whole sign-off PASS with the release bars; views of all six; ``make signoff`` not ended
+     - +60.3 ps (``rfe-lp``)
+     - 0
+     - +4.2 ps (``rfe-lp``)
+     - 0 edges
+     - 0 markers
+     - 9,209.5 (``rfe-lp``)
+     - 57,487 (``rfe-lp``)
 
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,

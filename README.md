@@ -69,8 +69,15 @@ SS by 5.6 ps. In the workload at TT it draws 109.1 mW against the base's
 149.2 mW and the goal of 125 mW. The data macros see 50,316 clock edges in
 that workload, against 404,432 when free-running and 50,308 with an edge
 exactly where `ce` is high, the least that any gating gives (run r18), so
-sign-off's figure is within 0.01 mW of the ideal. The release run r22 of
-commit 74bdf81 is recorded in `runs/r22_release.rst`.
+sign-off's figure is within 0.01 mW of the ideal. The release run r22
+(`runs/r22_release.rst`) rebuilt all six configurations from a clean clone
+of commit 74bdf81: the released configurations' files equal run r17's byte
+for byte, the revision's equal r21's, and the revision's sign-off with the
+release bars passed. Its proof of the final netlist failed on a fault of
+the make rule, fixed in commit f816161 and then EQUIVALENT on the same
+netlist. The run's `make signoff` over all six configurations had not
+ended when these figures were committed, so release 1.3 is not yet
+released.
 
 The points below are known and stay open.
 
@@ -115,7 +122,7 @@ the grade's synthesis and early sign-off, and the revision's bench, function
 checks, edge count, gate mutants, synthesis and early sign-off. It took
 37 minutes on 4 threads at 6851817, in a fresh clone with an empty HOME on
 a machine shared with layout runs (the revision's steps added about 12 of
-them); the time at the final commit is in `runs/r22_release.rst`.
+them).
 
 The main make targets are given in the table below. A stage is redone when
 the content of its inputs changes. `build/` may be a link to a folder
