@@ -255,6 +255,16 @@ The runs are given in the table below.
      - 0 markers
      - 9,209.5 (``rfe-lp``)
      - 57,487 (``rfe-lp``)
+   * - r23
+     - r22's databases of the base (r12's layout) and ``rfe-lp`` (r21's layout), sign-off's SPEF
+     - analysis of the r21 and r12 databases: clock skew read back, tree stage replayed in scratch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
@@ -263,6 +273,6 @@ Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r12_release.rst``, ``r13_eco1_metal.rst``, ``r14_release.rst``,
 ``r15_grade_trial.rst``, ``r16_grade_signoff.rst``, ``r17_release.rst``
 (file sums of its outputs in ``r17_release.sha256``), ``r18_lp_edges.rst``,
-``r19_lp_place_trial.rst``, ``r20_lp_attempt1.rst``, ``r21_lp_signoff.rst``
-and ``r22_release.rst``. Pictures of the trial
+``r19_lp_place_trial.rst``, ``r20_lp_attempt1.rst``, ``r21_lp_signoff.rst``,
+``r22_release.rst`` and ``r23_clock_tree.rst``. Pictures of the trial
 are under ``runs/images/``.
