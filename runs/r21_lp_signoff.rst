@@ -56,3 +56,76 @@ router violations, DRC, LVS         0, pass, pass  0, pass, pass  0, pass, pass
 
 The further figures, the tree's gates and the own checks follow in the
 record of the release run.
+
+3. Worst paths
+==============
+
+The revision's worst paths are taken from release run r22's sign-off of
+this layout, whose files equal r21's byte for byte, since r21's own
+reports were not kept. r22's figures were checked against this record
+first and agree (setup +60.3 ps at SS, hold +4.2 ps at FF, port skew
+39.3 ps, clock insertion 386.9 ps and skew 87.6 ps at SS). The base's
+paths come from r22's sign-off of the base, whose layout is the one that
+run r12 signed off, with the same worst slacks as r12 (+31.9 ps and
++4.4 ps).
+
+Sign-off's reports list output pins alone, so each wire is folded into the
+delay of the cell after it. Each path was therefore read again with every
+pin by OpenROAD's timer on sign-off's inputs of its mode and corner (final
+database, SPEF, libraries and constraints, propagated clocks, OCV), which
+gave the same start, end and slack. The launch is the clock latency at the
+launch flop's clock pin. Cells are the delays through the cells from that
+pin to the end, the flop's clock-to-output included, and wire the delays
+from each driver to the next input. Hold pads are the delays through cells
+that the hold repair inserted. The hold repair of the tree and route stages
+names each cell that it inserts ``hold`` and a number (BUFx2 and BUFx4,
+1,918 of them in the revision and 1,124 in the base), while the buffers of
+the setup and slew repairs are named ``rebuffer`` or ``load_slew``,
+gates that it rebuilt ``remap``, and port buffers ``input`` or ``output``.
+The pads were told apart by these names. None of the paths below passes
+through a pad. Capture is the early clock latency at the end's clock pin.
+
+The three worst setup paths at SS in ``func`` are given in the table
+below (ps). Launch, cells, wire and pads add up to the data arrival.
+
+==================================================================================== ====== ====== ===== ===== ==== ======= =======
+Path                                                                                 Slack  Launch Cells Wire  Pads Arrival Capture
+==================================================================================== ====== ====== ===== ===== ==== ======= =======
+rfe-lp: ``u_tag.c_lk[43]`` to ``u_mtrk.mq_id[16]``                                   +60.3  412.8  762.7 16.3  0    1,191.8 356.9
+rfe-lp: ``u_cmd.in_q[65]`` to ``u_cmd.e1_q[94]``                                     +60.5  419.8  798.8 11.1  0    1,229.7 354.8
+rfe-lp: ``u_mtrk.ent_tag[56]`` to tag macro 4 (``ren_in``)                           +61.1  415.4  682.2 12.0  0    1,109.6 295.2
+base: ``u_split.stage2_comp`` to ``u_split.map_wdata[44]``                           +31.9  424.2  801.4 10.1  0    1,235.7 372.7
+base: ``u_fill.rd_ptr[1]`` to bank 4's 256x32 macro (``ce_in``)                      +35.9  444.7  696.5 38.6  0    1,179.7 340.9
+base: ``u_cmd.e1_q[89]`` to ``u_cmd.fp[5]``                                          +37.4  433.2  802.2 2.3   0    1,237.8 362.0
+==================================================================================== ====== ====== ===== ===== ==== ======= =======
+
+The revision's worst paths are command and tag paths of the north-east, and
+none of the base's three is among them. The base's worst class, the fill
+read pointer to the macros of bank 4, no longer binds. The bank gate puts
+bank 4's macro pins 13.0 ps before the flops' mean at SS, where the base's
+macro buffer put them 32.8 ps before it (finish stage reports). The tag
+macro at the end of the revision's third path is clocked 59 to 69 ps before
+the flops' mean at SS (run r23), which shows in its early capture of
+295.2 ps.
+
+The worst hold path at FF in each mode is given in the table below (ps),
+with the capture at the late clock latency.
+
+==================================================================================== ====== ====== ===== ===== ==== ======= =======
+Path                                                                                 Slack  Launch Cells Wire  Pads Arrival Capture
+==================================================================================== ====== ====== ===== ===== ==== ======= =======
+rfe-lp, ``func``: ``u_out.g_entry[3].entry_row[89]`` to ``u_out.skid_row[275]`` (SI) +4.2   183.7  43.6  1.0   0    228.4   220.5
+rfe-lp, ``shift``: the same path                                                     +4.2   183.7  43.6  1.0   0    228.4   220.5
+base, ``func``: ``u_tag.c_lk[4]`` to tag macro 4 (``wdata_in[30]``)                  +4.4   196.4  62.0  9.7   0    268.1   214.1
+base, ``shift``: the same path                                                       +4.4   196.4  62.0  9.7   0    268.1   214.1
+==================================================================================== ====== ====== ===== ===== ==== ======= =======
+
+The revision's worst hold path is a scan chain step between two clock
+leaves, whose scan-in check stays timed in ``func`` as well. Its capture
+flop is clocked 36.8 ps after its launch flop at FF. The launch flop's
+clock-to-output and wire (44.6 ps) cover that, the 8 ps of uncertainty and
+the 5.5 ps hold time, less 9.9 ps of common path credit, with 4.2 ps to
+spare. The base's worst hold path ends at a tag macro's data pin, whose
+clock comes through the tag gate 17.7 ps after the launch flop's at FF.
+Its data passes an inverter and a buffer of the setup repair
+(``rebuffer589``, ``rebuffer590``) and no pad.
