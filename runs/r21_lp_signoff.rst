@@ -129,3 +129,25 @@ spare. The base's worst hold path ends at a tag macro's data pin, whose
 clock comes through the tag gate 17.7 ps after the launch flop's at FF.
 Its data passes an inverter and a buffer of the setup repair
 (``rebuffer589``, ``rebuffer590``) and no pad.
+
+The worst path to each of these ends in the other layout is given in the
+table below (ps, setup at SS and hold at FF in ``func``, read in the same
+way). The scan chains and the repair differ between the layouts, so a hold
+end can have another start.
+
+==================================================================================== ====== ====== ===== ===== ==== ======= =======
+End, and the other layout                                                            Slack  Launch Cells Wire  Pads Arrival Capture
+==================================================================================== ====== ====== ===== ===== ==== ======= =======
+``u_mtrk.mq_id[16]`` in the base, from ``u_mtrk.ent_tag[8]``                         +94.4  429.6  765.4 6.8   0    1,201.7 374.0
+``u_cmd.e1_q[94]`` in the base, from ``u_cmd.in_q[65]``                              +96.0  426.5  755.2 18.1  0    1,199.8 371.3
+tag macro 4 (``ren_in``) in the base, from ``u_tag.c_lk[43]``                        +73.9  430.2  694.9 11.6  0    1,136.7 329.4
+``u_split.map_wdata[44]`` in rfe-lp, from ``u_split.stage2_col[29]``                 +132.1 455.1  738.1 15.8  0    1,209.1 394.9
+bank 4's 256x32 macro (``ce_in``) in rfe-lp, from ``u_fill.rd_ptr[1]``               +83.1  414.0  693.3 37.3  0    1,144.7 352.3
+``u_cmd.fp[5]`` in rfe-lp, from ``u_cmd.e1_q[144]``                                  +104.4 419.3  777.8 4.0   0    1,201.2 354.8
+hold, ``u_out.skid_row[275]`` (SI) in the base, from ``u_split.map_wdata[128]``      +30.0  187.3  42.7  0.1   0    230.2   214.8
+hold, tag macro 4 (``wdata_in[30]``) in rfe-lp, from ``u_tag.c_lk[4]``               +59.5  195.8  91.6  18.2  0    305.7   193.6
+==================================================================================== ====== ====== ===== ===== ==== ======= =======
+
+The revision's three setup ends keep 13 to 36 ps less slack than in the
+base, and their capture clocks arrive 16 to 34 ps earlier than there. The
+base's three setup ends keep 47 to 100 ps more in the revision.
