@@ -317,10 +317,14 @@ runs/).
        ``rfe_dbank.sv`` only with a fuzz of 2, and ``eco/apply.sh`` accepts
        fuzz without a word.
      - m
-     - None yet: the patched copies are correct, and the ECO netlists are
-       compared with run r17's by their sums in the release run.
-     - release run file sums
-     - open
+     - ``eco/apply.sh`` fails on a hunk that needs an offset or fuzz, and
+       ``eco/eco1.patch`` was made again from its patched copy, so that it
+       applies exactly; ``rtl/`` and ``tb/`` of every patched copy equal
+       release run r22's byte for byte.
+     - ``make layout-check-cases`` rejects both patch cases under
+       ``tests/cases/``; the ECO netlists are compared with run r17's by
+       their sums in the next release run
+     - closed
    * - LR-5
      - The bank gate's latch has no reset: the enable and the 16 data
        macro clocks are unknown for the first two edges of a power-up

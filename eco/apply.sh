@@ -2,25 +2,30 @@
 # -----------------------------------------------------------------------------
 # apply.sh : patched copy of the sources for one ECO
 # -----------------------------------------------------------------------------
-# usage: eco/apply.sh NAME FOLDER
+# usage: eco/apply.sh NAME FOLDER [PATCH]
 # Copies rtl/, tb/, doc/ and design.json into FOLDER, applies eco/NAME.patch
-# there, and points the copy's design.json at the copied files.
+# (or PATCH) there, and points the copy's design.json at the copied files.
 set -euo pipefail
 
 name=$1
 folder=$2
-patch_file=eco/$name.patch
+patch_file=${3:-eco/$name.patch}
 
 [ -f "$patch_file" ] || { echo "no patch $patch_file"; exit 1; }
 
 rm -rf "$folder"
 mkdir -p "$folder"
 cp -r rtl tb doc design.json "$folder"/
-patch --quiet --batch --forward --no-backup-if-mismatch -p1 -d "$folder" < "$patch_file"
 
-# Rejected hunks leave .rej files behind: none may be left.
-if find "$folder" -name '*.rej' | grep -q .; then
-  echo "eco/$name.patch does not apply cleanly"
+# Every hunk must apply exactly where the patch says. A hunk that lands only
+# with an offset or with fuzz may change other lines than the ECO meant, so
+# fuzz is off and an offset fails the copy as a rejected hunk does.
+status=0
+log=$(patch --batch --forward --no-backup-if-mismatch --fuzz=0 -p1 -d "$folder" < "$patch_file" 2>&1) || status=$?
+if [ $status -ne 0 ] || grep -q -i -e offset -e fuzz -e reject <<< "$log" \
+    || find "$folder" -name '*.rej' | grep -q .; then
+  echo "$log" | grep -v '^patching file'
+  echo "FAIL $patch_file does not apply exactly (patch exits $status)"
   exit 1
 fi
 

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/rfe_dbank.sv b/rtl/rfe_dbank.sv
 --- a/rtl/rfe_dbank.sv
 +++ b/rtl/rfe_dbank.sv
-@@ -29,12 +29,13 @@
+@@ -32,12 +32,13 @@
    // Fill claim
    // ---------------------------------------------------------------------------
  
@@ -19,7 +19,7 @@ diff -ruN a/rtl/rfe_dbank.sv b/rtl/rfe_dbank.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -44,6 +45,25 @@
+@@ -47,6 +48,25 @@
      end
    end
  
@@ -45,9 +45,9 @@ diff -ruN a/rtl/rfe_dbank.sv b/rtl/rfe_dbank.sv
    // ---------------------------------------------------------------------------
    // Macro pair
    // ---------------------------------------------------------------------------
-@@ -101,4 +121,9 @@
-   // issue treats a claimed bank as busy
-   read_not_claimed: assert property (@(posedge clk) disable iff (rst || $sampled(rst)) !(rd_en && claim));
+@@ -134,4 +154,9 @@
+     rd_done |-> $past(gate_en && mem_ce && !mem_we));
+ `endif
  
 +  // a request left without a claim for four cycles (FILL_WAIT) is claimed next
 +  a_fill_wait: assert property (@(posedge clk) disable iff (rst || $sampled(rst))

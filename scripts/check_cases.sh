@@ -4,9 +4,9 @@
 # -----------------------------------------------------------------------------
 
 # Runs every placement check on its case under tests/cases/, then the LEF pin
-# compare of the views and the edge count of the low-power revision. A check passes here when it exits 1 on its bad input;
-# one that accepts it, or that cannot run (any other exit code), is counted as
-# failed.
+# compare of the views, the edge count of the low-power revision and the ECO
+# patch copy. A check passes here when it exits 1 on its bad input; one that
+# accepts it, or that cannot run (any other exit code), is counted as failed.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/layout-checks
@@ -50,6 +50,15 @@ judge compare_lef_pins lef_pins_moved "$log" $?
 log="build/layout-checks/edge_count.log"
 python3 -B scripts/edge_count.py tests/cases/lp_edges_gate_short.log build/layout-checks/edge_count.rpt >"$log" 2>&1
 judge edge_count lp_edges_gate_short "$log" $?
+
+# ECO patch copy: ECO 1's hunks of rtl/rfe_dbank.sv as they stood before the
+# revision's lines went into that file, all of them (fuzz) and the first alone
+# (offset)
+for case in eco_patch_fuzz eco_patch_offset; do
+  log="build/layout-checks/$case.log"
+  eco/apply.sh "$case" "build/layout-checks/$case" "tests/cases/$case.patch" >"$log" 2>&1
+  judge eco/apply.sh "$case" "$log" $?
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -108,8 +108,7 @@ The points below are known and stay open.
   bank gates' macro pins lie 13 ps before to 2 ps after the flops' mean at
   SS, against the plan's 5 ps (r21). The gates' latches have no reset, so
   the data macros' clocks are unknown for two edges of a power-up reset in
-  a four-state run. The ECO 1 patches apply to the revision's
-  `rfe_dbank.sv` only with a fuzz of 2 (review LR-4 and LR-5).
+  a four-state run (review LR-5).
 - `tb/unit/rfe_back.f` lists two files twice (a warning only), and the
   metal-only stage repeats steps of `flow/eco1.tcl` and `flow/eco.tcl`.
 
