@@ -25,7 +25,13 @@ SIGNOFF_FLAGS ?= --release
 
 # Jobs of each whole sign-off. The layout stages keep THREADS, on which their
 # results depend; sign-off's figures do not depend on its job count.
-SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_THREADS ?= 6
+
+# With JUDGE=1 the targets that judge a layout lose their layout
+# prerequisites and read the files as they stand. Two makes in one build/
+# race on the content stamps, so only such targets may run side by side.
+JUDGE ?=
+judged = $(if $(JUDGE),,$(1))
 
 include tools/tools.mk
 -include model/model.mk
@@ -290,25 +296,58 @@ layout-checks: $(LAYOUT)/place.def
 layout-check-cases:
 	scripts/check_cases.sh
 
-# The whole sign-off of the base's final layout, then the project's own
-# checks of it: layout checks on the final DEF, the chain flush on the final
-# netlist and the four-state reset check. Then each ECO from the base, to
-# GDS, with its own whole sign-off and checks (eco/eco.mk), the metal-only
-# revision of ECO 1 in the same way (eco/eco1_metal.mk), the 1.2 GHz grade,
-# laid out from its own synthesis (grade/rfe_1200.mk), and last the
-# low-power revision (lp/rfe_lp.mk), one sign-off at a time. Every step
-# runs; any failure fails the target.
-signoff: finish
+# The release run. Every configuration of SIGNOFF_CONFIGS has three targets:
+# NAME, its layout to GDS, NAME-whole, its whole sign-off, and NAME-checks,
+# the project's own checks of its layout. All layouts are built first in one
+# make with THREADS. Then SIGNOFF_LANES lanes run the whole sign-offs side
+# by side, lane N the Nth configuration of the list and every
+# SIGNOFF_LANES-th after it, one at a time; the checks run beside them in
+# CHECK_JOBS jobs of CHECK_THREADS threads. The judging make touches no
+# stamp (JUDGE=1), and no two of its targets share an output folder. Every
+# step runs; any failure fails the target.
+SIGNOFF_CONFIGS := rfe rfe-lp rfe-1200 eco1 eco2 eco1-metal
+SIGNOFF_LANES   ?= 2
+CHECK_JOBS      ?= 1
+CHECK_THREADS   ?= 2
+
+# Each sign-off with --record rewrites runs/signoff.csv, so they then run in
+# one lane.
+signoff_lanes = $(if $(filter --record,$(SIGNOFF_FLAGS)),1,$(SIGNOFF_LANES))
+
+# $(call signoff_lane,N): the configurations that lane N signs off
+signoff_lane = $(foreach index,$(shell seq $(1) $(signoff_lanes) $(words $(SIGNOFF_CONFIGS))),\
+                 $(word $(index),$(SIGNOFF_CONFIGS)))
+
+.PHONY: rfe rfe-whole rfe-checks
+
+signoff:
 	status=0
-	signoff run signoff/rfe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1
+	$(MAKE) -k $(SIGNOFF_CONFIGS) || status=1
+	$(MAKE) -k -j $$(($(signoff_lanes) + $(CHECK_JOBS))) JUDGE=1 THREADS=$(CHECK_THREADS) \
+	    $(addprefix signoff-lane-,$(shell seq $(signoff_lanes))) $(addsuffix -checks,$(SIGNOFF_CONFIGS)) \
+	    || status=1
+	exit $$status
+
+signoff-lane-%:
+	status=0
+	for target in $(addsuffix -whole,$(call signoff_lane,$*)); do
+	    $(MAKE) $$target || status=1
+	done
+	exit $$status
+
+rfe: finish
+
+# The whole sign-off of the base's final layout
+rfe-whole: $(call judged,finish)
+	signoff run signoff/rfe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+# Layout checks on the final DEF, the chain flush on the final netlist and the
+# four-state reset check. Every step runs; any failure fails the target.
+rfe-checks: $(call judged,finish)
+	status=0
 	scripts/check_layout.sh $(LAYOUT)/final.def || status=1
 	$(MAKE) scan-flush || status=1
 	$(MAKE) xcheck || status=1
-	$(MAKE) eco1-signoff || status=1
-	$(MAKE) eco2-signoff || status=1
-	$(MAKE) eco1-metal-signoff || status=1
-	$(MAKE) rfe-1200-signoff || status=1
-	$(MAKE) rfe-lp-signoff || status=1
 	exit $$status
 
 # -----------------------------------------------------------------------------

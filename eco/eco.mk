@@ -30,7 +30,8 @@ ECO_FLOW := flow/eco.tcl flow/settings.tcl scripts/scan_reorder.tcl scripts/scan
 ECO_FINISH := flow/finish.tcl flow/settings.tcl scripts/clock_report.tcl scripts/def_to_gds.py \
               scripts/layout_picture.py constraints/rfe_func.sdc constraints/rfe_shift.sdc
 
-.PHONY: eco1 eco2 eco1-equiv eco2-equiv eco1-signoff eco2-signoff eco-check-cases
+.PHONY: eco1 eco2 eco1-equiv eco2-equiv eco1-signoff eco2-signoff eco1-whole eco2-whole eco1-checks \
+        eco2-checks eco-check-cases
 
 # The macro check seen to reject its bad input: against the base's macros,
 # one moved by four sites and one turned
@@ -131,15 +132,20 @@ $(1)-equiv: $(2)/layout/finish.odb
 	$$(call equiv_check,$$$$folder)
 	tail -n 3 $$$$folder/run.log
 
-# The whole sign-off of the ECO's configuration, then the project's own
-# checks of its layout: macros where the base has them, the layout checks
-# (M7 reservation among them) on the final DEF, the chain flush of the
-# final netlist with the chain lengths that the stage counted, and the
-# four-state reset check of the patched RTL. Every step runs; any failure
-# fails the target.
-$(1)-signoff: $(1)
+# The whole sign-off of the ECO's configuration, and the project's own checks
+# of its layout: macros where the base has them, the layout checks (M7
+# reservation among them) on the final DEF, the chain flush of the final
+# netlist with the chain lengths that the stage counted, and the four-state
+# reset check of the patched RTL. Every step runs; any failure fails the
+# target.
+$(1)-signoff: $$(call judged,$(1))
+	$$(MAKE) -k JUDGE=1 $(1)-whole $(1)-checks
+
+$(1)-whole: $$(call judged,$(1))
+	signoff run signoff/rfe_$(1).toml -j $$(SIGNOFF_THREADS) -D eco=$(2) --out $(2)/signoff $$(SIGNOFF_FLAGS)
+
+$(1)-checks: $$(call judged,$(1))
 	status=0
-	signoff run signoff/rfe_$(1).toml -j $$(SIGNOFF_THREADS) -D eco=$(2) --out $(2)/signoff $$(SIGNOFF_FLAGS) || status=1
 	DEF=$(2)/layout/final.def BASE_DEF=$(2)/base/final.def \
 	    openroad -no_init -exit scripts/check_frozen_macros.tcl > $(2)/layout/check_frozen_macros.log 2>&1 || status=1
 	grep -E '^(PASS|FAIL)|frozen' $(2)/layout/check_frozen_macros.log || status=1

@@ -10,7 +10,7 @@
 # eco_register_names.txt, which the equivalence check's copy of the netlist
 # takes. The folder defaults to build/eco1-metal (ECO1_METAL_BUILD=DIR puts
 # it elsewhere). Targets: eco1-metal, eco1-metal-equiv and
-# eco1-metal-signoff.
+# eco1-metal-signoff, which runs eco1-metal-whole and eco1-metal-checks.
 
 eco1_metal_default_goal := $(.DEFAULT_GOAL)
 
@@ -18,10 +18,12 @@ ECO1_METAL_BUILD ?= $(BUILD)/eco1-metal
 
 $(eval $(call eco_rules,eco1_metal,$(ECO1_METAL_BUILD),eco_register_names.txt))
 
-.PHONY: eco1-metal eco1-metal-equiv eco1-metal-signoff
+.PHONY: eco1-metal eco1-metal-equiv eco1-metal-signoff eco1-metal-whole eco1-metal-checks
 
 eco1-metal: eco1_metal
 eco1-metal-equiv: eco1_metal-equiv
 eco1-metal-signoff: eco1_metal-signoff
+eco1-metal-whole: eco1_metal-whole
+eco1-metal-checks: eco1_metal-checks
 
 .DEFAULT_GOAL := $(eco1_metal_default_goal)

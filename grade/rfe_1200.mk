@@ -16,7 +16,7 @@ GRADE_SDC      := constraints/rfe_1200_func.sdc
 GRADE_SETTINGS := flow/rfe_1200.tcl
 
 .PHONY: rfe-1200 rfe-1200-synth rfe-1200-place rfe-1200-place-trial rfe-1200-early rfe-1200-equiv \
-        rfe-1200-signoff
+        rfe-1200-signoff rfe-1200-whole rfe-1200-checks
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -80,17 +80,22 @@ rfe-1200-early: $(GRADE_SYN)/rfe.v
 	signoff run signoff/rfe_1200.toml -j $(THREADS) --early $(GRADE_SYN)/rfe.v --out $(GRADE_BUILD)/signoff-early-syn
 
 # The final netlist against the RTL, with scan_en at 0
-rfe-1200-equiv: $(GRADE_LAYOUT)/finish.odb
+rfe-1200-equiv: $(call judged,$(GRADE_LAYOUT)/finish.odb)
 	$(call netlist_equiv,$(GRADE_BUILD)/equiv,$(GRADE_LAYOUT)/final.v,$(GRADE_SYN)/stages)
 
-# The whole sign-off of the grade, then the project's own checks of its
+# The whole sign-off of the grade, and the project's own checks of its
 # layout: the layout checks (SLVT share and M7 reservation among them) on the
 # final DEF, the chain flush of the final netlist, the four-state reset check
 # and the proof of the final netlist. Every step runs; any failure fails the
 # target.
-rfe-1200-signoff: rfe-1200
+rfe-1200-signoff: $(call judged,rfe-1200)
+	$(MAKE) -k JUDGE=1 rfe-1200-whole rfe-1200-checks
+
+rfe-1200-whole: $(call judged,rfe-1200)
+	signoff run signoff/rfe_1200.toml -j $(SIGNOFF_THREADS) -D grade=$(GRADE_BUILD) --out $(GRADE_BUILD)/signoff $(SIGNOFF_FLAGS)
+
+rfe-1200-checks: $(call judged,rfe-1200)
 	status=0
-	signoff run signoff/rfe_1200.toml -j $(SIGNOFF_THREADS) -D grade=$(GRADE_BUILD) --out $(GRADE_BUILD)/signoff $(SIGNOFF_FLAGS) || status=1
 	scripts/check_layout.sh $(GRADE_LAYOUT)/final.def || status=1
 	SCAN_FLUSH_OUT=$(GRADE_BUILD)/verif/scan scripts/scan_flush.sh $(GRADE_LAYOUT)/final.v || status=1
 	$(MAKE) xcheck XCHECK=$(GRADE_BUILD)/verif/xcheck || status=1

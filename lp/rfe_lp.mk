@@ -20,7 +20,8 @@ LP_SHIFT_SDC := constraints/rfe_lp_shift.sdc
 LP_SETTINGS  := flow/rfe_lp.tcl
 
 .PHONY: rfe-lp rfe-lp-bench rfe-lp-synth rfe-lp-place rfe-lp-place-trial rfe-lp-cts rfe-lp-early \
-        rfe-lp-equiv rfe-lp-signoff rfe-lp-function rfe-lp-edges rfe-lp-gate-mutants
+        rfe-lp-equiv rfe-lp-signoff rfe-lp-whole rfe-lp-checks rfe-lp-function rfe-lp-edges \
+        rfe-lp-gate-mutants
 
 # -----------------------------------------------------------------------------
 # Bench, function checks and the gates' edge count
@@ -127,7 +128,7 @@ rfe-lp-early: $(LP_SYN)/rfe.v
 # define, since each file is a compilation unit of its own there.
 LP_EQUIV_RTL = $(addprefix $(LP_BUILD)/rtl/,$(notdir $(RTL)))
 
-rfe-lp-equiv: $(LP_LAYOUT)/finish.odb
+rfe-lp-equiv: $(call judged,$(LP_LAYOUT)/finish.odb)
 	mkdir -p $(LP_BUILD)/rtl
 	for file in $(RTL); do
 	    { jq -r '.defines[] | "`define " + .' $(LP_DESIGN); cat $$file; } > $(LP_BUILD)/rtl/$$(basename $$file)
@@ -135,14 +136,19 @@ rfe-lp-equiv: $(LP_LAYOUT)/finish.odb
 	grep -q '^`define RFE_LP$$' $(LP_BUILD)/rtl/rfe_dbank.sv
 	$(call netlist_equiv,$(LP_BUILD)/equiv,$(LP_LAYOUT)/final.v,$(LP_SYN)/stages,$(LP_EQUIV_RTL))
 
-# The whole sign-off of the revision, then the project's own checks of its
+# The whole sign-off of the revision, and the project's own checks of its
 # layout: the layout checks (SLVT share and M7 reservation among them) on the
 # final DEF, the chain flush of the final netlist, the four-state reset check
 # with RFE_LP, the proof of the final netlist and the edge count. Every step
 # runs; any failure fails the target.
-rfe-lp-signoff: rfe-lp
+rfe-lp-signoff: $(call judged,rfe-lp)
+	$(MAKE) -k JUDGE=1 rfe-lp-whole rfe-lp-checks
+
+rfe-lp-whole: $(call judged,rfe-lp)
+	signoff run signoff/rfe_lp.toml -j $(SIGNOFF_THREADS) -D revision=$(LP_BUILD) --out $(LP_BUILD)/signoff $(SIGNOFF_FLAGS)
+
+rfe-lp-checks: $(call judged,rfe-lp)
 	status=0
-	signoff run signoff/rfe_lp.toml -j $(SIGNOFF_THREADS) -D revision=$(LP_BUILD) --out $(LP_BUILD)/signoff $(SIGNOFF_FLAGS) || status=1
 	scripts/check_layout.sh $(LP_LAYOUT)/final.def || status=1
 	SCAN_FLUSH_OUT=$(LP_BUILD)/verif/scan scripts/scan_flush.sh $(LP_LAYOUT)/final.v || status=1
 	$(MAKE) xcheck XCHECK=$(LP_BUILD)/verif/xcheck DESIGN=$(LP_DESIGN) || status=1

@@ -123,13 +123,24 @@ checks, edge count, gate mutants, synthesis and early sign-off. It took
 a machine shared with layout runs (the revision's steps added about 12 of
 them).
 
+The release run `make signoff` builds every layout first with `THREADS`,
+on which the layout results depend. The judging that follows rebuilds
+nothing, so its targets can run side by side. Each whole sign-off takes
+`SIGNOFF_THREADS` (6) cores, and `SIGNOFF_LANES` (2) of them run at once,
+while the own checks take one job of `CHECK_THREADS` (2) threads. A
+configuration joins the release run by its name in `SIGNOFF_CONFIGS` of the
+Makefile and three targets of its own: the name itself builds its layout
+to GDS, `NAME-whole` runs its whole sign-off and `NAME-checks` its own
+checks, each judging target with its layout prerequisite given through
+`$(call judged,...)`.
+
 The main make targets are given in the table below. A stage is redone when
 the content of its inputs changes. `build/` may be a link to a folder
 elsewhere and is never committed.
 
 | target | what it does |
 |---|---|
-| `make signoff` | the release run: every configuration from a clean checkout to GDS, each with its whole sign-off (`--release`), layout checks, chain flush and four-state reset check; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` instead, and `SIGNOFF_THREADS` sets each sign-off's jobs |
+| `make signoff` | the release run: every configuration from a clean checkout to GDS in one make, then the whole sign-offs (`--release`) two side by side and each configuration's own checks (layout checks, chain flush, four-state reset check, proofs, edge count) beside them; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` instead, one sign-off at a time |
 | `make views` | hand-off views of every layout, under `build/`: GDS, DEF, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC per mode; fails unless the LEF pins of the grade and the revision equal the base's |
 | `make eco1`, `make eco2`, `make eco1-metal` | the ECO's patched copy and synthesis, its stage and the finish stage on a copy of the routed base; each `-signoff` target (`make eco1-signoff`) runs its whole sign-off and own checks, and `make eco1-metal-equiv` proves its final netlist |
 | `make rfe-1200`, `make rfe-1200-signoff` | the grade from its own synthesis at 833 ps with the base's pins, in a build folder of its own, and its sign-off and own checks; `make rfe-1200-place-trial` and `make rfe-1200-equiv` give its placed paths and its final proof |
