@@ -72,9 +72,23 @@ FORCE:
 # The place stage fails on an unconstrained endpoint, an illegal cell or
 # macro and an open supply; the early sign-off fails on a constraint that
 # matches nothing.
-ci: bench signoff-bench synth equiv signoff-early place layout-checks layout-check-cases \
-    signoff-early-place equiv-place rfe-1200-early \
-    rfe-lp-bench rfe-lp-function rfe-lp-edges rfe-lp-gate-mutants rfe-lp-early
+#
+# The steps run side by side in one make of CI_JOBS jobs, each of THREADS
+# threads, the placement's chain first since it is the longest. The output
+# of each step is kept together, and the last line counts the steps that
+# passed and failed. A new step is added to CI_STEPS; it may share no output
+# folder with another step.
+CI_JOBS  ?= 3
+CI_STEPS ?= place equiv-place signoff-early-place layout-checks signoff-bench rfe-lp-function \
+            synth equiv signoff-early rfe-1200-early rfe-lp-early bench rfe-lp-bench rfe-lp-edges \
+            rfe-lp-gate-mutants layout-check-cases
+
+ci:
+	mkdir -p $(BUILD)
+	rm -f $(BUILD)/ci_steps.txt
+	status=0
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target $(CI_STEPS) 2>&1 | tee $(BUILD)/ci.log || status=$$?
+	scripts/ci_steps.sh $(BUILD)/ci.log $$(($(MAKELEVEL) + 1)) $$status $(CI_STEPS) | tee $(BUILD)/ci_steps.txt
 
 signoff-bench:
 	signoff run signoff/rfe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \

@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# ci_steps.sh : outcome of each CI step from make's log
+# -----------------------------------------------------------------------------
+
+# Usage: scripts/ci_steps.sh LOG LEVEL STATUS STEP...
+# A step failed when the make at LEVEL, which ran the steps as its goals,
+# reports an error in the step's own recipe or leaves the step not remade.
+# Exits 1 when a step failed or when make exited STATUS other than 0 with no
+# failed step to show for it.
+set -u
+log=$1
+level="make[$2]:"
+status=$3
+shift 3
+
+passed=0
+failed=0
+for step in "$@"; do
+  if awk -v head="$level *** [" -v tail=": $step] Error" \
+         -v left="$level Target '$step' not remade because of errors." '
+       (index($0, head) == 1 && index($0, tail) > 0) || $0 == left { found = 1 }
+       END { exit !found }' "$log"; then
+    echo "FAIL  $step"
+    failed=$((failed + 1))
+  else
+    echo "pass  $step"
+    passed=$((passed + 1))
+  fi
+done
+
+if [ "$status" -ne 0 ] && [ "$failed" -eq 0 ]; then
+  echo "FAIL  make exited $status with every step passed"
+  failed=1
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
