@@ -74,21 +74,30 @@ FORCE:
 # matches nothing.
 #
 # The steps run side by side in one make of CI_JOBS jobs, each of THREADS
-# threads, the placement's chain first since it is the longest. The output
-# of each step is kept together, and the last line counts the steps that
-# passed and failed. A new step is added to CI_STEPS; it may share no output
-# folder with another step.
-CI_JOBS  ?= 3
-CI_STEPS ?= place equiv-place signoff-early-place layout-checks signoff-bench rfe-lp-function \
-            synth equiv signoff-early rfe-1200-early rfe-lp-early bench rfe-lp-bench rfe-lp-edges \
-            rfe-lp-gate-mutants layout-check-cases
+# threads. The placement's chain is the longest, so it runs in a make of its
+# own inside one of those jobs, which it never has to wait for; the netlist
+# that it shares with other steps is made before it starts, so the two makes
+# never write the same stamp. The output of each step is kept together, and
+# the last line counts the steps that passed and failed. A new step is added
+# to CI_STEPS; it may share no output folder with another step.
+CI_JOBS      ?= 3
+CI_PLACEMENT := place equiv-place signoff-early-place layout-checks
+CI_STEPS     ?= signoff-bench rfe-lp-function synth equiv signoff-early rfe-1200-early rfe-lp-early bench \
+                rfe-lp-bench rfe-lp-edges rfe-lp-gate-mutants layout-check-cases
+
+.PHONY: ci-placement
+
+ci-placement: $(SYN)/rfe.v
+	$(MAKE) -k $(CI_PLACEMENT)
 
 ci:
 	mkdir -p $(BUILD)
 	rm -f $(BUILD)/ci_steps.txt
 	status=0
-	$(MAKE) -k -j $(CI_JOBS) --output-sync=target $(CI_STEPS) 2>&1 | tee $(BUILD)/ci.log || status=$$?
-	scripts/ci_steps.sh $(BUILD)/ci.log $$(($(MAKELEVEL) + 1)) $$status $(CI_STEPS) | tee $(BUILD)/ci_steps.txt
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target ci-placement $(CI_STEPS) 2>&1 | tee $(BUILD)/ci.log || status=$$?
+	level=$$(($(MAKELEVEL) + 1))
+	scripts/ci_steps.sh $(BUILD)/ci.log $$status $$level:ci-placement $(addprefix $$((level + 1)):,$(CI_PLACEMENT)) \
+	    $(addprefix $$level:,$(CI_STEPS)) | tee $(BUILD)/ci_steps.txt
 
 signoff-bench:
 	signoff run signoff/rfe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \

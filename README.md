@@ -118,7 +118,13 @@ CI calls the test command `make ci` through `.ci/run`. It runs the bench
 and sign-off's function checks, the base's synthesis and placement, each
 with its proof against the RTL and an early sign-off, the layout checks,
 the grade's synthesis and early sign-off, and the revision's bench, function
-checks, edge count, gate mutants, synthesis and early sign-off. It took
+checks, edge count, gate mutants, synthesis and early sign-off. The steps
+run side by side in one make of three jobs of four threads (`CI_JOBS`,
+`THREADS`), the placement's chain in a job of its own, the output of each
+step is kept together, and the last line
+counts the steps that passed and failed. A step joins CI by its target in
+`CI_STEPS` of the Makefile, and it must write no folder that another step
+writes. Run one at a time, CI took
 37 minutes on 4 threads at 6851817, in a fresh clone with an empty HOME on
 a machine shared with layout runs (the revision's steps added about 12 of
 them).
