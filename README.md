@@ -124,10 +124,11 @@ run side by side in one make of three jobs of four threads (`CI_JOBS`,
 step is kept together, and the last line
 counts the steps that passed and failed. A step joins CI by its target in
 `CI_STEPS` of the Makefile, and it must write no folder that another step
-writes. Run one at a time, CI took
-37 minutes on 4 threads at 6851817, in a fresh clone with an empty HOME on
-a machine shared with layout runs (the revision's steps added about 12 of
-them).
+writes. Run one at a time, the steps had taken 37 minutes on 4 threads at
+6851817. CI at commit d2511a9 in a fresh clone with an empty HOME: 21 min
+(1255 s, exit 0), on a machine shared with a whole sign-off and other runs,
+its load 13.7 at the start and 14.7 at the end. The placement's chain
+ended last.
 
 The release run `make signoff` builds every layout first with `THREADS`,
 on which the layout results depend. The judging that follows rebuilds
