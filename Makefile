@@ -328,6 +328,10 @@ layout-check-cases:
 # CHECK_JOBS jobs of CHECK_THREADS threads. The judging make touches no
 # stamp (JUDGE=1), and no two of its targets share an output folder. Every
 # step runs; any failure fails the target.
+#
+# Two whole sign-offs side by side take most of the machine's memory, so the
+# release run wants the machine without other large runs; SIGNOFF_LANES=1
+# runs them one at a time.
 SIGNOFF_CONFIGS := rfe rfe-lp rfe-1200 eco1 eco2 eco1-metal
 SIGNOFF_LANES   ?= 2
 CHECK_JOBS      ?= 1
