@@ -125,10 +125,9 @@ step is kept together, and the last line
 counts the steps that passed and failed. A step joins CI by its target in
 `CI_STEPS` of the Makefile, and it must write no folder that another step
 writes. Run one at a time, the steps had taken 37 minutes on 4 threads at
-6851817. CI at commit d2511a9 in a fresh clone with an empty HOME: 21 min
-(1255 s, exit 0), on a machine shared with a whole sign-off and other runs,
-its load 13.7 at the start and 14.7 at the end. The placement's chain
-ended last.
+6851817. CI at commit 0ffd609 in a fresh clone with an empty HOME: 18 min
+(1081 s, exit 0), on a machine shared with other runs, its load 10.3 at the
+start and 5.8 at the end. The placement's chain ended last.
 
 The release run `make signoff` builds every layout first with `THREADS`,
 on which the layout results depend. The judging that follows rebuilds
