@@ -58,6 +58,14 @@ if {[info exists ::env(CORE_UNITS)]} {
 set core_width  [expr {$units * $unit_x}]
 set core_height [expr {$units * $unit_y}]
 
+# A derivative's own slot (die_size in its settings) replaces the 1.25:1
+# outline; the margins stay one unit.
+if {$die_size ne ""} {
+  lassign $die_size die_width die_height
+  set core_width  [expr {$die_width - 2 * $unit_x}]
+  set core_height [expr {$die_height - 2 * $unit_y}]
+}
+
 # One unit of margin round the core keeps the die at 1.25:1 too and leaves
 # the pins room away from the first row.
 set core_x0 $unit_x
@@ -123,7 +131,6 @@ if {[llength $data_low] != 8 || [llength $data_high] != 8 || [llength $tags] != 
 # west strip. The 256x128 is mirrored, so that its pins face those of the
 # 256x32 across one channel. The south row is mirrored about x as well, so
 # that both rows turn their read data pins towards the centre channel.
-set west_strip   15.0
 set bank_channel 10.0
 set low_width    [dbu [[[lindex $data_low 0] getMaster] getWidth]]
 set low_height   [dbu [[[lindex $data_low 0] getMaster] getHeight]]
@@ -278,11 +285,21 @@ set reserved_tracks [reserve_m7_tracks $block]
 # -----------------------------------------------------------------------------
 
 # A speed grade takes every signal pin of the base's final DEF (PIN_DEF), so
-# that the chip's floorplan takes either layout.
+# that the chip's floorplan takes either layout. A derivative with its own
+# outline takes each pin's edge and order along it from that DEF
+# (PIN_ORDER_DEF) and places the pins in its own windows.
 if {[info exists ::env(PIN_DEF)]} {
   source [file join $project_dir scripts pins_from_def.tcl]
   set copied_pins [copy_pins_from_def $block $::env(PIN_DEF)]
   puts "pins: $copied_pins copied from $::env(PIN_DEF)"
+} elseif {[info exists ::env(PIN_ORDER_DEF)]} {
+  source [file join $project_dir scripts pins_in_order.tcl]
+  set centre_y [expr {($core_y0 + $core_y1) / 2}]
+  set pin_windows [dict create \
+    north [list [um $banks_east] [um $tags_west]] \
+    west  [list [um [expr {$centre_y - $west_pin_span / 2}]] [um [expr {$centre_y + $west_pin_span / 2}]]]]
+  set placed_pins [place_pins_in_order $block $::env(PIN_ORDER_DEF) $pin_windows]
+  puts "pins: $placed_pins placed in the order of $::env(PIN_ORDER_DEF)"
 } else {
   proc ports_matching {pattern} {
     set names {}
@@ -344,6 +361,7 @@ puts $report "banks_east_um     [format %.3f $banks_east]"
 puts $report "east_region_um    [format %.3f [expr {$core_x1 - $banks_east}]]"
 puts $report "centre_channel_um [format %.3f [expr {$core_height - 2 * $low_height}]]"
 puts $report "tag_cluster_um    [format %.3f [expr {2 * $tag_pair}]] x [format %.3f [expr {2 * $tag_height}]]"
+puts $report "north_window_um   [format %.3f [expr {$tags_west - $banks_east}]] ([format %.3f $banks_east] to [format %.3f $tags_west])"
 puts $report "reserved_m7       $reserved_tracks tracks"
 puts $report "scan_swapped      $swapped flops"
 puts $report ""

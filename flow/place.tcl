@@ -23,7 +23,14 @@ set_dont_use *_ASAP7_75t_SL
 # between the banks and the output stage, left one-track overflows in global
 # routing; the placer now swells cells where its routes crowd.
 set place_density 0.60
-global_placement -timing_driven -routability_driven -density $place_density
+set routability_options {}
+if {$place_route_adjustments} {
+  set_routing_adjustments
+}
+if {$place_routability_target ne ""} {
+  lappend routability_options -routability_target_rc_metric $place_routability_target
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$routability_options
 
 # -----------------------------------------------------------------------------
 # Spare cells and scan chains
@@ -43,7 +50,7 @@ set chains [stitch_scan_chains $block 8]
 buffer_ports -inputs -outputs
 
 # Again from the placed state, with the chains and spares in.
-global_placement -timing_driven -routability_driven -incremental -density $place_density
+global_placement -timing_driven -routability_driven -incremental -density $place_density {*}$routability_options
 
 # -----------------------------------------------------------------------------
 # Repair and legalisation

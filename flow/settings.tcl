@@ -202,6 +202,33 @@ proc standard_cell_area {block} {
 }
 
 # -----------------------------------------------------------------------------
+# Floorplan values
+# -----------------------------------------------------------------------------
+
+# Die width and height in um; empty gives the 1.25:1 outline from the
+# netlist's area.
+set die_size ""
+
+# West strip between the west edge and the first bank pair, in um
+set west_strip 15.0
+
+# Set to 1, global placement judges its routes against the capacity that
+# the route stage holds back (set_routing_adjustments), not the full tracks
+set place_route_adjustments 0
+
+# Demand to capacity that global placement aims at where it swells cells
+# for routes; empty keeps the placer's default of 1.0
+set place_routability_target ""
+
+# Spare islands, where a derivative must keep another layout's count; empty
+# gives about 1% of the cells
+set spare_islands ""
+
+# Span of the west edge that takes the fill and miss pins of a derivative
+# placed in the base's pin order, centred on the centre channel, in um
+set west_pin_span 22.0
+
+# -----------------------------------------------------------------------------
 # Closing values
 # -----------------------------------------------------------------------------
 

@@ -99,22 +99,35 @@ proc add_spare_cells {block near_patterns} {
     }
   }
 
-  # Grid over the core
-  set core      [$block getCoreArea]
+  # Grid over the core. Where spare_islands fixes the count, as in a
+  # derivative that must keep the base's islands, the grid is refined until
+  # enough of its points miss the macros, and the last ones are dropped.
+  set core       [$block getCoreArea]
   set grid_count [expr {max(0, $island_target - [llength $sites])}]
-  set columns   [expr {max(1, round(sqrt($grid_count * 1.25)))}]
-  set rows      [expr {max(1, int(ceil(double($grid_count) / $columns)))}]
-  set step_x    [expr {[$core dx] / $columns}]
-  set step_y    [expr {[$core dy] / $rows}]
-  set margin    [ord::microns_to_dbu 2.0]
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {[$core xMin] + round(($column + 0.5) * $step_x)}]
-      set y [expr {[$core yMin] + round(($row + 0.5) * $step_y)}]
-      if {![inside_macro $block $x $y $margin]} {
-        lappend sites [list $x $y]
+  set margin     [ord::microns_to_dbu 2.0]
+  set near_sites $sites
+  while {1} {
+    set sites   $near_sites
+    set columns [expr {max(1, round(sqrt($grid_count * 1.25)))}]
+    set rows    [expr {max(1, int(ceil(double($grid_count) / $columns)))}]
+    set step_x  [expr {[$core dx] / $columns}]
+    set step_y  [expr {[$core dy] / $rows}]
+    for {set row 0} {$row < $rows} {incr row} {
+      for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {[$core xMin] + round(($column + 0.5) * $step_x)}]
+        set y [expr {[$core yMin] + round(($row + 0.5) * $step_y)}]
+        if {![inside_macro $block $x $y $margin]} {
+          lappend sites [list $x $y]
+        }
       }
     }
+    if {$::spare_islands eq "" || [llength $sites] >= $::spare_islands} {
+      break
+    }
+    incr grid_count
+  }
+  if {$::spare_islands ne ""} {
+    set sites [lrange $sites 0 [expr {$::spare_islands - 1}]]
   }
 
   set added 0
