@@ -39,6 +39,7 @@ include eco/eco.mk
 include eco/eco1_metal.mk
 include grade/rfe_1200.mk
 include lp/rfe_lp.mk
+include compact/rfe_compact.mk
 
 .PHONY: ci bench signoff-bench synth equiv equiv-place signoff-early signoff-early-place \
         signoff layout-checks layout-check-cases floorplan place cts route finish clean FORCE

@@ -40,6 +40,11 @@ while read -r check case; do
   judge "check_$check" "$case" "$log" $?
 done <<< "$cases"
 
+# Outline of the compact derivative held to its slot: the base's die
+log="build/layout-checks/outline_compact.log"
+DEF="tests/cases/layout_outline_base_as_compact.def" OUTLINE=compact openroad -no_init -exit scripts/check_outline.tcl >"$log" 2>&1
+judge check_outline layout_outline_base_as_compact "$log" $?
+
 # LEF pins of a speed grade against the base's, one pin moved
 log="build/layout-checks/lef_pins.log"
 python3 scripts/compare_lef_pins.py tests/cases/lef_pins_base.lef tests/cases/lef_pins_moved.lef >"$log" 2>&1

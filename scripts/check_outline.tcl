@@ -14,13 +14,32 @@ set highest_pct      60.0
 
 set die  [$block getDieArea]
 set core [$block getCoreArea]
-foreach {name box} [list die $die core $core] {
-  set ratio [expr {double([$box dx]) / [$box dy]}]
-  set text  [format "%s %.3f x %.3f um, ratio %.4f" $name [um [$box dx]] [um [$box dy]] $ratio]
-  if {abs($ratio - $aspect_ratio) > $ratio_tolerance} {
-    check_fail "$text, not $aspect_ratio"
+
+# The compact derivative's slot (OUTLINE=compact) replaces the ratio: the
+# base's die height and at most 45,000 um2. The same netlist then starts at
+# about 54%, and its pin channels keep their width.
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
+  set die_height_um   205.2
+  set die_area_um2    45000.0
+  set lowest_pct      50.0
+  set highest_pct     65.0
+  set height [um [$die dy]]
+  set area   [expr {[um [$die dx]] * $height}]
+  set text   [format "die %.3f x %.3f um, %.1f um2" [um [$die dx]] $height $area]
+  if {abs($height - $die_height_um) > 0.01 || $area > $die_area_um2} {
+    check_fail "$text, not $die_height_um um high within $die_area_um2 um2"
   } else {
     check_pass $text
+  }
+} else {
+  foreach {name box} [list die $die core $core] {
+    set ratio [expr {double([$box dx]) / [$box dy]}]
+    set text  [format "%s %.3f x %.3f um, ratio %.4f" $name [um [$box dx]] [um [$box dy]] $ratio]
+    if {abs($ratio - $aspect_ratio) > $ratio_tolerance} {
+      check_fail "$text, not $aspect_ratio"
+    } else {
+      check_pass $text
+    }
   }
 }
 

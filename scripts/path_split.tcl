@@ -71,3 +71,30 @@ proc report_path_split {file scene count {endpoints 5000}} {
   }
   close $channel
 }
+
+# The worst path of each named group of SCENE, appended to FILE. GROUPS is a
+# list of {name from to}, each end a list of pins or ports, or empty for any.
+proc report_named_paths {file scene groups} {
+  set channel [open $file a]
+  puts $channel ""
+  puts $channel [format "%-22s %8s %7s %7s %7s %6s  %s" group slack_ps launch cells wires pads "start -> end"]
+  foreach group $groups {
+    lassign $group name from to
+    set options [list -path_delay max -scene $scene -group_path_count 1]
+    if {[llength $from] > 0} {
+      lappend options -from $from
+    }
+    if {[llength $to] > 0} {
+      lappend options -to $to
+    }
+    set path_ends [find_timing_paths {*}$options]
+    if {[llength $path_ends] == 0} {
+      error "no timing path in group '$name' of scene '$scene'"
+    }
+    set split [path_split [lindex $path_ends 0]]
+    puts $channel [format "%-22s %8.1f %7.1f %7.1f %7.1f %6.1f  %s -> %s" $name \
+      [dict get $split slack] [dict get $split launch] [dict get $split cells] \
+      [dict get $split wires] [dict get $split pads] [dict get $split start] [dict get $split end]]
+  }
+  close $channel
+}

@@ -46,6 +46,20 @@ close $report
 
 report_path_split [file join $report_dir place_trial_paths.rpt] func_ss 4
 
+# Paths that an outline change moves: north ports, tag macros, the tracker's
+# miss queue to the west edge and the west-edge inputs
+set tag_macros [get_cells -hierarchical -filter "ref_name == fakeregfile_32x46"]
+set tag_pins   [get_pins -of_objects $tag_macros -filter "direction == input"]
+report_named_paths [file join $report_dir place_trial_paths.rpt] func_ss [list \
+  [list "north ports in"      [get_ports {cmd_valid cmd_data* core_rst_n}] {}] \
+  [list "north port out"      {} [get_ports cmd_ready]] \
+  [list "tag macro inputs"    {} $tag_pins] \
+  [list "tag macro outputs"   $tag_macros {}] \
+  [list "tracker to west edge" [get_cells u_mtrk.*] [get_ports miss_*]] \
+  [list "west edge in"        [get_ports {fill_valid fill_id* fill_beat* fill_data* miss_ready}] {}] \
+  [list "east edge in"        [get_ports row_ready] {}] \
+  [list "east edge out"       {} [get_ports {row_valid row_data* row_sb*}]]]
+
 # Data bank gates, where the revision has them: the enable check at each
 # gate and the worst path into each bank's macros
 set block [ord::get_db_block]

@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# region_budget.py : cell area by floorplan region and unit
+# -----------------------------------------------------------------------------
+"""Usage: region_budget.py BASE_DEF NEW_DEF REPORT
+
+BASE_DEF is a placed layout; NEW_DEF a floorplan with its macros placed.
+Both are cut into the same regions by their data macros: the west strip,
+the two bank rows, the centre channel between them and the east region.
+The report gives, per region, the standard-cell area that BASE_DEF placed
+there by unit, and the area that NEW_DEF leaves for standard cells beside
+it. Exits 1 on a DEF without data macros, rows or components, or on a cell
+master that no LEF gives.
+"""
+
+import glob
+import os
+import re
+import sys
+
+HALO_UM = 1.08
+DATA_MACROS = ("fakeram_256x128", "fakeram7_256x32")
+UNITS = ("u_cmd", "u_split", "u_tag", "u_mtrk", "u_issue", "g_bank", "u_fill", "u_xbar", "u_out")
+REGIONS = ("west strip", "north bank row", "centre channel", "south bank row", "east region")
+
+
+def fail(text):
+    print(f"region_budget: {text}")
+    sys.exit(1)
+
+
+def lef_sizes():
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    sizes = {}
+    for path in glob.glob(os.path.join(platform, "*.lef")):
+        text = open(path).read()
+        for name, body in re.findall(r"\nMACRO (\S+)(.*?)\nEND \1", text, re.S):
+            size = re.search(r"SIZE ([0-9.]+) BY ([0-9.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    if not sizes:
+        fail(f"no cell LEF under {platform}")
+    return sizes
+
+
+def read_def(path, sizes):
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        fail(f"no UNITS line in {path}")
+    scale = float(units.group(1))
+    rows = [(int(x) / scale, int(y) / scale, int(count), float(step) / scale, site)
+            for site, x, y, count, step in
+            re.findall(r"\nROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text)]
+    if not rows:
+        fail(f"no ROW lines in {path}")
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + 0.27)
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
+    if not section:
+        fail(f"no COMPONENTS in {path}")
+    cells = []
+    for name, master, x, y in re.findall(
+            r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", section.group(1)):
+        if master not in sizes:
+            fail(f"master {master} of {name} is in no LEF")
+        width, height = sizes[master]
+        cells.append((name, master, int(x) / scale, int(y) / scale, width, height))
+    return core, cells
+
+
+def regions_of(core, cells):
+    macros = [c for c in cells if c[1] in DATA_MACROS]
+    if len(macros) != 16:
+        fail(f"{len(macros)} data macros placed, not 16")
+    middle = (core[1] + core[3]) / 2
+    west = min(c[2] for c in macros)
+    east = max(c[2] + c[4] for c in macros)
+    north_low = min(c[3] for c in macros if c[3] > middle)
+    south_high = max(c[3] + c[5] for c in macros if c[3] < middle)
+    return {
+        "west strip": (core[0], core[1], west, core[3]),
+        "north bank row": (west, north_low, east, core[3]),
+        "centre channel": (west, south_high, east, north_low),
+        "south bank row": (west, core[1], east, south_high),
+        "east region": (east, core[1], core[2], core[3]),
+    }
+
+
+def region_of(regions, x, y):
+    for name in REGIONS:
+        x0, y0, x1, y1 = regions[name]
+        if x0 <= x < x1 and y0 <= y < y1:
+            return name
+    return "east region" if x >= regions["east region"][0] else "west strip"
+
+
+def overlap(box, other):
+    width = min(box[2], other[2]) - max(box[0], other[0])
+    height = min(box[3], other[3]) - max(box[1], other[1])
+    return max(0.0, width) * max(0.0, height)
+
+
+def is_standard(master, sizes_of_block):
+    return not master.startswith(("TAPCELL", "FILLER", "DECAP")) and master not in sizes_of_block
+
+
+def main():
+    if len(sys.argv) != 4:
+        fail("usage: region_budget.py BASE_DEF NEW_DEF REPORT")
+    sizes = lef_sizes()
+    blocks = {name for name in sizes if name.startswith("fake")}
+
+    base_core, base_cells = read_def(sys.argv[1], sizes)
+    new_core, new_cells = read_def(sys.argv[2], sizes)
+    base_regions = regions_of(base_core, base_cells)
+    new_regions = regions_of(new_core, new_cells)
+
+    # Base cells by region and unit
+    planned = {region: {unit: 0.0 for unit in UNITS + ("other",)} for region in REGIONS}
+    for name, master, x, y, width, height in base_cells:
+        if not is_standard(master, blocks):
+            continue
+        unit = next((u for u in UNITS if name.startswith(u)), "other")
+        region = region_of(base_regions, x + width / 2, y + height / 2)
+        planned[region][unit] += width * height
+    total = sum(sum(units.values()) for units in planned.values())
+    if total == 0:
+        fail(f"no standard cells placed in {sys.argv[1]}")
+
+    # Room for standard cells in each region of both outlines: the region
+    # less its macros and their halos
+    def room(regions, cells):
+        result = {}
+        for region in REGIONS:
+            box = regions[region]
+            area = (box[2] - box[0]) * (box[3] - box[1])
+            for _, master, x, y, width, height in cells:
+                if master in blocks:
+                    area -= overlap(box, (x - HALO_UM, y - HALO_UM, x + width + HALO_UM, y + height + HALO_UM))
+            result[region] = area
+        return result
+
+    base_room = room(base_regions, base_cells)
+    new_room = room(new_regions, new_cells)
+
+    with open(sys.argv[3], "w") as report:
+        report.write(f"base placement   {sys.argv[1]}\n")
+        report.write(f"new floorplan    {sys.argv[2]}\n")
+        report.write(f"standard cells   {total:.1f} um2 placed in the base\n\n")
+        report.write("regions (x0 y0 x1 y1, um)\n")
+        for region in REGIONS:
+            report.write(f"  {region:16s} base {' '.join(f'{v:7.2f}' for v in base_regions[region])}"
+                         f"   new {' '.join(f'{v:7.2f}' for v in new_regions[region])}\n")
+        report.write("\ncell area planned against room for cells, per region (um2)\n")
+        report.write(f"  {'region':16s} {'planned':>9s} {'share':>6s} {'base room':>10s} {'base use':>9s}"
+                     f" {'new room':>9s} {'new use':>8s}\n")
+        for region in REGIONS:
+            cells = sum(planned[region].values())
+            report.write(f"  {region:16s} {cells:9.1f} {100 * cells / total:5.1f}% {base_room[region]:10.1f}"
+                         f" {100 * cells / base_room[region]:8.1f}% {new_room[region]:9.1f}"
+                         f" {100 * cells / new_room[region]:7.1f}%\n")
+        report.write("\ncell area of each unit by region in the base (um2)\n")
+        report.write(f"  {'unit':8s}" + "".join(f" {r.split()[0]:>8s}" for r in REGIONS) + "\n")
+        for unit in UNITS + ("other",):
+            report.write(f"  {unit:8s}" + "".join(f" {planned[r][unit]:8.1f}" for r in REGIONS) + "\n")
+    print(open(sys.argv[3]).read())
+
+
+if __name__ == "__main__":
+    main()
