@@ -50,8 +50,71 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach iterm [concat $macro_clock_pins $macro_gate_pins $data_gate_pins] {
-  $iterm disconnect
+proc beside_pin {iterm} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [[$iterm getInst] getBBox]
+  set step [ord::microns_to_dbu 2.0]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    return [list [expr {[$box xMin] - $step}] $pin_y]
+  }
+  return [list [expr {[$box xMax] + $step}] $pin_y]
+}
+
+# Gates of the tag and data macros: an ICGx4 beside the mean of its macro
+# clock pins
+proc place_macro_gate {gate_pin} {
+  set gate [$gate_pin getInst]
+  set sum_x 0
+  set sum_y 0
+  set macro_pins [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  foreach iterm $macro_pins {
+    lassign [beside_pin $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $gate setLocation [expr {$sum_x / [llength $macro_pins]}] [expr {$sum_y / [llength $macro_pins]}]
+  $gate setPlacementStatus PLACED
+  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+}
+
+# Macro clocks as sinks (macro_clocks_as_sinks): each data macro's BUFx12
+# and each gate stand beside their pins before the build, on core_clk, and
+# the builder balances them with the flops. Hung on the built tree instead,
+# their loads slowed inner nodes that the builder had sized without them,
+# and the base's skew at SS went from 11.5 ps as built to 48.9 ps (run r23).
+set macro_leaf_report {}
+if {$macro_clocks_as_sinks} {
+  set clock_net [[$block findBTerm core_clk] getNet]
+  set macro_clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  foreach iterm $macro_clock_pins {
+    set inst_name [[$iterm getInst] getName]
+    lassign [beside_pin $iterm] x y
+    set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
+    set buffer [odb::dbInst_create $block $macro_clock_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend macro_leaf_report [format "  %-44s %-5s buffer beside the pin, a sink of the tree" \
+      $inst_name [[$iterm getMTerm] getName]]
+  }
+  foreach gate_pin [concat $macro_gate_pins $data_gate_pins] {
+    place_macro_gate $gate_pin
+    lappend macro_leaf_report [format "  %-44s gate beside its macro pins, a sink of the tree" \
+      [[$gate_pin getInst] getName]]
+  }
+  detailed_placement
+} else {
+  foreach iterm [concat $macro_clock_pins $macro_gate_pins $data_gate_pins] {
+    $iterm disconnect
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -62,15 +125,14 @@ foreach iterm [concat $macro_clock_pins $macro_gate_pins $data_gate_pins] {
 # route on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
-# BUFx12 trunks and BUFx4 to BUFx12 at the leaves. A skew limit of 30 ps
+# Trunks and leaves from the settings' buffers. A skew limit of 30 ps
 # keeps the tree from spending skew on data paths, which the port registers'
 # check at sign-off would not accept.
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_R \
+  -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -max_skew 30 \
-  -no_inverters
+  -no_inverters {*}$tree_options
 
 set cells_tree [standard_cell_count $block]
 
@@ -170,18 +232,13 @@ proc nearest_leaf {leaves x y} {
 }
 
 # A point 2 um out from the macro's edge on the side of the pin
-proc beside_pin {iterm} {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set box [[$iterm getInst] getBBox]
-  set step [ord::microns_to_dbu 2.0]
-  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    return [list [expr {[$box xMin] - $step}] $pin_y]
-  }
-  return [list [expr {[$box xMax] + $step}] $pin_y]
-}
 
 set leaves [ungated_leaves $block]
-set macro_leaf_report {}
+if {$macro_clocks_as_sinks} {
+  set macro_clock_pins {}
+  set macro_gate_pins {}
+  set data_gate_pins {}
+}
 
 # Each data macro gets a BUFx12 of its own beside its clock pin, which loads
 # 25 fF, as much as 40 flops. It takes its clock two levels above the nearest

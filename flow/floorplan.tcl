@@ -176,6 +176,13 @@ set tag_height  [dbu [[[lindex $tags 0] getMaster] getHeight]]
 set tag_pair    [expr {2 * $tag_width + $tag_channel}]
 set tags_west   [expr {$core_x1 - 2 * $tag_pair}]
 
+# A narrower east region takes the cluster at its west end, against the
+# north bank row, so that the north pins' window lies above the front end
+# in the north-east corner.
+if {$tag_cluster_side eq "west"} {
+  set tags_west $banks_east
+}
+
 for {set tag 0} {$tag < 8} {incr tag} {
   set column [expr {$tag % 4}]
   set row    [expr {$tag / 4}]
@@ -294,9 +301,14 @@ if {[info exists ::env(PIN_DEF)]} {
   puts "pins: $copied_pins copied from $::env(PIN_DEF)"
 } elseif {[info exists ::env(PIN_ORDER_DEF)]} {
   source [file join $project_dir scripts pins_in_order.tcl]
+  set north_window [list [um $banks_east] [um $tags_west]]
+  if {$tag_cluster_side eq "west"} {
+    set north_window [list [um [expr {$tags_west + 2 * $tag_pair}]] [um $core_x1]]
+  }
   set centre_y [expr {($core_y0 + $core_y1) / 2}]
   set pin_windows [dict create \
-    north [list [um $banks_east] [um $tags_west]] \
+    north $north_window \
+    south [list [um 5.0] [um [expr {$die_x1 - 5.0}]]] \
     west  [list [um [expr {$centre_y - $west_pin_span / 2}]] [um [expr {$centre_y + $west_pin_span / 2}]]]]
   set placed_pins [place_pins_in_order $block $::env(PIN_ORDER_DEF) $pin_windows]
   puts "pins: $placed_pins placed in the order of $::env(PIN_ORDER_DEF)"
@@ -347,6 +359,30 @@ set swapped [swap_scan_flops $block]
 global_connect
 
 # -----------------------------------------------------------------------------
+# West-edge registers
+# -----------------------------------------------------------------------------
+
+# Registers named in west_edge_registers (the miss queue's last stage) are
+# held to the centre channel's west mouth, beside their pins; other cells
+# may stand there too.
+set west_edge_count 0
+if {[llength $west_edge_registers] > 0} {
+  set mouth [odb::dbRegion_create $block west_mouth]
+  $mouth setRegionType INCLUSIVE
+  odb::dbBox_create $mouth [um $core_x0] [um [expr {$core_y0 + $low_height}]] \
+    [um [expr {$core_x0 + $west_strip + $west_mouth_depth}]] [um [expr {$core_y1 - $low_height}]]
+  foreach inst [$block getInsts] {
+    foreach pattern $west_edge_registers {
+      if {[string match $pattern [$inst getName]]} {
+        $mouth addInst $inst
+        incr west_edge_count
+        break
+      }
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 
@@ -361,8 +397,16 @@ puts $report "banks_east_um     [format %.3f $banks_east]"
 puts $report "east_region_um    [format %.3f [expr {$core_x1 - $banks_east}]]"
 puts $report "centre_channel_um [format %.3f [expr {$core_height - 2 * $low_height}]]"
 puts $report "tag_cluster_um    [format %.3f [expr {2 * $tag_pair}]] x [format %.3f [expr {2 * $tag_height}]]"
-puts $report "north_window_um   [format %.3f [expr {$tags_west - $banks_east}]] ([format %.3f $banks_east] to [format %.3f $tags_west])"
+if {$tag_cluster_side eq "west"} {
+  set window_low  [expr {$tags_west + 2 * $tag_pair}]
+  set window_high $core_x1
+} else {
+  set window_low  $banks_east
+  set window_high $tags_west
+}
+puts $report "north_window_um   [format %.3f [expr {$window_high - $window_low}]] ([format %.3f $window_low] to [format %.3f $window_high])"
 puts $report "reserved_m7       $reserved_tracks tracks"
+puts $report "west_edge_regs    $west_edge_count held to the centre channel's west mouth"
 puts $report "scan_swapped      $swapped flops"
 puts $report ""
 puts $report "macro placement"

@@ -220,6 +220,15 @@ set place_route_adjustments 0
 # for routes; empty keeps the placer's default of 1.0
 set place_routability_target ""
 
+# Side of the east region that takes the tag cluster, flush with the north
+# edge: east (the north-east corner) or west (against the north bank row)
+set tag_cluster_side east
+
+# Registers held to the centre channel's west mouth, by name pattern, and
+# the depth of that region east of the west strip, in um
+set west_edge_registers {}
+set west_mouth_depth    10.0
+
 # Spare islands, where a derivative must keep another layout's count; empty
 # gives about 1% of the cells
 set spare_islands ""
@@ -243,6 +252,18 @@ set routed_hold_margin 2
 
 # Setup margin of the repair after the tree, in ps
 set tree_setup_margin 0
+
+# Set to 1, the data macros' clock buffers and the macro clock gates are
+# placed beside their pins before the tree and balanced by the builder as
+# its sinks; 0 hangs them on the built tree
+set macro_clocks_as_sinks 0
+
+# Tree buffers: BUFx12 trunks and BUFx4 to BUFx12 at the leaves
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
+# Options of the tree builder beyond the stage's own
+set tree_options {}
 
 # Inner tree nodes that the builder made BUFx4 are swapped for this buffer;
 # empty keeps them.

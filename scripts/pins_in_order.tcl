@@ -13,8 +13,9 @@ proc nearest_track {value origin step} {
 # edge and in the same order along it. East pins keep their height. North
 # and west pins are packed two tracks apart, centred in the window that
 # 'windows' gives for the edge (a dict of edge to {low high} in dbu). South
-# pins keep their place in proportion to the die's width. Returns the number
-# of pins placed; fails where a window is too short for its pins.
+# pins keep their place in proportion to the die's width, held inside the
+# south window. Returns the number of pins placed; fails where a window is
+# too short for its pins.
 proc place_pins_in_order {block def_file windows} {
   set copied [copy_pins_from_def $block $def_file]
 
@@ -78,11 +79,13 @@ proc place_pins_in_order {block def_file windows} {
         }
       }
       south {
+        lassign [dict get $windows south] low high
         set ratio [expr {double([$die dx]) / ($old_x1 - $old_x0)}]
         set last -1e12
         foreach entry $pins {
           set box [lindex $entry 2]
-          set centre [nearest_track [expr {round(([$box xMin] + [$box xMax]) / 2 * $ratio)}] $origin $step]
+          set centre [expr {round(([$box xMin] + [$box xMax]) / 2 * $ratio)}]
+          set centre [nearest_track [expr {min(max($centre, $low), $high)}] $origin $step]
           set centre [expr {max($centre, $last + $pitch)}]
           lappend centres $centre
           set last $centre
