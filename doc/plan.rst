@@ -331,7 +331,9 @@ design carries their hooks.
 Sections 13 and 14 specify each change as its ECO makes it. Section 15
 gives ECO 1 again as a metal-only revision on the base's spare cells, for
 an approval that comes after the base layers are fixed. Section 16 gives the
-1.2 GHz grade of the same block, and section 17 the low-power revision.
+1.2 GHz grade of the same block, section 17 the low-power revision, and
+section 18 the compact derivative, the base's netlist in a smaller
+outline.
 
 .. include:: eco1.rst
 
@@ -342,3 +344,5 @@ an approval that comes after the base layers are fixed. Section 16 gives the
 .. include:: rfe_1200.rst
 
 .. include:: rfe_lp.rst
+
+.. include:: rfe_compact.rst

@@ -28,6 +28,23 @@ set place_routability_target 0.9
 # The base's 50 spare islands, on the derivative's grid
 set spare_islands 50
 
+# The miss queue's last stage stands at the centre channel's west mouth,
+# beside the miss pins, with the fill input registers. Placed freely it
+# spread from 2.8 to 155.7 um east (run r25).
+set west_edge_registers {u_mtrk.miss_data* u_mtrk.miss_valid* u_mtrk.miss_xfer_q*}
+
+# Macro clock buffers and tag gates are sinks of the tree: hung on the
+# built tree they slowed the inner nodes and took the base's skew at SS from
+# 11.5 ps to 48.9 ps (run r23).
+set macro_clocks_as_sinks 1
+
+# A BUFx16f root and trunk cells: with the base's BUFx12 at most, the tree
+# took 409 ps at SS from the north pin to the flops' mean, against the
+# base's 396 ps (estimates after the tree, run r26); with BUFx16f it took
+# 341 ps at the same skew. Larger leaf clusters (32 sinks, 60 um) took 442 ps.
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+
 # Port budgets from the routed tree's mean arrival, as sign-off counts them,
 # as in the grade and the revision.
 set reread_on_extraction 1

@@ -2,14 +2,15 @@
 # -----------------------------------------------------------------------------
 # region_budget.py : cell area by floorplan region and unit
 # -----------------------------------------------------------------------------
-"""Usage: region_budget.py BASE_DEF NEW_DEF REPORT
+"""Usage: region_budget.py BASE_DEF NEW_DEF REPORT [NEW_PLACED_DEF]
 
-BASE_DEF is a placed layout; NEW_DEF a floorplan with its macros placed.
+BASE_DEF is a placed layout; NEW_DEF a floorplan with its macros placed,
+and NEW_PLACED_DEF, where given, its placement.
 Both are cut into the same regions by their data macros: the west strip,
 the two bank rows, the centre channel between them and the east region.
 The report gives, per region, the standard-cell area that BASE_DEF placed
 there by unit, and the area that NEW_DEF leaves for standard cells beside
-it. Exits 1 on a DEF without data macros, rows or components, or on a cell
+it, and the area that NEW_PLACED_DEF placed there. Exits 1 on a DEF without data macros, rows or components, or on a cell
 master that no LEF gives.
 """
 
@@ -95,10 +96,22 @@ def region_of(regions, x, y):
     return "east region" if x >= regions["east region"][0] else "west strip"
 
 
-def overlap(box, other):
-    width = min(box[2], other[2]) - max(box[0], other[0])
-    height = min(box[3], other[3]) - max(box[1], other[1])
-    return max(0.0, width) * max(0.0, height)
+def covered(box, others):
+    """Area of the union of 'others' inside 'box', on a grid of their edges."""
+    clipped = []
+    for other in others:
+        x0, y0 = max(box[0], other[0]), max(box[1], other[1])
+        x1, y1 = min(box[2], other[2]), min(box[3], other[3])
+        if x1 > x0 and y1 > y0:
+            clipped.append((x0, y0, x1, y1))
+    xs = sorted({v for c in clipped for v in (c[0], c[2])})
+    ys = sorted({v for c in clipped for v in (c[1], c[3])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if any(c[0] <= left and right <= c[2] and c[1] <= bottom and top <= c[3] for c in clipped):
+                area += (right - left) * (top - bottom)
+    return area
 
 
 def is_standard(master, sizes_of_block):
@@ -106,8 +119,8 @@ def is_standard(master, sizes_of_block):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: region_budget.py BASE_DEF NEW_DEF REPORT")
+    if len(sys.argv) not in (4, 5):
+        fail("usage: region_budget.py BASE_DEF NEW_DEF REPORT [NEW_PLACED_DEF]")
     sizes = lef_sizes()
     blocks = {name for name in sizes if name.startswith("fake")}
 
@@ -116,29 +129,34 @@ def main():
     base_regions = regions_of(base_core, base_cells)
     new_regions = regions_of(new_core, new_cells)
 
-    # Base cells by region and unit
-    planned = {region: {unit: 0.0 for unit in UNITS + ("other",)} for region in REGIONS}
-    for name, master, x, y, width, height in base_cells:
-        if not is_standard(master, blocks):
-            continue
-        unit = next((u for u in UNITS if name.startswith(u)), "other")
-        region = region_of(base_regions, x + width / 2, y + height / 2)
-        planned[region][unit] += width * height
+    # Cells by region and unit
+    def by_region(regions, cells, path):
+        found = {region: {unit: 0.0 for unit in UNITS + ("other",)} for region in REGIONS}
+        for name, master, x, y, width, height in cells:
+            if not is_standard(master, blocks):
+                continue
+            unit = next((u for u in UNITS if name.startswith(u)), "other")
+            found[region_of(regions, x + width / 2, y + height / 2)][unit] += width * height
+        if sum(sum(units.values()) for units in found.values()) == 0:
+            fail(f"no standard cells placed in {path}")
+        return found
+
+    planned = by_region(base_regions, base_cells, sys.argv[1])
     total = sum(sum(units.values()) for units in planned.values())
-    if total == 0:
-        fail(f"no standard cells placed in {sys.argv[1]}")
+    placed = None
+    if len(sys.argv) == 5:
+        _, placed_cells = read_def(sys.argv[4], sizes)
+        placed = by_region(new_regions, placed_cells, sys.argv[4])
 
     # Room for standard cells in each region of both outlines: the region
     # less its macros and their halos
     def room(regions, cells):
         result = {}
+        halos = [(x - HALO_UM, y - HALO_UM, x + width + HALO_UM, y + height + HALO_UM)
+                 for _, master, x, y, width, height in cells if master in blocks]
         for region in REGIONS:
             box = regions[region]
-            area = (box[2] - box[0]) * (box[3] - box[1])
-            for _, master, x, y, width, height in cells:
-                if master in blocks:
-                    area -= overlap(box, (x - HALO_UM, y - HALO_UM, x + width + HALO_UM, y + height + HALO_UM))
-            result[region] = area
+            result[region] = (box[2] - box[0]) * (box[3] - box[1]) - covered(box, halos)
         return result
 
     base_room = room(base_regions, base_cells)
@@ -154,16 +172,22 @@ def main():
                          f"   new {' '.join(f'{v:7.2f}' for v in new_regions[region])}\n")
         report.write("\ncell area planned against room for cells, per region (um2)\n")
         report.write(f"  {'region':16s} {'planned':>9s} {'share':>6s} {'base room':>10s} {'base use':>9s}"
-                     f" {'new room':>9s} {'new use':>8s}\n")
+                     f" {'new room':>9s} {'new use':>8s}" + (f" {'placed':>9s} {'use':>6s}" if placed else "") + "\n")
         for region in REGIONS:
             cells = sum(planned[region].values())
-            report.write(f"  {region:16s} {cells:9.1f} {100 * cells / total:5.1f}% {base_room[region]:10.1f}"
-                         f" {100 * cells / base_room[region]:8.1f}% {new_room[region]:9.1f}"
-                         f" {100 * cells / new_room[region]:7.1f}%\n")
-        report.write("\ncell area of each unit by region in the base (um2)\n")
-        report.write(f"  {'unit':8s}" + "".join(f" {r.split()[0]:>8s}" for r in REGIONS) + "\n")
-        for unit in UNITS + ("other",):
-            report.write(f"  {unit:8s}" + "".join(f" {planned[r][unit]:8.1f}" for r in REGIONS) + "\n")
+            line = (f"  {region:16s} {cells:9.1f} {100 * cells / total:5.1f}% {base_room[region]:10.1f}"
+                    f" {100 * cells / base_room[region]:8.1f}% {new_room[region]:9.1f}"
+                    f" {100 * cells / new_room[region]:7.1f}%")
+            if placed:
+                area = sum(placed[region].values())
+                line += f" {area:9.1f} {100 * area / new_room[region]:5.1f}%"
+            report.write(line + "\n")
+        tables = [("in the base", planned)] + ([("in the new placement", placed)] if placed else [])
+        for title, found in tables:
+            report.write(f"\ncell area of each unit by region {title} (um2)\n")
+            report.write(f"  {'unit':8s}" + "".join(f" {r.split()[0]:>8s}" for r in REGIONS) + "\n")
+            for unit in UNITS + ("other",):
+                report.write(f"  {unit:8s}" + "".join(f" {found[r][unit]:8.1f}" for r in REGIONS) + "\n")
     print(open(sys.argv[3]).read())
 
 
