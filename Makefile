@@ -82,14 +82,15 @@ FORCE:
 # the last line counts the steps that passed and failed. A new step is added
 # to CI_STEPS; it may share no output folder with another step.
 CI_JOBS      ?= 3
-CI_PLACEMENT := place equiv-place signoff-early-place layout-checks
+CI_PLACEMENT := place equiv-place signoff-early-place layout-checks rfe-compact-place-trial \
+                rfe-compact-early-place rfe-compact-layout-checks
 CI_STEPS     ?= signoff-bench rfe-lp-function synth equiv signoff-early rfe-1200-early rfe-lp-early bench \
                 rfe-lp-bench rfe-lp-edges rfe-lp-gate-mutants layout-check-cases
 
 .PHONY: ci-placement
 
 ci-placement: $(SYN)/rfe.v
-	$(MAKE) -k $(CI_PLACEMENT)
+	$(MAKE) -k -j 2 $(CI_PLACEMENT)
 
 ci:
 	mkdir -p $(BUILD)
@@ -333,7 +334,7 @@ layout-check-cases:
 # Two whole sign-offs side by side take most of the machine's memory, so the
 # release run wants the machine without other large runs; SIGNOFF_LANES=1
 # runs them one at a time.
-SIGNOFF_CONFIGS := rfe rfe-lp rfe-1200 eco1 eco2 eco1-metal
+SIGNOFF_CONFIGS := rfe rfe-lp rfe-1200 rfe-compact eco1 eco2 eco1-metal
 SIGNOFF_LANES   ?= 2
 CHECK_JOBS      ?= 1
 CHECK_THREADS   ?= 2
