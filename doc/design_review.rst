@@ -14,7 +14,11 @@ own (R3), by a reader given the requirements, the plan and the change. The
 changes (SG), with M for a major and m for a minor finding. The low-power
 revision ``rfe-lp`` had one reading of its plan across operation, mode
 changes and budgets (LP), and one reading of its RTL change against the
-specification by a reader who had no part in it (LR). Each finding,
+specification by a reader who had no part in it (LR). The compact
+derivative ``rfe-compact`` had one reading of its plan for budgets and
+geometry (CD-1, CD-2), and one reading of its specification section, with
+the first floorplan's reports and picture, by a reader who had no part in
+it (CD-3 to CD-9). Each finding,
 its fix and the test or run that covers it are listed in the table below. The state names the run that last showed it (runs are listed under
 runs/).
 
@@ -334,3 +338,99 @@ runs/).
        base where these clocks run free; stated in the integration notes.
      - four-state reset check of ``rfe-lp``
      - open: note for a top
+   * - CD-1
+     - The plan took the base's east region as holding a third of the
+       standard cells; it holds 72%. At 43,500 um2 with a 15 um west strip
+       the east region was 49.9 um wide, 71% used where the base's is at
+       46%, over the base's tightest gcells.
+     - M
+     - Area ceiling 45,000 um2, west strip 6 um with the west pins at the
+       centre channel's mouth, east region 67.52 um at 51.2%; region
+       budgets from the base's placement by unit in the first floorplan's
+       report.
+     - ``scripts/region_budget.py`` in ``make rfe-compact-floorplan`` and
+       ``rfe-compact-place-trial``; usage map after the tree (r25)
+     - closed: 0 edges over, fullest gcell 82.7% (r25)
+   * - CD-2
+     - The requirements fix a 1.25:1 outline at 46%, which at the base's
+       height gives the base's width back; the derivative's limits dropped
+       the ratio without saying so.
+     - M
+     - The 1.25:1 outline stays the base's and its variants'; the
+       derivative is a product with its own slot (die height and area in
+       its limits), stated in specification section 18.
+     - sign-off goals ``die_height_um`` and ``die_area_um2``; the outline
+       check with ``OUTLINE=compact``, seen to reject the base's die
+       (``layout_outline_base_as_compact``)
+     - closed for the layout checks (r25); sign-off goals in r26
+   * - CD-3
+     - The section gave no clock tree, while the plan asks for the base's
+       skew gap to be explained and addressed and for the insertion at SS
+       to stay at or below the base's. With the base's tree stage the
+       derivative took 408.0 ps at SS against the base's 396.3 ps (finish
+       stage reports) and 54.4 ps of skew.
+     - M
+     - Macro clock buffers and tag gates are sinks of the tree, placed
+       beside their pins before it is built (run r23's cause), with a
+       BUFx16f root and trunk; section 18.6 gives the tree.
+     - tree trials and finish stage of r26; sign-off ``clocks`` of
+       ``rfe-compact``
+     - closed: 342.2 ps and 30.4 ps at SS, finish stage (r26)
+   * - CD-4
+     - The region table copied the base's use into the derivative's
+       column and said the centre channel keeps its load; the placement
+       put 47.9% of the channel's room there, against 41.6%, with issue's
+       and the crossbar's cells in the bank rows' pair channels.
+     - m
+     - The placed use per region is reported beside the plan and given in
+       section 18.2; the density of 0.60 is kept, since the trial passed
+       with 112 ps and the map shows no edge over.
+     - ``region_placed.rpt`` of ``make rfe-compact-place-trial`` (r25)
+     - closed (r25)
+   * - CD-5
+     - The north pins' window lies over tag lookup, not over the front
+       end, which stands under the tag cluster: 73.9 um from a
+       ``cmd_data`` pin to its input register (median), against the
+       base's 69.9 um.
+     - m
+     - No change. The tags at the east region's west end put the window
+       over the front end (57.5 um) but moved ``core_clk`` 39 um east and
+       the tree's insertion at SS from 414.8 to 472.9 ps, over the base's.
+       The north inputs keep +208.9 ps at placement; section 18.3 says
+       where the window lies.
+     - placement trials of r25
+     - closed, no fix
+   * - CD-6
+     - The miss queue's last stage was not at the west mouth: its 48
+       registers lay from 2.8 to 155.7 um east, median 93.3 um.
+     - m
+     - An inclusive placement region holds ``u_mtrk.miss_data``,
+       ``miss_valid`` and ``miss_xfer_q`` at the channel's west mouth.
+     - floorplan report (50 registers held) and the trial's tracker paths,
+       +221.7 ps against +131.5 ps (r25)
+     - closed (r25)
+   * - CD-7
+     - The outline's width was said to be the largest whole number of sites
+       under the ceiling, but 4,061 sites (44,999.1 um2) also fit.
+     - m
+     - The width is the largest multiple of 0.108 um (two sites, three M1
+       tracks) under the ceiling, so that the core keeps the M1 track grid
+       as the base's does; section 18.1 says so.
+     - floorplan report (r25)
+     - closed
+   * - CD-8
+     - South pins scaled from the base's places: ``scan_in[0]`` came to
+       4.38 um from the corner, inside the 5 um that the base's pin placer
+       keeps, and the text took the eighths for the chains' own spans.
+     - m
+     - Scaled places are held 5 um from each corner; section 18.4 gives
+       them as the base's eighths, scaled.
+     - floorplan of r25 (``scan_in[0]`` at 5.0 um)
+     - closed (r25)
+   * - CD-9
+     - Region room counted overlapping macro halos twice: 12,296 um2 of
+       room in the east region, 51.8% used, against 12,440 um2 and 51.2%.
+     - m
+     - The room is the region less the union of the halos.
+     - ``region_budget.rpt`` (r25)
+     - closed (r25)

@@ -27,7 +27,9 @@ The two data bank rows (84 um each) and the centre channel (32.88 um) set
 the base's core height of 200.88 um, so only the width can shrink. The
 die keeps the base's 205.2 um height and one unit of margin round the core
 (2.7 um on the west and east, 2.16 um on the south and north). The width
-is the largest whole number of placement sites under the area ceiling.
+is the largest multiple of 0.108 um (two placement sites, three M1 tracks)
+under the area ceiling, so that the core keeps the M1 track grid at both
+ends, as the base's does.
 
 The outline is given in the table below.
 
@@ -60,29 +62,32 @@ beyond its rows.
 
 The cells of the base's placement (run r12's layout, placement stage)
 were counted by unit and by region and set against the room that each
-region leaves for standard cells after its macros and their 1.08 um
-halos. The table below gives the figures (``scripts/region_budget.py``,
-run r25).
+region leaves for standard cells after its macros and the union of their
+1.08 um halos. The table below gives the plan and what the derivative's
+placement put in each region (``scripts/region_budget.py``, run r25).
 
-=============== ============ ========== ============ ========== ===========
-Region          cells placed base room  base use     new room   new use
-                in the base
-=============== ============ ========== ============ ========== ===========
-west strip      140 um2      2,829 um2  5.0%         1,022 um2  13.7%
-north bank row  173 um2      3,768 um2  4.6%         3,768 um2  4.6%
-centre channel  1,851 um2    4,450 um2  41.6%        4,450 um2  41.6%
-south bank row  304 um2      3,768 um2  8.1%         3,768 um2  8.1%
-east region     6,367 um2    17,973 um2 35.4%        12,296 um2 51.8%
-=============== ============ ========== ============ ========== ===========
+=============== ========= ========= ========= ========= ========= =========
+Region          planned   base room base use  new room  new use   placed
+=============== ========= ========= ========= ========= ========= =========
+west strip      140 um2   2,829 um2 5.0%      1,022 um2 13.7%     2.4%
+north bank row  173 um2   4,047 um2 4.3%      4,047 um2 4.3%      9.1%
+centre channel  1,851 um2 4,450 um2 41.6%     4,450 um2 41.6%     47.9%
+south bank row  304 um2   4,048 um2 7.5%      4,048 um2 7.5%      12.2%
+east region     6,367 um2 18,117 um2 35.1%    12,440 um2 51.2%    47.1%
+=============== ========= ========= ========= ========= ========= =========
 
 The east region holds 72% of the standard-cell area: the command front
 end (873 um2), the splitter (997 um2), tag lookup (773 um2), the tracker
 (241 um2), issue (311 um2), half of the crossbar (1,302 um2 of its
 2,454 um2, the lane stage) and the output stage (1,212 um2). At the
-derivative's width these take 51.8% of the region's room, against 46%
-where the base's east region is occupied. The centre channel keeps its
-load (the crossbar's parity select and the bank read registers) and its
-size.
+derivative's width these take 51.2% of the region's room, against 46%
+where the base's east region is occupied. The placement moved some of
+that load west: issue's cells (245 um2) stand nearer the banks whose
+addresses they drive, and the crossbar and output stage take more of the
+centre channel (47.9% of its room against the base's 41.6%) and of the
+south row's pair channels. The fill input registers and the fill buffer
+stand at the channel's west mouth, so the west strip itself holds few
+cells.
 
 18.3 Tags
 ---------
@@ -91,11 +96,19 @@ The eight tag macros keep the base's cluster of two rows of facing pairs,
 44.32 x 33.6 um, flush with the north-east corner of the core. The pairs'
 pin channels open south towards tag lookup and the tracker, as in the
 base. With the 6 um west strip the cluster leaves 23.2 um of the north
-edge between the north bank row and the cluster (149.02 to 172.22 um), so
-the north pins keep a window of more than 20 um above the front end. A
-15 um strip would have left 14.2 um and a re-arrangement of the tags. The
-cluster ends at 169.44 um, above the east pins' stretch (67.0 to
-135.6 um), so the east edge stays free where the row pins stand.
+edge between the north bank row and the cluster (149.02 to 172.22 um) for
+the north pins. A 15 um strip would have left 14.2 um and a re-arrangement
+of the tags. The cluster ends at 169.44 um, above the east pins' stretch
+(67.0 to 135.6 um), so the east edge stays free where the row pins stand.
+
+The window lies over tag lookup. The front end stands under the cluster,
+from 185 to 213 um east, as it stood beside the base's cluster, and its
+input register lies 73.9 um from its ``cmd_data`` pin (median) against the
+base's 69.9 um. The cluster was also tried at the east region's west end,
+against bank 3, which put the window over the front end (57.5 um), but
+``core_clk``, whose place in the north pins' order is frozen, then moved
+39 um east and the tree's insertion at SS rose by 58 ps, over the base's
+(run r25). The north inputs keep +208.9 ps at placement.
 
 18.4 Pins
 ---------
@@ -116,14 +129,16 @@ north  132   x 158.0 to 209.4 um      x 154.3 to 166.9 um, centred in    0.096 u
 east   338   y 67.0 to 135.6 um       the same heights                  as base
 west   217   y 104.1 to 200.1 um      y 92.2 to 113.0 um, centred on     0.096 um
                                       the centre channel (102.6 um)
-south  17    x 5.1 to 225.6 um        x 4.4 to 192.9 um, at 0.855 times  as base
-                                      the base's places
+south  17    x 5.1 to 225.6 um        x 5.0 to 192.9 um, at 0.855 times  as base
+                                      the base's places, 5 um from
+                                      the corners
 ====== ===== ======================== ================================= ==========
 
 The west pins move to the fill registers at the channel's mouth, which
-shortens the fill and miss paths. The north pins move 3.7 to 42.5 um west,
-closer to the front end's input register. The south pins keep each
-chain's input and output in the chain's eighth of the edge.
+shortens the fill and miss paths. The north pins move 3.7 to 42.5 um west.
+The south pins stand in the base's eighths of the edge, scaled, where the
+base's pin placer put each chain's input and output; the chains
+themselves are stitched by location after the first placement.
 
 18.5 Placement
 --------------
@@ -137,4 +152,50 @@ bank data of the four columns meets the crossbar's lane stage:
 - it swells cells where routes would take more than 90% of that capacity,
   leaving the tree and the hold repair room for their wires.
 
-Run r25 records how the first placements came to these values.
+The miss queue's last stage (``u_mtrk.miss_data``, ``miss_valid`` and
+``miss_xfer_q``, 50 registers) is held by an inclusive placement region to
+the centre channel's west mouth, 2.7 to 18.7 um east, beside its pins and
+the fill input registers. Placed freely, it spread from 2.8 to 155.7 um
+east.
+
+The placement trial passed the exit bar of -47 ps with +65.1 ps at SS,
+ideal clocks and 141 trial hold pads, and the usage map after the tree
+shows no gcell edge over capacity, its fullest gcell at 82.7% against the
+base's 88.9% (run r25). Run r25 records how the placements came to these
+settings.
+
+18.6 Clock tree
+---------------
+
+The base's tree stage builds the register tree first and then hangs the
+macro clocks on it: a BUFx12 for each data macro, two levels above the
+nearest leaf, and each tag gate three levels above. Read back from the
+released layouts, the builder's own skew of about 12 ps at SS held as
+built, and these 32 loads on inner nodes, sized without them, took the
+base's skew to 48.9 ps before routing and 47.2 ps at sign-off (run r23).
+The derivative's tree stage places each data macro's BUFx12 and each tag
+gate (ICGx4) beside its pins before the build, on ``core_clk``, so that
+the builder balances them with the flops (``macro_clocks_as_sinks``).
+Nothing is hung on the tree or swapped after the build.
+
+The root and trunks use BUFx16f in place of BUFx12, with the leaves from
+BUFx4 to BUFx12 as before. With BUFx12 at most the tree took 409.2 ps at
+SS to the flops' mean, more than the base's, since the derivative's
+``core_clk`` pin lies 49.5 um east of the die's centre against the
+base's 42.4 um. BUFx16f took it to 341.3 ps at the same skew. Larger
+leaf clusters (32 sinks within 60 um) took 441.8 ps and were dropped
+(estimates after the tree, run r26).
+
+The tree is given beside the base's in the table below (finish stage
+reports, extracted wires, runs r08 and r26). The macro clock pins are
+given against the flops' mean; the base's earliest is a tag macro's.
+
+========================= ================== ================== ================== ==================
+Figure                    base SS            base FF            rfe-compact SS     rfe-compact FF
+========================= ================== ================== ================== ==================
+insertion delay, mean     396.3 ps           206.0 ps           342.2 ps           194.8 ps
+flops, midway range       369.7 to 416.8 ps  188.3 to 222.6 ps  327.4 to 357.8 ps  183.7 to 208.3 ps
+skew, midway              47.1 ps            34.3 ps            30.4 ps            24.6 ps
+port registers from mean  19.4 ps            14.6 ps            12.9 ps            12.3 ps
+macro clock pins          -73.1 to -22.4 ps  -34.6 to +3.9 ps   -12.5 to +8.9 ps   -9.6 to +14.0 ps
+========================= ================== ================== ================== ==================

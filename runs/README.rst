@@ -265,6 +265,16 @@ The runs are given in the table below.
      - -
      - -
      - -
+   * - r25
+     - ``rfe-compact``, base netlist of r17, flow 03448af, five placements
+     - floorplan, place, trial hold repair; tree for the usage map
+     - +65.1 ps (ideal clocks)
+     - 0
+     - +10.1 ps
+     - 0 edges, fullest gcell 82.7%
+     - -
+     - 8,877
+     - 54,399
 
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
@@ -274,5 +284,6 @@ Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r15_grade_trial.rst``, ``r16_grade_signoff.rst``, ``r17_release.rst``
 (file sums of its outputs in ``r17_release.sha256``), ``r18_lp_edges.rst``,
 ``r19_lp_place_trial.rst``, ``r20_lp_attempt1.rst``, ``r21_lp_signoff.rst``,
-``r22_release.rst`` and ``r23_clock_tree.rst``. Pictures of the trial
-are under ``runs/images/``.
+``r22_release.rst``, ``r23_clock_tree.rst`` and
+``r25_compact_place_trial.rst``. Pictures of the trials are under
+``runs/images/``.
