@@ -50,6 +50,11 @@ log="build/layout-checks/lef_pins.log"
 python3 scripts/compare_lef_pins.py tests/cases/lef_pins_base.lef tests/cases/lef_pins_moved.lef >"$log" 2>&1
 judge compare_lef_pins lef_pins_moved "$log" $?
 
+# LEF pins of a layout's abstract against its own DEF, one pin moved in the DEF
+log="build/layout-checks/lef_def_pins.log"
+python3 scripts/compare_lef_pins.py tests/cases/lef_pins_layout_moved.def tests/cases/lef_pins_base.lef >"$log" 2>&1
+judge compare_lef_pins lef_pins_layout_moved "$log" $?
+
 # Edge count of the low-power revision: bank 0 with fewer gated edges than
 # ce edges, bank 7 missing
 log="build/layout-checks/edge_count.log"

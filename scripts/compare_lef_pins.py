@@ -4,10 +4,13 @@
 # -----------------------------------------------------------------------------
 
 # Run as: python3 scripts/compare_lef_pins.py BASE_LEF OTHER_LEF
+#     or: python3 scripts/compare_lef_pins.py LAYOUT_DEF OTHER_LEF
 #
 # Exits 0 when the two macros have the same size and the same pins, 1 with a
 # FAIL line for each difference, and 2 when a file is missing or is not LEF
-# that this script can read.
+# or DEF that this script can read. Against a DEF, the size is the die's and
+# only signal pins are compared, by direction and shape: the DEF's supply
+# pins are the grid's straps, which the abstract gives otherwise.
 
 import sys
 from collections import Counter
@@ -157,6 +160,67 @@ def read_macro_body(reader, name):
     return macro
 
 
+def read_def(path):
+    words = tokens_of(path)
+    design, scale, die, pins = None, None, None, {}
+    at = 0
+    while at < len(words):
+        word = words[at]
+        if at > 0 and words[at - 1] == "END":
+            at += 1
+            continue
+        if word == "DESIGN":
+            design = words[at + 1]
+        elif word == "UNITS" and words[at + 1:at + 3] == ["DISTANCE", "MICRONS"]:
+            scale = Decimal(words[at + 3])
+        elif word == "DIEAREA":
+            end = words.index(";", at)
+            values = [Decimal(value) for value in words[at + 1:end] if value not in ("(", ")")]
+            die = values[:4]
+        elif word == "PINS":
+            at = read_def_pins(path, words, at + 3, pins)
+            continue
+        at += 1
+    if design is None or scale is None or die is None or not pins:
+        raise LefError(f"{path}: no DESIGN, UNITS, DIEAREA or PINS that this script can read")
+    macro = {"SIZE": ((die[2] - die[0]) / scale, (die[3] - die[1]) / scale), "pins": {}}
+    for name, pin in pins.items():
+        if pin["USE"] in ("POWER", "GROUND"):
+            continue
+        layer, x, y, (x0, y0, x1, y1) = pin["shape"]
+        rect = [(x + x0) / scale, (y + y0) / scale, (x + x1) / scale, (y + y1) / scale]
+        macro["pins"][name] = {"DIRECTION": pin["DIRECTION"], "USE": None,
+                               "shapes": Counter([(layer, "RECT", tuple(value.normalize() for value in rect))])}
+    return design, macro
+
+
+def read_def_pins(path, words, at, pins):
+    while words[at] != "END":
+        if words[at] != "-":
+            raise LefError(f"{path}: PINS entry starts with '{words[at]}'")
+        name = words[at + 1]
+        end = words.index(";", at)
+        entry = words[at + 2:end]
+        pin = {"DIRECTION": None, "USE": None, "shape": None}
+        for index, word in enumerate(entry):
+            if word in ("DIRECTION", "USE"):
+                pin[word] = entry[index + 1]
+            elif word == "LAYER" and pin["shape"] is None:
+                values = [value for value in entry[index + 2:index + 10] if value not in ("(", ")")]
+                layer_shape = [Decimal(value) for value in values[:4]]
+                pin["shape"] = [entry[index + 1], None, None, layer_shape]
+            elif word in ("PLACED", "FIXED", "COVER") and pin["shape"] is not None:
+                pin["shape"][1] = Decimal(entry[index + 2])
+                pin["shape"][2] = Decimal(entry[index + 3])
+                if entry[index + 5] != "N":
+                    raise LefError(f"{path}: pin {name} is turned ({entry[index + 5]})")
+        if pin["USE"] not in ("POWER", "GROUND") and (pin["shape"] is None or pin["shape"][1] is None):
+            raise LefError(f"{path}: pin {name} has no placed shape")
+        pins[name] = pin
+        at = end + 1
+    return at
+
+
 # -----------------------------------------------------------------------------
 # Comparison
 # -----------------------------------------------------------------------------
@@ -197,11 +261,18 @@ def main(argv):
         print("usage: compare_lef_pins.py BASE_LEF OTHER_LEF", file=sys.stderr)
         return 2
     try:
-        base_name, base = read_macro(argv[1])
+        if argv[1].endswith(".def"):
+            base_name, base = read_def(argv[1])
+        else:
+            base_name, base = read_macro(argv[1])
         other_name, other = read_macro(argv[2])
-    except LefError as error:
-        print(f"ERROR {error}", file=sys.stderr)
+    except (LefError, IndexError, ValueError, InvalidOperation) as error:
+        print(f"ERROR {argv[1]} or {argv[2]}: {error}", file=sys.stderr)
         return 2
+
+    if argv[1].endswith(".def"):
+        other["pins"] = {name: dict(pin, USE=None) for name, pin in other["pins"].items()
+                         if pin["USE"] not in ("POWER", "GROUND")}
 
     faults = compare(base, other)
     if base_name != other_name:
