@@ -4,7 +4,8 @@
 
 # make views writes into $(VIEWS)/CONFIG/, for the base layout, each ECO, the
 # metal-only revision of ECO 1 (CONFIG eco1-metal), the 1.2 GHz grade
-# (CONFIG rfe-1200) and the low-power revision (CONFIG rfe-lp):
+# (CONFIG rfe-1200), the low-power revision (CONFIG rfe-lp) and the compact
+# derivative (CONFIG rfe-compact):
 #
 #   rfe.gds, rfe.def, rfe.v              copies of the finish stage's files
 #   rfe.lef                              abstract, reserved M7 tracks open
@@ -15,10 +16,11 @@
 # Stamps and logs go to $(VIEWS)/CONFIG/run/. A view redoes only when the
 # content of its inputs changes, as the layout stages do. The views of the
 # grade and of the revision end with a comparison of their LEF pins with the
-# base's.
+# base's, and those of the compact derivative with a comparison of its LEF's
+# size and signal pins with its own final DEF.
 
 VIEWS        ?= $(BUILD)/views
-VIEW_CONFIGS := base eco1 eco2 eco1-metal rfe-1200 rfe-lp
+VIEW_CONFIGS := base eco1 eco2 eco1-metal rfe-1200 rfe-lp rfe-compact
 VIEW_CORNERS := ss tt ff
 
 # Layout folder of each configuration: finish.odb, final.def, final.gds and
@@ -30,6 +32,7 @@ VIEWS_LAYOUT_eco2 ?= $(BUILD)/eco2/layout
 VIEWS_LAYOUT_eco1-metal ?= $(BUILD)/eco1-metal/layout
 VIEWS_LAYOUT_rfe-1200 ?= $(GRADE_LAYOUT)
 VIEWS_LAYOUT_rfe-lp ?= $(LP_LAYOUT)
+VIEWS_LAYOUT_rfe-compact ?= $(COMPACT_LAYOUT)
 
 # Constraints and settings of each configuration: the timing model's SDC, the
 # SDC of each mode and the layout settings. The first file of each list is
@@ -45,6 +48,9 @@ VIEWS_SETTINGS_rfe-1200  := $(GRADE_SETTINGS)
 VIEWS_FUNC_SDC_rfe-lp    := $(LP_SDC) constraints/rfe_func.sdc
 VIEWS_SHIFT_SDC_rfe-lp   := $(LP_SHIFT_SDC) constraints/rfe_shift.sdc
 VIEWS_SETTINGS_rfe-lp    := $(LP_SETTINGS)
+VIEWS_FUNC_SDC_rfe-compact  := $(COMPACT_SDC) constraints/rfe_func.sdc
+VIEWS_SHIFT_SDC_rfe-compact := $(COMPACT_SHIFT_SDC) constraints/rfe_shift.sdc
+VIEWS_SETTINGS_rfe-compact  := $(COMPACT_SETTINGS)
 
 views_model_sdc = $(or $(VIEWS_MODEL_SDC_$(1)),$(VIEWS_MODEL_SDC))
 views_func_sdc  = $(or $(VIEWS_FUNC_SDC_$(1)),$(VIEWS_FUNC_SDC))
@@ -108,6 +114,17 @@ endef
 # pass file is written only when there is none.
 VIEWS_CHECKS_rfe-1200 := $(VIEWS)/rfe-1200/run/lef_pins.pass
 VIEWS_CHECKS_rfe-lp   := $(VIEWS)/rfe-lp/run/lef_pins.pass
+
+# The compact derivative has its own outline and pin places: its abstract
+# must have the size and signal pins of its own final DEF.
+VIEWS_CHECKS_rfe-compact := $(VIEWS)/rfe-compact/run/lef_def.pass
+
+$(VIEWS)/%/run/lef_def.pass: $(VIEWS)/%/rfe.def $(VIEWS)/%/rfe.lef scripts/compare_lef_pins.py
+	rm -f $@
+	python3 scripts/compare_lef_pins.py $(VIEWS)/$*/rfe.def $(VIEWS)/$*/rfe.lef > $(@D)/lef_def.log \
+	    || { awk 'NR <= 20 || /^lef pins:/' $(@D)/lef_def.log; exit 1; }
+	tail -n 1 $(@D)/lef_def.log
+	cp $(@D)/lef_def.log $@
 
 $(VIEWS)/%/run/lef_pins.pass: $(VIEWS)/base/rfe.lef $(VIEWS)/%/rfe.lef scripts/compare_lef_pins.py
 	rm -f $@
