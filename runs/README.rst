@@ -275,6 +275,16 @@ The runs are given in the table below.
      - -
      - 8,877
      - 54,399
+   * - r26
+     - ``rfe-compact``, r25's placement, flow 03448af
+     - finish, partial sign-off (timing, clocks, electrical, layout, frozen)
+     - +45.5 ps
+     - 0
+     - +3.5 ps
+     - 0 edges
+     - 0 router violations
+     - 9,129
+     - 56,402
 
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
@@ -284,6 +294,6 @@ Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r15_grade_trial.rst``, ``r16_grade_signoff.rst``, ``r17_release.rst``
 (file sums of its outputs in ``r17_release.sha256``), ``r18_lp_edges.rst``,
 ``r19_lp_place_trial.rst``, ``r20_lp_attempt1.rst``, ``r21_lp_signoff.rst``,
-``r22_release.rst``, ``r23_clock_tree.rst`` and
-``r25_compact_place_trial.rst``. Pictures of the trials are under
+``r22_release.rst``, ``r23_clock_tree.rst``,
+``r25_compact_place_trial.rst`` and ``r26_compact_tree_route.rst``. Pictures of the trials are under
 ``runs/images/``.
