@@ -48,7 +48,7 @@ Ports                                               Edge    Layer Pins
 ``core_clk``, ``core_rst_n``
 ``row_valid``, ``row_ready``, ``row_data[319:0]``,  east    M4    338
 ``row_sb[15:0]``
-``fill_*``, ``miss_*``                              west    M4    218
+``fill_*``, ``miss_*``                              west    M4    217
 ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``    south   M5    17
 ``VDD``, ``VSS``                                    M9      M9    23, 24
 =================================================== ======= ===== =====
@@ -251,3 +251,49 @@ the first two edges of a power-up reset; the macros' contents are never
 used before a fill. The gates open with ``scan_en``, so ``scan_en`` must be
 driven low in ``func``, as for the tag macros. The data macros hold their
 outputs between reads, which no logic uses.
+
+11. The compact derivative
+==========================
+
+The derivative ``rfe-compact`` (specification, section 18) is the base's
+netlist in a die of 219.24 x 205.2 um (44,988 um2) at 943 ps. Its ports,
+their edges and the order of the pins along each edge are the base's, but
+the outline is its own, so its pins stand elsewhere and a top places it
+from its own LEF abstract (``make views``, ``build/views/rfe-compact/``),
+which is held to its final DEF. The pin places are given by edge in the
+table below.
+
+======= ===== ======================================= ==========================================
+Edge    Pins  rfe-compact                             Against the base
+======= ===== ======================================= ==========================================
+north   132   x 154.3 to 166.9 um, 0.096 um apart     3.7 to 42.5 um further west, packed
+east    338   y 67.0 to 135.6 um, at x 219.24 um      the same heights
+west    217   y 92.2 to 113.0 um, 0.096 um apart      at the centre channel's mouth, from 104.1
+                                                      to 200.1 um
+south   17    x 5.0 to 192.9 um                       0.855 times the base's places
+M9      20,20 VDD and VSS straps every 10.8 um        23 and 24 in the base
+======= ===== ======================================= ==========================================
+
+Its clock tree is given beside the base's in the table below (sign-off,
+runs r12 and r26).
+
+========================= ================== ==================
+Figure                    base               rfe-compact
+========================= ================== ==================
+insertion, mean, SS       394.8 ps           341.3 ps
+insertion, mean, TT       -                  248.8 ps
+insertion, mean, FF       206.0 ps (finish)  195.8 ps
+clock skew, SS            47.2 ps            32.9 ps
+port registers, SS        25.6 ps            16.6 ps
+========================= ================== ==================
+
+The tree is 53.5 ps shorter at SS than the base's, so a top that takes the
+derivative in place of the base balances to the derivative's own views.
+Every port keeps 10 ps of hold at each corner in both ``func`` and
+``shift`` beyond the budgets of section 2, as in the low-power revision;
+sign-off passed with +3.5 ps at FF on top of that (run r26).
+
+A top should note that the miss queue's last stage and the fill input
+registers stand at the west mouth of the centre channel, beside their
+pins, and that the M7 reservation, the supply layers and the scan chains
+are the base's.

@@ -199,3 +199,24 @@ skew, midway              47.1 ps            34.3 ps            30.4 ps         
 port registers from mean  19.4 ps            14.6 ps            12.9 ps            12.3 ps
 macro clock pins          -73.1 to -22.4 ps  -34.6 to +3.9 ps   -12.5 to +8.9 ps   -9.6 to +14.0 ps
 ========================= ================== ================== ================== ==================
+
+18.7 Results
+------------
+
+Sign-off's figures of the routed layout are given beside the base's in the
+table below (runs r12 and r26).
+
+=================================== ================== ==================
+Figure                              base               rfe-compact
+=================================== ================== ==================
+die area                            52,634 um2         44,988 um2
+setup slack, func, SS               +31.9 ps           +45.5 ps
+hold slack, func and shift, FF      +4.4 ps            +3.5 ps beyond the
+                                                       10 ps port margin
+clock insertion, SS                 394.8 ps           341.3 ps
+clock skew, SS                      47.2 ps            32.9 ps
+port skew, SS                       25.6 ps            16.6 ps
+placed cells                        56,297             56,402
+utilisation                         48.0%              56.4%
+router violations                   0                  0
+=================================== ================== ==================
