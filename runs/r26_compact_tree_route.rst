@@ -116,7 +116,40 @@ the base's final DEF. An earlier quick run on the layout of r25's third
 placement, with the base's tree stage, gave +41.6 ps of setup and +4.0 ps
 of hold (``--only slack,electrical``).
 
-4. Not run
+4. Worst paths
+==============
+
+The worst paths of sign-off's reports are given below beside the base's
+(ps; the base's from run r21's record, read from r22's sign-off of r12's
+layout). Sign-off's reports list output pins alone, so the derivative's
+cells and wire are given together. The launch is the clock latency at the
+start's clock pin, pads are the delays through the cells that hold repair
+named ``hold``, and capture is the early latency at the end's clock pin
+for setup and the late one for hold.
+
+============================================================================ ====== ====== =========== ===== ======= =======
+Path                                                                         Slack  Launch Cells, wire Pads  Arrival Capture
+============================================================================ ====== ====== =========== ===== ======= =======
+setup, func, SS: ``u_split.stage1_piece0_cols[1]`` to ``u_split.stage2_col[232]`` +45.5  373.2  807.0       0     1,180.2 310.3
+setup, func, SS: ``u_split.stage2_col[30]`` to ``u_split.map_wdata[20]``       +47.1  370.2  797.3       0     1,167.5 311.5
+setup, func, SS: ``u_split.stage2_comp`` to ``u_split.map_wdata[60]``          +48.5  366.4  807.6       0     1,174.0 319.3
+base: ``u_split.stage2_comp`` to ``u_split.map_wdata[44]``                     +31.9  424.2  811.5       0     1,235.7 372.7
+base: ``u_fill.rd_ptr[1]`` to bank 4's 256x32 macro (``ce_in``)                +35.9  444.7  735.1       0     1,179.7 340.9
+base: ``u_cmd.e1_q[89]`` to ``u_cmd.fp[5]``                                    +37.4  433.2  804.5       0     1,237.8 362.0
+hold, func and shift, FF: ``u_xbar.g_map[3].entry_lane[220]`` to              +3.5   173.2  44.8        0     218.0   208.4
+``u_xbar.g_map[2].entry_lane[171]``
+base, func: ``u_tag.c_lk[4]`` to tag macro 4 (``wdata_in[30]``)               +4.4   196.4  71.7        0     268.1   214.1
+============================================================================ ====== ====== =========== ===== ======= =======
+
+The derivative's worst setup paths are the splitter's lane map, one of the
+base's worst classes, with the same logic depth (about 800 ps of cells at
+SS) and 51 to 58 ps less launch latency. The fill read pointer's path into
+bank 4, the base's second, no longer binds: bank 4's macro clock pins
+stand 7.3 ps after the flops' mean at SS (finish stage), where the base's
+macro buffer put them 32.8 ps before it. The worst hold path at FF is a
+crossbar step between two leaves, with no pad, in both modes.
+
+5. Not run
 ==========
 
 The whole sign-off with ``--record`` follows in run r27, after the release
