@@ -212,3 +212,21 @@ of targets and the state (finding 1 of the review of release 1.2), and the
 ECO rules' netlist was made private to the ECO's stages (finding 2,
 commit e5c6986), which r22's file sums show to leave the released files
 unchanged.
+
+5. Release 1.4
+==============
+
+Release 1.4 adds the compact derivative ``rfe-compact`` (specification
+section 18): the base's netlist in a die of 219.24 x 205.2 um, 44,988 um2
+against the base's 52,634 um2, with the base's ports and the order of its
+pins on each edge. Its floorplan shrinks the west strip to 6 um and keeps
+the bank pairs and the tag cluster as in the base. Its placement judges
+routes against the router's held-back capacity (run r25), and its tree
+takes the macro clocks as sinks, the cause of the base's skew found in run
+r23, with a BUFx16f root and trunk. The routed layout passed sign-off's
+timing, clock, electrical, layout and frozen groups (run r26).
+
+At this release the shared layout scripts gained settings for a
+derivative's outline, pins, placement and tree, each off or equal to the
+base's values by default; the base, the grade and the revision rebuilt
+with them byte for byte (sums of runs r17 and r21).

@@ -17,7 +17,9 @@ base's and its variants'. The derivative is a product with its own slot,
 and its limits hold the die height and area in place of the ratio. Its
 layout is made in ``build/rfe-compact/`` by the base's stage scripts with
 its constraints, its settings (``flow/rfe_compact.tcl``) and the base's
-final DEF for the pin order, given to them by ``compact/rfe_compact.mk``.
+floorplan DEF for the pin order, given to them by ``compact/rfe_compact.mk``.
+The base's floorplan holds the same pins as its final DEF, against which
+sign-off holds them.
 Its sign-off configuration is ``signoff/rfe_compact.toml``.
 
 18.1 Outline
@@ -54,9 +56,11 @@ floorplan report (run r25).
 ------------------------------
 
 The bank pairs keep the base's order, orientation and 10 um pin channels,
-in two rows of four flush with the north and south core edges, so every
-bank-to-crossbar wire keeps its length. Only the west strip and the east
-region change width. The fill input registers and the miss queue's last
+in two rows of four flush with the north and south core edges. Only the
+west strip and the east region change width. The longest net from a bank
+read register runs 63.9 um after placement against the base's 53.3 um,
+since the crossbar's cells moved into the centre channel (below), well
+within the plan's 150 um. The fill input registers and the miss queue's last
 stage stand at the centre channel's west mouth, so the strip needs no room
 beyond its rows.
 
