@@ -80,6 +80,20 @@ proc place_macro_gate {gate_pin} {
   $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 }
 
+# A data macro's own BUFx12 at (x, y), from 'source' to the macro's clock pin
+proc add_macro_clock_buffer {block iterm source x y} {
+  set inst_name [[$iterm getInst] getName]
+  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Macro clocks as sinks (macro_clocks_as_sinks): each data macro's BUFx12
 # and each gate stand beside their pins before the build, on core_clk, and
 # the builder balances them with the flops. Hung on the built tree instead,
@@ -88,20 +102,11 @@ proc place_macro_gate {gate_pin} {
 set macro_leaf_report {}
 if {$macro_clocks_as_sinks} {
   set clock_net [[$block findBTerm core_clk] getNet]
-  set macro_clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
   foreach iterm $macro_clock_pins {
     set inst_name [[$iterm getInst] getName]
     lassign [beside_pin $iterm] x y
-    set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
-    set buffer [odb::dbInst_create $block $macro_clock_master $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
     $iterm disconnect
-    [$buffer findITerm A] connect $clock_net
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    add_macro_clock_buffer $block $iterm $clock_net $x $y
     lappend macro_leaf_report [format "  %-44s %-5s buffer beside the pin, a sink of the tree" \
       $inst_name [[$iterm getMTerm] getName]]
   }
@@ -244,22 +249,13 @@ if {$macro_clocks_as_sinks} {
 # 25 fF, as much as 40 flops. It takes its clock two levels above the nearest
 # leaf buffer: one level above the leaf, the macros came 13 to 50 ps after
 # the flops' mean at SS.
-set macro_clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 foreach iterm $macro_clock_pins {
   set inst_name [[$iterm getInst] getName]
   lassign [beside_pin $iterm] x y
   lassign [nearest_leaf $leaves $x $y] leaf_buffer distance
   set parent [branch_above $leaf_buffer 2]
 
-  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
-  set buffer [odb::dbInst_create $block $macro_clock_master $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  add_macro_clock_buffer $block $iterm $parent $x $y
   lappend macro_leaf_report [format "  %-44s %-5s buffer, from %-30s %6.1f um from leaf %s" \
     $inst_name [[$iterm getMTerm] getName] [$parent getName] [ord::dbu_to_microns $distance] [$leaf_buffer getName]]
 }
