@@ -207,6 +207,17 @@ commit f816161, after which the same netlist proved EQUIVALENT. The whole
 ``make signoff`` of r22 had not ended when the release's documents were
 committed.
 
+The close-out of release 1.3 made the ECO patches apply exactly, ran the
+release run's sign-offs two side by side and CI's steps side by side, and
+added the worst paths of run r21 and the cause of the revision's clock
+skew (run r23). Its release run r24 (``runs/r24_release.rst``) of commit
+c4b5fa4 rebuilt all six configurations from a fresh clone in 3 h 12 min,
+with the released files equal to run r17's and the revision's to run
+r21's byte for byte. Five whole sign-offs and every own check passed;
+``rfe-eco1``'s sign-off was ended by the out-of-memory killer while another
+layout ran on the machine, so the run ended with exit 2 and release 1.3
+is not yet released.
+
 At this release the README was cut to the design, one picture, one table
 of targets and the state (finding 1 of the review of release 1.2), and the
 ECO rules' netlist was made private to the ECO's stages (finding 2,

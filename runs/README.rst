@@ -265,6 +265,16 @@ The runs are given in the table below.
      - -
      - -
      - -
+   * - r24
+     - fresh clone of c4b5fa4, ``make signoff THREADS=8``
+     - six layouts to GDS, six whole sign-offs with the release bars (one killed, run again alone: PASS)
+     - +12.5 to +60.3 ps
+     - 0
+     - +4.1 to +4.4 ps
+     - 0
+     - 0 violations; pass
+     - -
+     - -
    * - r25
      - ``rfe-compact``, base netlist of r17, flow 03448af, five placements
      - floorplan, place, trial hold repair; tree for the usage map
@@ -294,6 +304,6 @@ Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r15_grade_trial.rst``, ``r16_grade_signoff.rst``, ``r17_release.rst``
 (file sums of its outputs in ``r17_release.sha256``), ``r18_lp_edges.rst``,
 ``r19_lp_place_trial.rst``, ``r20_lp_attempt1.rst``, ``r21_lp_signoff.rst``,
-``r22_release.rst``, ``r23_clock_tree.rst``,
+``r22_release.rst``, ``r23_clock_tree.rst``, ``r24_release.rst``,
 ``r25_compact_place_trial.rst`` and ``r26_compact_tree_route.rst``. Pictures of the trials are under
 ``runs/images/``.
