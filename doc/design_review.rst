@@ -362,7 +362,7 @@ runs/).
      - sign-off goals ``die_height_um`` and ``die_area_um2``; the outline
        check with ``OUTLINE=compact``, seen to reject the base's die
        (``layout_outline_base_as_compact``)
-     - closed for the layout checks (r25); sign-off goals in r26
+     - closed: outline check (r25), sign-off goals 6 of 6 (r27)
    * - CD-3
      - The section gave no clock tree, while the plan asks for the base's
        skew gap to be explained and addressed and for the insertion at SS

@@ -291,7 +291,14 @@ The tree is 53.5 ps shorter at SS than the base's, so a top that takes the
 derivative in place of the base balances to the derivative's own views.
 Every port keeps 10 ps of hold at each corner in both ``func`` and
 ``shift`` beyond the budgets of section 2, as in the low-power revision;
-sign-off passed with +3.5 ps at FF on top of that (run r26).
+sign-off found +3.5 ps at FF on top of that (runs r26 and r27).
+
+In the workload at TT the derivative draws 149.7 mW, as the base does
+(149.2 mW), 133.2 mW of it in the macros at their analysis powers. Its
+static drop is 1.24% on VSS but 11.62% (81.4 mV) on VDD at two tag
+macros, whose column gets no M6 to M7 via for VDD (run r27); the
+derivative is not signed off until the tag cluster is moved. Both figures
+rest on the macros' typical views.
 
 A top should note that the miss queue's last stage and the fill input
 registers stand at the west mouth of the centre channel, beside their

@@ -235,7 +235,11 @@ the bank pairs and the tag cluster as in the base. Its placement judges
 routes against the router's held-back capacity (run r25), and its tree
 takes the macro clocks as sinks, the cause of the base's skew found in run
 r23, with a BUFx16f root and trunk. The routed layout passed sign-off's
-timing, clock, electrical, layout and frozen groups (run r26).
+timing, clock, electrical, layout and frozen groups (run r26). Its whole
+sign-off with ``--record`` (run r27) passed 28 checks and failed the
+static drop on VDD at two tag macros (11.62%), whose column gets no M6 to
+M7 via; the miss stands in ``tb/pending``, and release 1.4 is not
+released.
 
 At this release the shared layout scripts gained settings for a
 derivative's outline, pins, placement and tree, each off or equal to the

@@ -208,7 +208,10 @@ macro clock pins          -73.1 to -22.4 ps  -34.6 to +3.9 ps   -12.5 to +8.9 ps
 ------------
 
 Sign-off's figures of the routed layout are given beside the base's in the
-table below (runs r12 and r26).
+table below (runs r12 and r27). The whole sign-off failed the static drop
+alone: tag macros 1 and 5 get no M6 to M7 via for VDD, since both M7 VDD
+straps over their column lie at its edges (run r27). The cluster must move
+by a fraction of the M7 pitch before the derivative is signed off.
 
 =================================== ================== ==================
 Figure                              base               rfe-compact
@@ -223,4 +226,7 @@ port skew, SS                       25.6 ps            16.6 ps
 placed cells                        56,297             56,402
 utilisation                         48.0%              56.4%
 router violations                   0                  0
+power, workload, TT                 149.2 mW           149.7 mW
+static drop, VDD and VSS            1.18%, 1.17%       11.62% (fail), 1.24%
+DRC and LVS                         pass               pass
 =================================== ================== ==================

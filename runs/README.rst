@@ -295,6 +295,16 @@ The runs are given in the table below.
      - 0 router violations
      - 9,129
      - 56,402
+   * - r27
+     - ``rfe-compact``, r26's layout rebuilt at c5b5d79, whole sign-off with ``--record``
+     - SIGNOFF FAIL on static drop (VDD 11.62% at tag macros 1 and 5); 28 checks pass; own checks pass
+     - +45.5 ps
+     - 0
+     - +3.5 ps
+     - 0 edges
+     - 0 violations; DRC and LVS pass
+     - 9,129
+     - 56,402
 
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
@@ -305,5 +315,6 @@ Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 (file sums of its outputs in ``r17_release.sha256``), ``r18_lp_edges.rst``,
 ``r19_lp_place_trial.rst``, ``r20_lp_attempt1.rst``, ``r21_lp_signoff.rst``,
 ``r22_release.rst``, ``r23_clock_tree.rst``, ``r24_release.rst``,
-``r25_compact_place_trial.rst`` and ``r26_compact_tree_route.rst``. Pictures of the trials are under
+``r25_compact_place_trial.rst``, ``r26_compact_tree_route.rst`` and
+``r27_compact_signoff.rst``. Pictures of the trials are under
 ``runs/images/``.
