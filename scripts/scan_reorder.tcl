@@ -10,7 +10,8 @@
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Flops whose SI a net reaches, directly or through buffers and pairs of
-# inverters that repair put in.
+# inverters that repair put in. Repair also takes CKINVDC cells as data
+# inverters (a CKINVDCx20 in chain 5's way at the derivative's placement).
 proc scan_loads {net} {
   set found {}
   set pending [list $net 0]
@@ -28,7 +29,7 @@ proc scan_loads {net} {
         }
       } elseif {[regexp {^(BUF|HB)} $master_name]} {
         lappend pending [[$inst findITerm Y] getNet] $inverted
-      } elseif {[regexp {^INV} $master_name]} {
+      } elseif {[regexp {^(INV|CKINV)} $master_name]} {
         lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
       }
     }
@@ -53,7 +54,7 @@ proc scan_out_source {block chain} {
       return $input
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       return $input
     }
     set input [$inst findITerm A]
@@ -69,7 +70,7 @@ proc buffered_source {net} {
       return $net
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       return $net
     }
     set net [[$inst findITerm A] getNet]
