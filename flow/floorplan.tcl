@@ -239,6 +239,12 @@ set m7_grid    [$block findTrackGrid [$tech findLayer M7]]
 set m7_origin  [dbu [lindex [$m7_grid getGridX] 0]]
 set m7_pitch   0.064
 set m7_first   [expr {$m7_origin + $m7_pitch * (3 * ceil(($core_x0 + 1.0 - $m7_origin) / (3 * $m7_pitch)) + 1)}]
+if {$m7_strap_shift != 0} {
+  if {$m7_strap_shift % 3 != 0 || $m7_strap_shift < 0 || $m7_strap_shift >= 90} {
+    error "floorplan: m7_strap_shift $m7_strap_shift is no multiple of 3 tracks from 0 to 87"
+  }
+  set m7_first [expr {$m7_first + $m7_pitch * $m7_strap_shift}]
+}
 add_pdn_stripe -grid core_grid -layer M7 -width 0.032 -spacing 0.032 -pitch 5.76 \
   -offset [expr {$m7_first - $core_x0}] -starts_with POWER
 
@@ -276,6 +282,63 @@ add_pdn_connect -grid tag_grid -layers {M5 M6}
 add_pdn_connect -grid tag_grid -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# A tag macro's M6 straps reach the block's grid only through M6 to M7 vias
+# over its outline. Where both M7 straps of a net miss the macro's column,
+# it has none of that net, and its drop is the M6 straps' alone (11.62% of
+# VDD at tag macros 1 and 5 in run r27). Each tag macro's count of each net
+# is reported; a macro without one stops the floorplan.
+proc via_bottom_layer {sbox} {
+  set via [$sbox getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getTechVia]
+  }
+  if {$via eq "NULL"} {
+    return ""
+  }
+  return [[$via getBottomLayer] getName]
+}
+
+proc tag_supply_vias {block insts} {
+  set counts {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "tag_supply_vias: no net $net_name"
+    }
+    set centres($net_name) {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        if {[via_bottom_layer $sbox] ne "M6"} {
+          continue
+        }
+        lappend centres($net_name) \
+          [expr {([$sbox xMin] + [$sbox xMax]) / 2}] \
+          [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      }
+    }
+  }
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set row [list [$inst getName]]
+    foreach net_name {VDD VSS} {
+      set count 0
+      foreach {x y} $centres($net_name) {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          incr count
+        }
+      }
+      lappend row $count
+    }
+    lappend counts $row
+  }
+  return $counts
+}
+
+set tag_vias [tag_supply_vias $block $tags]
 
 # -----------------------------------------------------------------------------
 # M7 reservation
@@ -415,7 +478,21 @@ foreach inst [concat $data_low $data_high $tags] {
   puts $report [format "  %-44s %-18s %-5s %9.3f %9.3f" [$inst getName] \
     [[$inst getMaster] getName] [$inst getOrient] [dbu [$box xMin]] [dbu [$box yMin]]]
 }
+puts $report ""
+puts $report "tag supply vias (M6 to M7 over each tag macro)"
+set tags_without_vias {}
+foreach row $tag_vias {
+  lassign $row name vdd_vias vss_vias
+  puts $report [format "  %-44s VDD %3d  VSS %3d" $name $vdd_vias $vss_vias]
+  if {$vdd_vias == 0 || $vss_vias == 0} {
+    lappend tags_without_vias $name
+  }
+}
 close $report
+
+if {[llength $tags_without_vias] > 0} {
+  error "floorplan: tag macros without an M6 to M7 via of VDD or VSS: $tags_without_vias"
+}
 
 report_design_area
 write_db [file join $build_dir floorplan.odb]

@@ -28,6 +28,16 @@ set place_routability_target 0.9
 # The base's 50 spare islands, on the derivative's grid
 set spare_islands 50
 
+# With the base's M7 straps, both VDD straps over tag macros 1 and 5 passed
+# at the column's edges (0.04 um outside the west edge, 0.36 um inside the
+# east one), the macros got no M6 to M7 VDD via, and sign-off read 11.62%
+# of static drop there (run r27). Moved 48 tracks (3.072 um) east, each
+# tag column's VDD strap lies 1.80 to 3.88 um inside its west edge, as in
+# the base (1.76 to 3.84 um). Moving the cluster 3.036 um west in place of
+# the straps left a 2 um channel at the east edge, where the grid added an
+# M7 pair on reserved tracks (run r28).
+set m7_strap_shift 48
+
 # The miss queue's last stage stands at the centre channel's west mouth,
 # beside the miss pins, with the fill input registers. Placed freely it
 # spread from 2.8 to 155.7 um east (run r25).

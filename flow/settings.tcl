@@ -224,6 +224,12 @@ set place_routability_target ""
 # edge: east (the north-east corner) or west (against the north bank row)
 set tag_cluster_side east
 
+# M7 straps moved east by this many M7 tracks, a multiple of 3 so that they
+# stay on the free tracks between reserved ones. The straps repeat every
+# 5.76 um (90 tracks), and where they cross each 6.08 um tag column depends
+# on the outline.
+set m7_strap_shift 0
+
 # Registers held to the centre channel's west mouth, by name pattern, and
 # the depth of that region east of the west strip, in um
 set west_edge_registers {}
