@@ -36,19 +36,19 @@ rfe-1200,wire_length_um,609245
 rfe-compact,bench_first_row_latency,12
 rfe-compact,bench_luma16_cycles,23
 rfe-compact,bench_luma16_shared_cycles,46
-rfe-compact,cell_area_um2,9129.15
+rfe-compact,cell_area_um2,9151.44
 rfe-compact,core_area_um2,42956.2
 rfe-compact,die_area_um2,44988
 rfe-compact,excepted_endpoints,16
 rfe-compact,exceptions,4
-rfe-compact,hold_slack_ns,0.003453
+rfe-compact,hold_slack_ns,0.002637
 rfe-compact,max_delays_ns,0.943
 rfe-compact,period_ns,0.943
-rfe-compact,power_mw,149.662
-rfe-compact,setup_slack_ns,0.045534
+rfe-compact,power_mw,149.913
+rfe-compact,setup_slack_ns,0.035763
 rfe-compact,synth_cells,47995
 rfe-compact,timed_endpoints,62183
-rfe-compact,wire_length_um,608312
+rfe-compact,wire_length_um,615474
 rfe-eco1,bench_fill_ready_low_max,4
 rfe-eco1,bench_fill_wait_max,4
 rfe-eco1,bench_first_row_latency,12
