@@ -18,7 +18,7 @@ specification by a reader who had no part in it (LR). The compact
 derivative ``rfe-compact`` had one reading of its plan for budgets and
 geometry (CD-1, CD-2), and one reading of its specification section, with
 the first floorplan's reports and picture, by a reader who had no part in
-it (CD-3 to CD-9). Each finding,
+it (CD-3 to CD-9); its whole sign-off of run r27 found one more (CD-10). Each finding,
 its fix and the test or run that covers it are listed in the table below. The state names the run that last showed it (runs are listed under
 runs/).
 
@@ -434,3 +434,18 @@ runs/).
      - The room is the region less the union of the halos.
      - ``region_budget.rpt`` (r25)
      - closed (r25)
+   * - CD-10
+     - In the narrower outline the M7 straps, every 5.76 um, crossed the
+       6.08 um column of tag macros 1 and 5 only at its edges (0.04 um
+       outside, 0.36 um inside), so the two macros had no M6 to M7 VDD
+       via, and the static drop on VDD was 11.62% (81.4 mV).
+     - M
+     - The derivative's M7 straps move 48 tracks (3.072 um) east, on the
+       free tracks, so each tag column's VDD strap lies 1.80 to 3.88 um
+       inside it, as in the base. Moving the cluster 3.036 um west instead
+       left a 2 um channel at the east edge, where the grid put an M7 pair
+       on reserved tracks.
+     - the floorplan's count of M6 to M7 vias per tag macro and supply,
+       which stops a floorplan with a macro without one (seen to stop on
+       r27's floorplan); sign-off ``ir``
+     - closed: drop 1.18% on VDD, 1.19% on VSS (r28)

@@ -8,7 +8,7 @@ Each run that decided something has a record beside this table. Slack is at
 SS in ``func`` for setup, at the configuration's own period, and at FF for
 hold; area is the standard-cell area without taps, fill or macros. ``runs/signoff.csv`` holds the figures of the
 last whole sign-off of each configuration (``rfe``, ``rfe-eco1``,
-``rfe-eco2``, ``rfe-eco1-metal``, ``rfe-1200``, ``rfe-lp``), written by its
+``rfe-eco2``, ``rfe-eco1-metal``, ``rfe-1200``, ``rfe-lp``, ``rfe-compact``), written by its
 ``--record``.
 
 The runs are given in the table below.
@@ -305,6 +305,16 @@ The runs are given in the table below.
      - 0 violations; DRC and LVS pass
      - 9,129
      - 56,402
+   * - r28
+     - ``rfe-compact`` attempt 2: M7 straps 48 tracks east so that every tag column takes M6 to M7 vias; whole sign-off with ``--record``
+     - SIGNOFF PASS, 29 checks; drop 1.18% VDD, 1.19% VSS; own checks and views pass
+     - +35.8 ps
+     - 0
+     - +2.6 ps
+     - 0 edges
+     - 0 violations; DRC and LVS pass
+     - 9,151
+     - 56,243
 
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
@@ -315,6 +325,6 @@ Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 (file sums of its outputs in ``r17_release.sha256``), ``r18_lp_edges.rst``,
 ``r19_lp_place_trial.rst``, ``r20_lp_attempt1.rst``, ``r21_lp_signoff.rst``,
 ``r22_release.rst``, ``r23_clock_tree.rst``, ``r24_release.rst``,
-``r25_compact_place_trial.rst``, ``r26_compact_tree_route.rst`` and
-``r27_compact_signoff.rst``. Pictures of the trials are under
+``r25_compact_place_trial.rst``, ``r26_compact_tree_route.rst``,
+``r27_compact_signoff.rst`` and ``r28_compact_attempt2.rst``. Pictures of the trials are under
 ``runs/images/``.
