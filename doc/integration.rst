@@ -275,30 +275,32 @@ M9      20,20 VDD and VSS straps every 10.8 um        23 and 24 in the base
 ======= ===== ======================================= ==========================================
 
 Its clock tree is given beside the base's in the table below (sign-off,
-runs r12 and r26).
+runs r12 and r28).
 
 ========================= ================== ==================
 Figure                    base               rfe-compact
 ========================= ================== ==================
-insertion, mean, SS       394.8 ps           341.3 ps
-insertion, mean, TT       -                  248.8 ps
-insertion, mean, FF       206.0 ps (finish)  195.8 ps
-clock skew, SS            47.2 ps            32.9 ps
-port registers, SS        25.6 ps            16.6 ps
+insertion, mean, SS       394.8 ps           365.8 ps
+insertion, mean, TT       -                  265.2 ps
+insertion, mean, FF       206.0 ps (finish)  207.6 ps
+clock skew, SS            47.2 ps            23.2 ps
+port skew                 25.6 ps            12.3 ps
 ========================= ================== ==================
 
-The tree is 53.5 ps shorter at SS than the base's, so a top that takes the
+The tree is 29.0 ps shorter at SS than the base's, so a top that takes the
 derivative in place of the base balances to the derivative's own views.
 Every port keeps 10 ps of hold at each corner in both ``func`` and
 ``shift`` beyond the budgets of section 2, as in the low-power revision;
-sign-off found +3.5 ps at FF on top of that (runs r26 and r27).
+sign-off found +2.6 ps at FF on top of that (run r28).
 
-In the workload at TT the derivative draws 149.7 mW, as the base does
+In the workload at TT the derivative draws 149.9 mW, as the base does
 (149.2 mW), 133.2 mW of it in the macros at their analysis powers. Its
-static drop is 1.24% on VSS but 11.62% (81.4 mV) on VDD at two tag
-macros, whose column gets no M6 to M7 via for VDD (run r27); the
-derivative is not signed off until the tag cluster is moved. Both figures
-rest on the macros' typical views.
+static drop is 1.18% (8.2 mV) on VDD and 1.19% (8.4 mV) on VSS (run r28),
+with the supply taken at its M9 straps as in the base. Its M7 straps stand
+3.072 um east of the base's, on the same free tracks between the top's
+reserved ones, so that they cross every tag column (specification section
+18.3); a top that drops straps onto the block's M9 sees the same M9 straps
+every 10.8 um. Both figures rest on the macros' typical views.
 
 A top should note that the miss queue's last stage and the fill input
 registers stand at the west mouth of the centre channel, beside their

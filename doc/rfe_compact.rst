@@ -114,6 +114,20 @@ against bank 3, which put the window over the front end (57.5 um), but
 39 um east and the tree's insertion at SS rose by 58 ps, over the base's
 (run r25). The north inputs keep +208.9 ps at placement.
 
+The M7 straps of the grid repeat every 5.76 um, and each tag column is
+6.08 um wide, so the outline decides where they cross the tags. With the
+base's straps, both M7 VDD straps over the column of tags 1 and 5 lay at
+its edges, the two macros got no M6 to M7 VDD via, and their drop on VDD
+was 11.62% (run r27). The derivative's M7 straps stand 48 tracks
+(3.072 um) east of the base's, still on the two free tracks between
+reserved ones (``m7_strap_shift``), and each column's first VDD strap lies
+1.80 to 3.88 um inside its west edge, as in the base (1.76 to 3.84 um).
+The cluster was also tried 3.036 um west of the east edge, which gave the
+same crossing, but the grid then put an M7 pair on reserved tracks in the
+2 um channel east of it (run r28). The floorplan reports the M6 to M7
+vias of each supply over every tag macro (10 and 10) and stops if a macro
+has none.
+
 18.4 Pins
 ---------
 
@@ -190,43 +204,45 @@ base's 42.4 um. BUFx16f took it to 341.3 ps at the same skew. Larger
 leaf clusters (32 sinks within 60 um) took 441.8 ps and were dropped
 (estimates after the tree, run r26).
 
+On the final placement of run r28, whose grid moved the placement, the same
+settings gave 365.8 ps at SS at sign-off, still under the base's 394.8 ps.
 The tree is given beside the base's in the table below (finish stage
-reports, extracted wires, runs r08 and r26). The macro clock pins are
+reports, extracted wires, runs r08 and r28). The macro clock pins are
 given against the flops' mean; the base's earliest is a tag macro's.
 
 ========================= ================== ================== ================== ==================
 Figure                    base SS            base FF            rfe-compact SS     rfe-compact FF
 ========================= ================== ================== ================== ==================
-insertion delay, mean     396.3 ps           206.0 ps           342.2 ps           194.8 ps
-flops, midway range       369.7 to 416.8 ps  188.3 to 222.6 ps  327.4 to 357.8 ps  183.7 to 208.3 ps
-skew, midway              47.1 ps            34.3 ps            30.4 ps            24.6 ps
-port registers from mean  19.4 ps            14.6 ps            12.9 ps            12.3 ps
-macro clock pins          -73.1 to -22.4 ps  -34.6 to +3.9 ps   -12.5 to +8.9 ps   -9.6 to +14.0 ps
+insertion delay, mean     396.3 ps           206.0 ps           366.0 ps           206.5 ps
+flops, midway range       369.7 to 416.8 ps  188.3 to 222.6 ps  355.9 to 376.6 ps  194.8 to 217.2 ps
+skew, midway              47.1 ps            34.3 ps            20.8 ps            22.4 ps
+port registers from mean  19.4 ps            14.6 ps            7.2 ps             9.6 ps
+macro clock pins          -73.1 to -22.4 ps  -34.6 to +3.9 ps   -4.5 to +9.5 ps    -3.0 to +11.9 ps
 ========================= ================== ================== ================== ==================
 
 18.7 Results
 ------------
 
 Sign-off's figures of the routed layout are given beside the base's in the
-table below (runs r12 and r27). The whole sign-off failed the static drop
-alone: tag macros 1 and 5 get no M6 to M7 via for VDD, since both M7 VDD
-straps over their column lie at its edges (run r27). The cluster must move
-by a fraction of the M7 pitch before the derivative is signed off.
+table below (runs r12 and r28). The whole sign-off with ``--record`` gave
+SIGNOFF PASS with 29 checks (run r28); the first, in run r27, had failed
+the static drop at tag macros 1 and 5 alone (section 18.3).
 
 =================================== ================== ==================
 Figure                              base               rfe-compact
 =================================== ================== ==================
 die area                            52,634 um2         44,988 um2
-setup slack, func, SS               +31.9 ps           +45.5 ps
-hold slack, func and shift, FF      +4.4 ps            +3.5 ps beyond the
+setup slack, func, SS               +31.9 ps           +35.8 ps
+setup slack, shift, SS              +6.09 ns           +6.24 ns
+hold slack, func and shift, FF      +4.4 ps            +2.6 ps beyond the
                                                        10 ps port margin
-clock insertion, SS                 394.8 ps           341.3 ps
-clock skew, SS                      47.2 ps            32.9 ps
-port skew, SS                       25.6 ps            16.6 ps
-placed cells                        56,297             56,402
-utilisation                         48.0%              56.4%
+clock insertion, SS                 394.8 ps           365.8 ps
+clock skew, SS                      47.2 ps            23.2 ps
+port skew                           25.6 ps            12.3 ps
+placed cells                        56,297             56,243
+utilisation                         48.0%              56.5%
 router violations                   0                  0
-power, workload, TT                 149.2 mW           149.7 mW
-static drop, VDD and VSS            1.18%, 1.17%       11.62% (fail), 1.24%
+power, workload, TT                 149.2 mW           149.9 mW
+static drop, VDD and VSS            1.18%, 1.17%       1.18%, 1.19%
 DRC and LVS                         pass               pass
 =================================== ================== ==================

@@ -27,34 +27,33 @@ record gives.
 
 | figure | limit | rfe | rfe-eco1 | rfe-eco2 | rfe-eco1-metal | rfe-1200 | rfe-lp | rfe-compact |
 |---|---|---|---|---|---|---|---|---|
-| setup slack, func, SS | at least 0 | +31.9 ps (r12) | +31.9 ps (r12) | +31.6 ps (r12) | +31.9 ps (r14) | +12.5 ps (r16) | +60.3 ps (r21) | +45.5 ps (r27) |
-| setup slack, shift, SS | at least 0 | +6.09 ns (r12) | - | - | - | +5.03 ns (r16) | +4.94 ns (r21) | +5.02 ns (r27) |
-| hold slack, func, FF | at least 0 | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r14) | +4.1 ps (r16) | +4.2 ps (r21) | +3.5 ps (r27) |
-| hold slack, func, SS | at least 0 | +27.4 ps (r12) | +26.0 ps (r12) | +27.5 ps (r12) | +27.4 ps (r14) | +23.2 ps (r16) | +12.1 ps (r21) | +22.4 ps (r27) |
-| hold slack, shift, FF | at least 0 | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r14) | +4.1 ps (r16) | +4.2 ps (r21) | +3.5 ps (r27) |
-| hold slack, shift, SS | at least 0 | +15.7 ps (r12) | +14.3 ps (r12) | +16.1 ps (r12) | +15.6 ps (r14) | +12.4 ps (r16) | +12.1 ps (r21) | +22.4 ps (r27) |
-| hold margin kept at the ports, FF | none; 10 ps in rfe-1200 (func), rfe-lp and rfe-compact (func and shift) | none (r12) | none (r12) | none (r12) | none (r14) | 10 ps, and +4.1 ps beyond it (r16) | 10 ps in func and shift, and +4.2 ps beyond it (r21) | 10 ps in func and shift, and +3.5 ps beyond it (r27) |
-| port skew, SS | sign-off's | 25.6 ps (r12) | 25.6 ps (r12) | 25.7 ps (r12) | 25.7 ps (r14) | 32.4 ps (r16) | 39.3 ps (r21) | 16.6 ps (r27) |
-| clock insertion, SS and FF | none, reported for the top; at SS at most the base's for rfe-compact | 394.8 ps (r08); 206.0 ps (r08, finish stage) | - | - | - | 371.9 ps; 196.4 ps (r16) | 386.9 ps; 203.4 ps (r21) | 341.3 ps; 195.8 ps (r27) |
-| clock skew, SS | none | 47.2 ps (r12) | 47.2 ps (r12) | 47.4 ps (r12) | 47.4 ps (r14) | 50.9 ps (r16) | 87.6 ps (r21) | 32.9 ps (r27) |
-| power, workload, TT | none; at most 125 mW for rfe-lp | 149.2 mW, 133.2 mW of it macros (r12) | 149.1 mW (r12) | 149.2 mW (r12) | 149.1 mW (r14) | 169.6 mW, 151.2 mW of it macros (r16) | 109.1 mW, 93.2 mW of it macros, data macros 7.9 mW (r21); macro clock edges 1.00 times the ideal (r18) | 149.7 mW, 133.2 mW of it macros (r27) |
-| static drop, workload, TT | 3% per rail | VDD 1.18%, VSS 1.17% (8.2 mV, r12) | 1.18% (r12) | 1.18% (r12) | 1.18% (8.2 mV, r14) | 1.33% (9.3 mV, r16) | 0.98% (6.9 mV, r21) | VDD 11.62% (81.4 mV at tag macros 1 and 5), over the limit; VSS 1.24% (8.7 mV, r27) |
-| SLVT share, LVT share | SLVT at most 35% of cells | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 29.3% (r16) | 0%, 16.8% (r21) | 0%, 15.3% (r27) |
-| placed cells, synthesised cells | about 50,000 placed, 24 macros | 56,297; 47,995 (r12) | 56,319; 48,083 (r12) | 56,330; 48,105 (r12) | 56,297 (r14); 48,083 (r13) | 58,831; 48,707 (r16) | 57,487; 47,989 (r21) | 56,402; 47,995 (r27) |
-| die area | 52,634 um2 (1.25:1 at 46%); at most 45,000 um2 and 205.2 um high for rfe-compact | 52,634 um2 (r12) | 52,634 um2 (r12) | 52,634 um2 (r12) | 52,634 um2 (r14) | 52,634 um2 (r16) | 52,634 um2 (r21) | 44,988 um2, 219.24 x 205.2 um (r27) |
-| utilisation, cell area | 46% at the start | 48.0%, 9,104.4 um2 (r12) | 9,106.3 um2 (r12) | 9,110.4 um2 (r12) | 9,104.4 um2 (r14) | 48.4%, 9,280.0 um2 (r16) | 48.3%, 9,209.5 um2 (r21) | 56.4%, 9,129.2 um2 (r27) |
-| shapes on reserved M7 tracks | 0 | 0 (r12) | 0 (r12) | 0 (r12) | 0 (r14) | 0 (r16) | 0 (r21) | 0 (r27) |
-| router violations, DRC, LVS | no class beyond a stock block's | 0; pass, 65,267 markers in 13 stock rules (r12) | 0; pass (r12) | 0; pass (r12) | 0; pass (r14) | 0; pass, 64,089 stock markers (r16) | 0; pass, 66,730 stock markers (r21) | 0; pass, 57,060 stock markers (r27) |
-| bench: luma16_cycles and luma16_shared_cycles (cycles), first_row_latency (edges) | 23, 46, 13 at most | 23, 46, 12 (r12) | 23, 46, 12; `fill_wait_max` 4 (r12) | 23, 46, 12 (r12) | 23, 46, 12; `fill_wait_max` 4 (r13) | 23, 46, 12 at 833 ps (r16) | 23, 46, 12 (r21) | 23, 46, 12 (r27) |
-| coverage of lines and branches; mutants, all and control | 90% each; sign-off's bars | 100%, 99.3%; 100%, 95% (r12) | 100%, 99.3%; 100%, 95% (r12) | 100%, 99.3%; 100%, 95% (r12) | - | 100%, 99.3%; 100%, 95% (r16) | 100%, 99.3%; 100%, 95% (r21) | 100%, 99.3%; 100%, 95% (r27) |
+| setup slack, func, SS | at least 0 | +31.9 ps (r12) | +31.9 ps (r12) | +31.6 ps (r12) | +31.9 ps (r14) | +12.5 ps (r16) | +60.3 ps (r21) | +35.8 ps (r28) |
+| setup slack, shift, SS | at least 0 | +6.09 ns (r12) | - | - | - | +5.03 ns (r16) | +4.94 ns (r21) | +6.24 ns (r28) |
+| hold slack, func, FF | at least 0 | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r14) | +4.1 ps (r16) | +4.2 ps (r21) | +2.6 ps (r28) |
+| hold slack, func, SS | at least 0 | +27.4 ps (r12) | +26.0 ps (r12) | +27.5 ps (r12) | +27.4 ps (r14) | +23.2 ps (r16) | +12.1 ps (r21) | +28.3 ps (r28) |
+| hold slack, shift, FF | at least 0 | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r14) | +4.1 ps (r16) | +4.2 ps (r21) | +2.6 ps (r28) |
+| hold slack, shift, SS | at least 0 | +15.7 ps (r12) | +14.3 ps (r12) | +16.1 ps (r12) | +15.6 ps (r14) | +12.4 ps (r16) | +12.1 ps (r21) | +28.3 ps (r28) |
+| hold margin kept at the ports, FF | none; 10 ps in rfe-1200 (func), rfe-lp and rfe-compact (func and shift) | none (r12) | none (r12) | none (r12) | none (r14) | 10 ps, and +4.1 ps beyond it (r16) | 10 ps in func and shift, and +4.2 ps beyond it (r21) | 10 ps in func and shift, and +2.6 ps beyond it (r28) |
+| port skew, SS | sign-off's | 25.6 ps (r12) | 25.6 ps (r12) | 25.7 ps (r12) | 25.7 ps (r14) | 32.4 ps (r16) | 39.3 ps (r21) | 12.3 ps, largest over modes and corners; 7.2 ps in func (r28) |
+| clock insertion, SS and FF | none, reported for the top; at SS at most the base's for rfe-compact | 394.8 ps (r08); 206.0 ps (r08, finish stage) | - | - | - | 371.9 ps; 196.4 ps (r16) | 386.9 ps; 203.4 ps (r21) | 365.8 ps; 207.6 ps (r28) |
+| clock skew, SS | none | 47.2 ps (r12) | 47.2 ps (r12) | 47.4 ps (r12) | 47.4 ps (r14) | 50.9 ps (r16) | 87.6 ps (r21) | 23.2 ps (r28) |
+| power, workload, TT | none; at most 125 mW for rfe-lp | 149.2 mW, 133.2 mW of it macros (r12) | 149.1 mW (r12) | 149.2 mW (r12) | 149.1 mW (r14) | 169.6 mW, 151.2 mW of it macros (r16) | 109.1 mW, 93.2 mW of it macros, data macros 7.9 mW (r21); macro clock edges 1.00 times the ideal (r18) | 149.9 mW, 133.2 mW of it macros (r28) |
+| static drop, workload, TT | 3% per rail | VDD 1.18%, VSS 1.17% (8.2 mV, r12) | 1.18% (r12) | 1.18% (r12) | 1.18% (8.2 mV, r14) | 1.33% (9.3 mV, r16) | 0.98% (6.9 mV, r21) | VDD 1.18% (8.2 mV), VSS 1.19% (8.4 mV, r28) |
+| SLVT share, LVT share | SLVT at most 35% of cells | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 29.3% (r16) | 0%, 16.8% (r21) | 0%, 12.1% (r28) |
+| placed cells, synthesised cells | about 50,000 placed, 24 macros | 56,297; 47,995 (r12) | 56,319; 48,083 (r12) | 56,330; 48,105 (r12) | 56,297 (r14); 48,083 (r13) | 58,831; 48,707 (r16) | 57,487; 47,989 (r21) | 56,243; 47,995 (r28) |
+| die area | 52,634 um2 (1.25:1 at 46%); at most 45,000 um2 and 205.2 um high for rfe-compact | 52,634 um2 (r12) | 52,634 um2 (r12) | 52,634 um2 (r12) | 52,634 um2 (r14) | 52,634 um2 (r16) | 52,634 um2 (r21) | 44,988 um2, 219.24 x 205.2 um (r28) |
+| utilisation, cell area | 46% at the start | 48.0%, 9,104.4 um2 (r12) | 9,106.3 um2 (r12) | 9,110.4 um2 (r12) | 9,104.4 um2 (r14) | 48.4%, 9,280.0 um2 (r16) | 48.3%, 9,209.5 um2 (r21) | 56.5%, 9,151.4 um2 (r28) |
+| shapes on reserved M7 tracks | 0 | 0 (r12) | 0 (r12) | 0 (r12) | 0 (r14) | 0 (r16) | 0 (r21) | 0 (r28) |
+| router violations, DRC, LVS | no class beyond a stock block's | 0; pass, 65,267 markers in 13 stock rules (r12) | 0; pass (r12) | 0; pass (r12) | 0; pass (r14) | 0; pass, 64,089 stock markers (r16) | 0; pass, 66,730 stock markers (r21) | 0; pass, 58,686 stock markers (r28) |
+| bench: luma16_cycles and luma16_shared_cycles (cycles), first_row_latency (edges) | 23, 46, 13 at most | 23, 46, 12 (r12) | 23, 46, 12; `fill_wait_max` 4 (r12) | 23, 46, 12 (r12) | 23, 46, 12; `fill_wait_max` 4 (r13) | 23, 46, 12 at 833 ps (r16) | 23, 46, 12 (r21) | 23, 46, 12 (r28) |
+| coverage of lines and branches; mutants, all and control | 90% each; sign-off's bars | 100%, 99.3%; 100%, 95% (r12) | 100%, 99.3%; 100%, 95% (r12) | 100%, 99.3%; 100%, 95% (r12) | - | 100%, 99.3%; 100%, 95% (r16) | 100%, 99.3%; 100%, 95% (r21) | 100%, 99.3%; 100%, 95% (r28) |
 
 `RFE_READS` is 3, the setting whose placed count was nearer 50,000: 55,631
 cells against 59,386 at 4 (r02). The base's core is 251.1 x 200.88 um in a
 die of 52,634 um2 (r12). The figures are those of the layouts of commit
 996b066, whose release run r17 rebuilt every configuration and gave the
 sign-off figures of r12, r14 and r16 again, and of commit 74bdf81 for
-`rfe-lp` (run r21), and of commit c5b5d79 for `rfe-compact` (runs r26 and
-r27). The ECOs, the grade, the revision and the derivative are detailed in
+`rfe-lp` (run r21), and of commit 9a4f272 for `rfe-compact` (run r28). The ECOs, the grade, the revision and the derivative are detailed in
 the specification, sections 13 to 18 (`doc/plan.rst`).
 
 ## State
@@ -85,17 +84,18 @@ no gcell edge over capacity, the fullest at 82.7% against the base's 88.9%
 (run r25). Its tree takes the macro clocks as sinks, the cause of the
 base's skew found by run r23, with a BUFx16f root: insertion 341.3 ps at
 SS against the base's 394.8 ps, skew 32.9 ps against 47.2 ps (run r26).
-Its whole sign-off with `--record` (run r27) passed 28 checks and wrote its
-row of `runs/signoff.csv`, but failed the static drop: 11.62% (81.4 mV) on
-VDD at tag macros 1 and 5 against the limit of 3%. Over that tag column the
-two M7 VDD straps pass just outside its west edge and 0.36 um inside its
-east edge, so its M6 VDD straps get no via to M7; the item stands in
-`tb/pending` with its figure and cause, and the derivative is not signed
-off. Every own check passed: layout checks, chain flush, four-state reset
-check and the proof of its final netlist (EQUIVALENT), and its views'
-LEF equals its final DEF. At the commit of these figures the base, the ECOs, the grade
-and the revision rebuild byte for byte (run r27). Release 1.4 is not
-released: its release run of all seven configurations has not been made.
+Its first whole sign-off (run r27) failed the static drop alone: 11.62%
+(81.4 mV) on VDD at tag macros 1 and 5, whose column the M7 VDD straps
+crossed only at its edges. With its M7 straps moved 48 tracks east on the
+free tracks (run r28), every tag macro takes ten M6 to M7 vias of each
+supply, which the floorplan now counts, and its whole sign-off with
+`--record` gave SIGNOFF PASS with 29 checks: drop 1.18% on VDD and 1.19%
+on VSS, setup +35.8 ps at SS, hold +2.6 ps at FF beyond the 10 ps port
+margin, 149.9 mW, insertion 365.8 ps at SS. Every own check passed: layout
+checks, chain flush, four-state reset check and the proof of its final
+netlist (EQUIVALENT), and its views' LEF equals its final DEF (run r28).
+Release 1.4 is not released: its release run of all seven configurations
+has not ended.
 
 The points below are known and stay open.
 
@@ -130,7 +130,10 @@ The points below are known and stay open.
 - `rfe-compact`: the north pins' window lies over tag lookup, not over the
   front end, whose input register stands 73.9 um from its pins against
   the base's 69.9 um (review CD-5). Its power and static drop rest on the
-  macros' typical views, as the base's do.
+  macros' typical views, as the base's do. On run r28's placement its tree
+  took 365.8 ps at SS against 341.3 ps on run r26's with the same
+  settings, and the cause was not analysed. Its worst hold at FF, +2.6 ps,
+  runs into tag macro 5's read address (r28).
 - Two whole sign-offs side by side leave about 8 GB of the machine's
   48 GB; any other large run beside them can end one (r24).
 - `tb/unit/rfe_back.f` lists two files twice (a warning only), and the
