@@ -235,11 +235,14 @@ the bank pairs and the tag cluster as in the base. Its placement judges
 routes against the router's held-back capacity (run r25), and its tree
 takes the macro clocks as sinks, the cause of the base's skew found in run
 r23, with a BUFx16f root and trunk. The routed layout passed sign-off's
-timing, clock, electrical, layout and frozen groups (run r26). Its whole
-sign-off with ``--record`` (run r27) passed 28 checks and failed the
-static drop on VDD at two tag macros (11.62%), whose column gets no M6 to
-M7 via; the miss stands in ``tb/pending``, and release 1.4 is not
-released.
+timing, clock, electrical, layout and frozen groups (run r26). Its first
+whole sign-off with ``--record`` (run r27) passed 28 checks and failed the
+static drop on VDD at two tag macros (11.62%), whose column got no M6 to
+M7 via. With its M7 straps 48 tracks east of the base's, every tag macro
+takes M6 to M7 vias of both supplies, and the second whole sign-off with
+``--record`` gave SIGNOFF PASS with 29 checks (run r28). Release 1.4 is
+released once a release run of all seven configurations from one commit
+has ended with exit 0.
 
 At this release the shared layout scripts gained settings for a
 derivative's outline, pins, placement and tree, each off or equal to the
