@@ -215,8 +215,10 @@ c4b5fa4 rebuilt all six configurations from a fresh clone in 3 h 12 min,
 with the released files equal to run r17's and the revision's to run
 r21's byte for byte. Five whole sign-offs and every own check passed;
 ``rfe-eco1``'s sign-off was ended by the out-of-memory killer while another
-layout ran on the machine, so the run ended with exit 2 and release 1.3
-is not yet released.
+layout ran on the machine, so the run ended with exit 2. Release 1.3 was
+released with release 1.4 at commit 9a4f272, whose release run r29
+(``runs/r29_release.rst``) ended with exit 0 and SIGNOFF PASS with the
+release bars for all seven configurations.
 
 At this release the README was cut to the design, one picture, one table
 of targets and the state (finding 1 of the review of release 1.2), and the
@@ -240,11 +242,21 @@ whole sign-off with ``--record`` (run r27) passed 28 checks and failed the
 static drop on VDD at two tag macros (11.62%), whose column got no M6 to
 M7 via. With its M7 straps 48 tracks east of the base's, every tag macro
 takes M6 to M7 vias of both supplies, and the second whole sign-off with
-``--record`` gave SIGNOFF PASS with 29 checks (run r28). Release 1.4 is
-released once a release run of all seven configurations from one commit
-has ended with exit 0.
+``--record`` gave SIGNOFF PASS with 29 checks (run r28). A scan chain
+reorder that lost a chain at a CKINVDC cell was fixed on the way (run
+r28).
+
+Release 1.4 is released at commit 9a4f272. Its release run r29
+(``runs/r29_release.rst``) ran ``make signoff`` in a fresh clone with an
+empty ``build/`` and nothing else on the machine, 3 h 53 min, exit 0:
+SIGNOFF PASS with the release bars for ``rfe``, ``rfe-eco1``,
+``rfe-eco2``, ``rfe-eco1-metal``, ``rfe-1200``, ``rfe-lp`` and
+``rfe-compact``, every own check passing, the released files equal to run
+r17's sums, the revision's to run r21's and the derivative's to run
+r28's.
 
 At this release the shared layout scripts gained settings for a
 derivative's outline, pins, placement and tree, each off or equal to the
-base's values by default; the base, the grade and the revision rebuilt
-with them byte for byte (sums of runs r17 and r21).
+base's values by default; the base, the ECOs, the grade and the revision
+rebuilt with them byte for byte (sums of runs r17 and r21, release run
+r29).

@@ -315,6 +315,16 @@ The runs are given in the table below.
      - 0 violations; DRC and LVS pass
      - 9,151
      - 56,243
+   * - r29
+     - release run of 9a4f272 from a fresh clone, all seven configurations, ``make signoff THREADS=8``
+     - exit 0 in 3 h 53 min; SIGNOFF PASS with the release bars for all seven; own checks pass; files equal r17's, r21's and r28's sums
+     - +12.5 to +60.3 ps
+     - 0
+     - +2.6 to +4.4 ps
+     - 0
+     - 0 violations; pass
+     - -
+     - -
 
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
@@ -326,5 +336,6 @@ Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r19_lp_place_trial.rst``, ``r20_lp_attempt1.rst``, ``r21_lp_signoff.rst``,
 ``r22_release.rst``, ``r23_clock_tree.rst``, ``r24_release.rst``,
 ``r25_compact_place_trial.rst``, ``r26_compact_tree_route.rst``,
-``r27_compact_signoff.rst`` and ``r28_compact_attempt2.rst``. Pictures of the trials are under
+``r27_compact_signoff.rst``, ``r28_compact_attempt2.rst`` and
+``r29_release.rst``. Pictures of the trials are under
 ``runs/images/``.

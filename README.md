@@ -53,28 +53,31 @@ cells against 59,386 at 4 (r02). The base's core is 251.1 x 200.88 um in a
 die of 52,634 um2 (r12). The figures are those of the layouts of commit
 996b066, whose release run r17 rebuilt every configuration and gave the
 sign-off figures of r12, r14 and r16 again, and of commit 74bdf81 for
-`rfe-lp` (run r21), and of commit 9a4f272 for `rfe-compact` (run r28). The ECOs, the grade, the revision and the derivative are detailed in
-the specification, sections 13 to 18 (`doc/plan.rst`).
+`rfe-lp` (run r21), and of commit cec2002 for `rfe-compact` (run r28).
+Release run r29 rebuilt all of these layouts byte for byte at commit
+9a4f272 and passed each with the release bars. The ECOs, the grade, the
+revision and the derivative are detailed in the specification, sections
+13 to 18 (`doc/plan.rst`).
 
 ## State
 
-Release 1.2 is signed off at commit 996b066 (release run r17,
-`runs/r17_release.rst`). Release 1.3 adds `rfe-lp`, signed off with
-`--record` in run r21 (109.1 mW in the workload at TT against the goal of
-125 mW). The releases and their runs are described in `doc/releases.rst`,
-and every run is listed in `runs/README.rst`.
-
-Release 1.3 is not yet released. Its release run r24
-(`runs/r24_release.rst`) ran `make signoff` in a fresh clone of commit
-c4b5fa4 with an empty `build/` in 3 h 12 min and ended with exit 2. Five
-whole sign-offs gave SIGNOFF PASS with the release bars (`rfe`, `rfe-lp`,
-`rfe-1200`, `rfe-eco2`, `rfe-eco1-metal`), every own check of the six
-configurations passed, and the released files equal run r17's sums and the
-revision's run r21's, byte for byte. The sign-off of `rfe-eco1` was ended
-by the kernel's out-of-memory killer while a layout rebuild ran beside the
-two sign-offs, and run again alone on the same files it gave SIGNOFF PASS
-with the release bars. A release run that ends with exit 0, on a machine
-with nothing else running, is still to be made.
+Releases 1.3 and 1.4 are released at commit 9a4f272. Their release run r29
+(`runs/r29_release.rst`) ran `make signoff` in a fresh clone of that commit
+with an empty `build/` and nothing else on the machine: all seven
+configurations to GDS, then their whole sign-offs two side by side. It
+ended with exit 0 after 3 h 53 min, with SIGNOFF PASS and the release bars
+for `rfe`, `rfe-eco1`, `rfe-eco2`, `rfe-eco1-metal`, `rfe-1200`, `rfe-lp`
+and `rfe-compact`, every own check passing (the proofs of the grade's, the
+revision's and the derivative's final netlists among them), the released
+files equal to run r17's sums, the revision's to run r21's and the
+derivative's to run r28's, byte for byte. Release 1.2 was signed off at
+commit 996b066 (release run r17), and release 1.3 adds `rfe-lp`, signed
+off with `--record` in run r21 (109.1 mW in the workload at TT against the
+goal of 125 mW). The releases and their runs are described in
+`doc/releases.rst`, and every run is listed in `runs/README.rst`. The
+earlier release run r24 of the six configurations of release 1.3 had ended
+with exit 2, since the kernel's out-of-memory killer ended one sign-off
+while another layout ran beside the two sign-offs.
 
 Release 1.4 adds the compact derivative `rfe-compact`, the base's netlist
 in a die of 219.24 x 205.2 um (44,988 um2, 14.5% below the base's) with
@@ -94,8 +97,7 @@ on VSS, setup +35.8 ps at SS, hold +2.6 ps at FF beyond the 10 ps port
 margin, 149.9 mW, insertion 365.8 ps at SS. Every own check passed: layout
 checks, chain flush, four-state reset check and the proof of its final
 netlist (EQUIVALENT), and its views' LEF equals its final DEF (run r28).
-Release 1.4 is not released: its release run of all seven configurations
-has not ended.
+Its files in release run r29 equal run r28's.
 
 The points below are known and stay open.
 
@@ -171,11 +173,11 @@ configuration joins the release run by its name in `SIGNOFF_CONFIGS` of the
 Makefile and three targets of its own: the name itself builds its layout
 to GDS, `NAME-whole` runs its whole sign-off and `NAME-checks` its own
 checks, each judging target with its layout prerequisite given through
-`$(call judged,...)`. The release run r24 of the six released
-configurations took 3 h 12 min (35 minutes of layouts, then three rounds
-of two sign-offs of about 55 minutes each). With the compact derivative
-lane 1 takes four sign-offs, so a release run of all seven is estimated at
-about 4 hours; memory leaves no room for a third lane.
+`$(call judged,...)`. The release run r29 of all seven configurations
+took 3 h 53 min (13,956 s, exit 0): 45 minutes of layouts with 8 threads,
+then four rounds of sign-offs of 42 to 49 minutes in lane 1, which
+carries four of the seven; memory leaves no room for a third lane. Run
+r24 had taken 3 h 12 min for six.
 
 The main make targets are given in the table below. A stage is redone when
 the content of its inputs changes. `build/` may be a link to a folder
