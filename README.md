@@ -162,7 +162,8 @@ start and 5.8 at the end. The placement's chain ended last. With the
 compact derivative's steps in the placement's chain, CI at commit c5b5d79
 in a fresh clone with an empty HOME took 21 min (1263 s, exit 0, 20 steps
 passed), beside the derivative's whole sign-off, the load 6.1 at the
-start.
+start. CI at commit 4a73c99, alone on the machine, in a fresh clone with
+an empty HOME: 14 min (831 s, exit 0, 20 steps passed, 0 failed).
 
 The release run `make signoff` builds every layout first with `THREADS`,
 on which the layout results depend. The judging that follows rebuilds
