@@ -138,6 +138,10 @@ The points below are known and stay open.
   runs into tag macro 5's read address (r28).
 - Two whole sign-offs side by side leave about 8 GB of the machine's
   48 GB; any other large run beside them can end one (r24).
+- A release run of all seven configurations takes 3 h 53 min (r29), above
+  the three hours that the release 1.3 close-out aimed at: lane 1 carries
+  four sign-offs, the layouts run one at a time on 8 of the 15 cores, and
+  the last sign-off runs alone on 6 threads.
 - `tb/unit/rfe_back.f` lists two files twice (a warning only), and the
   metal-only stage repeats steps of `flow/eco1.tcl` and `flow/eco.tcl`.
 
