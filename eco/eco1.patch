@@ -74,7 +74,7 @@ diff -ruN a/rtl/rfe_pkg.sv b/rtl/rfe_pkg.sv
 diff -ruN a/tb/rfe_tb.sv b/tb/rfe_tb.sv
 --- a/tb/rfe_tb.sv
 +++ b/tb/rfe_tb.sv
-@@ -186,6 +186,45 @@
+@@ -187,6 +187,45 @@
    string           miss_where[int];   // command, row and lane of the last miss of each tile key
    ref_command      recent[$];         // the last commands accepted, for the directed cases
  
@@ -120,7 +120,7 @@ diff -ruN a/tb/rfe_tb.sv b/tb/rfe_tb.sv
    // reset and handshake history
    bit              reset_seen;
    bit              rst_prev1;
-@@ -324,6 +363,11 @@
+@@ -325,6 +364,11 @@
      if (entry.row <= 0) begin
        first_row_cycle[entry.cmd_index] = cycle;
      end
@@ -132,7 +132,7 @@ diff -ruN a/tb/rfe_tb.sv b/tb/rfe_tb.sv
      if (pending.size() == 0 || pending[0].index != entry.cmd_index) begin
        fail(where_entry(entry, -1), "bench: pending command out of step");
        return;
-@@ -540,12 +584,199 @@
+@@ -544,12 +588,199 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -332,7 +332,7 @@ diff -ruN a/tb/rfe_tb.sv b/tb/rfe_tb.sv
      bit row_taken;
      bit miss_taken;
  
-@@ -583,6 +814,8 @@
+@@ -587,6 +818,8 @@
          fill_taken = 1;
        end
        on_reset();
@@ -341,7 +341,7 @@ diff -ruN a/tb/rfe_tb.sv b/tb/rfe_tb.sv
        reset_seen = 1;
        if (trace) begin
          $display("TRACE cycle %0d: core_rst_n sampled low", cycle);
-@@ -620,11 +853,18 @@
+@@ -624,11 +857,18 @@
        miss_held_data = miss_data;
  
        // fill link
@@ -360,7 +360,7 @@ diff -ruN a/tb/rfe_tb.sv b/tb/rfe_tb.sv
  
        // row link
        row_taken = row_valid === 1'b1 && row_ready;
-@@ -1450,7 +1690,8 @@
+@@ -1454,7 +1694,8 @@
        end
        wait_idle();
      end
@@ -370,7 +370,7 @@ diff -ruN a/tb/rfe_tb.sv b/tb/rfe_tb.sv
      send_mc(40, 0, 15, 15, 0, -20, 0, 0);
      wait_idle();
      fab_lat_min = 0;
-@@ -1479,6 +1720,332 @@
+@@ -1483,6 +1724,332 @@
      case_replacement_order();
    endtask
  
@@ -703,7 +703,7 @@ diff -ruN a/tb/rfe_tb.sv b/tb/rfe_tb.sv
    // More than eight tiles missing: tracker full, long fabric latency
    task automatic run_tracker();
      send_desc(0, 240, 136, 0);
-@@ -1753,6 +2320,43 @@
+@@ -1802,6 +2369,43 @@
               held_entry, accepted - 1);
    endtask
  
@@ -747,7 +747,7 @@ diff -ruN a/tb/rfe_tb.sv b/tb/rfe_tb.sv
    task automatic run_reset();
      int wait_count;
  
-@@ -1943,6 +2547,18 @@
+@@ -1992,6 +2596,18 @@
      misses_of.delete();
      miss_where.delete();
      recent.delete();
@@ -766,7 +766,7 @@ diff -ruN a/tb/rfe_tb.sv b/tb/rfe_tb.sv
    endtask
  
    initial begin
-@@ -1959,11 +2575,17 @@
+@@ -2008,11 +2624,17 @@
        "wrap":         run_wrap();
        "subpic":       run_subpic();
        "chroma":       run_chroma();
@@ -786,7 +786,7 @@ diff -ruN a/tb/rfe_tb.sv b/tb/rfe_tb.sv
        "slot_reuse":   run_slot_reuse();
        "random":       run_random();
        default:        fail("command - row - lane -", $sformatf("unknown test %s", test));
-@@ -1974,6 +2596,8 @@
+@@ -2023,6 +2645,8 @@
               test, seed, accepted, miss_count, busy_most, cycle);
      $display("BENCH: rows of one issue slot %0d, of two %0d, most tiles in a row %0d",
               rows_one_slot, rows_two_slot, tiles_most);

@@ -244,7 +244,7 @@
        int         y;
 --- a/tb/rfe_tb.sv
 +++ b/tb/rfe_tb.sv
-@@ -1822,6 +1822,258 @@
+@@ -1871,6 +1871,258 @@
      wait_idle();
  
      case_reset_stale_beat();

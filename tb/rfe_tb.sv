@@ -155,6 +155,7 @@ module rfe_tb;
   // fabric settings
   int              fab_lat_min;
   int              fab_lat_max;
+  int              fab_lat_next[$];  // latencies of the next misses, in order, before the range
   int              fab_order;        // 0 lines 0-3, 1 lines 3-0, 2 random, 3 either 0-3 or 3-0, 4 fab_lines
   int              fab_lines[4];     // line order of fab_order 4
   int              fab_pick;         // 0 oldest ready beat, 1 any ready beat
@@ -340,6 +341,9 @@ module rfe_tb;
   // ---------------------------------------------------------------------------
 
   function automatic int fab_latency();
+    if (fab_lat_next.size() > 0) begin
+      return fab_lat_next.pop_front();
+    end
     return fab_lat_min + urand(0, fab_lat_max - fab_lat_min);
   endfunction
 
@@ -1510,6 +1514,51 @@ module rfe_tb;
     if (busy_most < TRK_ENTRIES) begin
       fail("command - row - lane -", $sformatf("tracker never held %0d misses (most %0d)",
                                                TRK_ENTRIES, busy_most));
+    end
+
+    case_fill_during_stall();
+  endtask
+
+  // A fill that completes while the lookup waiting on it is held in stage C.
+  // Picture 48 x 288: a 16 x 2 luma command at (37, 24) or (37, 25) reads
+  // tile column 2 only, rows 21 to 29 or 22 to 30 over tiles (2, 5), (2, 6)
+  // and (2, 7), one miss each. Eight rows wait in the row queue, so the ninth
+  // waits in stage C on the last tile's entry. The fabric answers the three
+  // misses in each of the six orders. A tile is resident once its fill has
+  // completed, so no tile is missed twice.
+  task automatic case_fill_during_stall();
+    int latency[3];
+    int orders[6][3];
+    int misses_before;
+
+    orders = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+    links_default();
+    fab_order = 0;
+    fab_pick  = 0;
+    for (int row = 24; row <= 25; row++) begin
+      foreach (orders[k]) begin
+        send_desc(0, 6, 36, 0);
+        wait_idle();
+        // the miss answered first waits 2 cycles, the second 24, the third 48
+        for (int i = 0; i < 3; i++) begin
+          latency[orders[k][i]] = (i == 0) ? 2 : ((i == 1) ? 24 : 48);
+        end
+        fab_lat_next = '{latency[0], latency[1], latency[2]};
+        misses_of.delete();
+        misses_before = miss_count;
+        send_mc(37, row, 15, 1, 0, 0, 0, 0);
+        wait_idle();
+        fab_lat_next.delete();
+        $display("CASE fill_during_stall: row %0d, fills in order %0d%0d%0d: misses %0d, by the rule 3",
+                 row, orders[k][0], orders[k][1], orders[k][2], miss_count - misses_before);
+        foreach (misses_of[key]) begin
+          if (misses_of[key] > 1) begin
+            fail(miss_where[key], $sformatf("case fill_during_stall, row %0d, fills in order %0d%0d%0d: misses of %s: %0d, at most 1 (resident after its fourth beat)",
+                                            row, orders[k][0], orders[k][1], orders[k][2],
+                                            tile_text(key), misses_of[key]));
+          end
+        end
+      end
     end
   endtask
 
