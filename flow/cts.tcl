@@ -336,7 +336,8 @@ set chains [reorder_scan_chains $block 8]
 
 # The builder's own estimate gave 14 ps of skew; the timer, on the same
 # wires, 67 ps between flops midway at SS, with port registers up to 44 ps
-# from the mean (sign-off's port register check allows 30 ps on this kit).
+# from the mean (sign-off's port register check allows 5% of the
+# period or 30 ps: 47.15 ps at 943 ps).
 # Evened out by skew alone, before the repair of setup takes the slack back.
 estimate_parasitics -placement
 repair_clock_tree -no_timing

@@ -233,7 +233,7 @@ add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 carries single-track straps on the two free tracks between reserved
-# ones: VDD on the first, VSS on the second, every 5.76 um (30 tracks). The
+# ones: VDD on the first, VSS on the second, every 5.76 um (90 tracks). The
 # offset places the first strap's centre line.
 set m7_grid    [$block findTrackGrid [$tech findLayer M7]]
 set m7_origin  [dbu [lindex [$m7_grid getGridX] 0]]

@@ -90,6 +90,10 @@ module rfe_mtrk
   logic [BANK_COLS-1:0]                     no_way;
   logic [BANK_COLS-1:0]                     victim;
   logic [BANK_COLS-1:0]                     resident;
+  logic [BANK_COLS-1:0]                     hit;
+  logic [BANK_COLS-1:0]                     hit_way;
+  logic [BANK_COLS-1:0]                     filled_q;
+  logic [BANK_COLS-1:0]                     filled_way_q;
 
   for (genvar c = 0; c < BANK_COLS; c++) begin : g_col
     logic [WAYS-1:0] held;
@@ -113,12 +117,18 @@ module rfe_mtrk
     assign empty    = avail & ~c_way_valid[c];
     assign pend_way = |(match[c] & ent_way);
 
-    assign pend[c]   = c_cols[c] & ~c_hit[c] & (|match[c]);
-    assign need[c]   = c_cols[c] & ~c_hit[c] & ~(|match[c]);
+    // A column of a held lookup whose entry completed during the hold is a
+    // hit in the entry's way: the entry is free by then, and the compare that
+    // stage C holds is older than the tile's tag.
+    assign hit[c]     = c_hit[c] | filled_q[c];
+    assign hit_way[c] = filled_q[c] ? filled_way_q[c] : c_hit_way[c];
+
+    assign pend[c]   = c_cols[c] & ~hit[c] & (|match[c]);
+    assign need[c]   = c_cols[c] & ~hit[c] & ~(|match[c]);
     assign no_way[c] = need[c] & ~(|avail);
 
     // resident now: a hit, or a pending tile that completes in this cycle
-    assign resident[c] = ~c_cols[c] | c_hit[c] | (|(match[c] & cpl_now));
+    assign resident[c] = ~c_cols[c] | hit[c] | (|(match[c] & cpl_now));
 
     // victim: an empty way first, then the replacement bit's way, never a held one
     always_comb begin
@@ -134,12 +144,32 @@ module rfe_mtrk
     end
 
     always_comb begin
-      if (c_hit[c]) begin
-        col_way[c] = c_hit_way[c];
+      if (hit[c]) begin
+        col_way[c] = hit_way[c];
       end else if (pend[c]) begin
         col_way[c] = pend_way;
       end else begin
         col_way[c] = victim[c];
+      end
+    end
+  end
+
+  // Set when a completion matches a column of the held lookup, kept while it
+  // is held, and clear once it enters.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filled_q <= '0;
+    end else begin
+      for (int c = 0; c < BANK_COLS; c++) begin
+        filled_q[c] <= stall & (filled_q[c] | (c_cols[c] & (|(match[c] & cpl_now))));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < BANK_COLS; c++) begin
+      if (!filled_q[c]) begin
+        filled_way_q[c] <= cpl_way;
       end
     end
   end
