@@ -50,17 +50,18 @@ samples it low to the first edge that samples it high.
 - ``cmd_ready``, ``fill_ready``, ``row_valid`` and ``miss_valid`` are low after
   every edge that samples ``core_rst_n`` low, and after the first edge that
   samples it high. A transfer on the edge that first samples it low is discarded
-  with the rest of the engine's state.
+  on ``cmd_*`` and ``fill_*`` with the rest of the engine's state, and completes
+  on ``row_*`` and ``miss_*``.
 - After reset the cache holds no valid tile, every descriptor is zero and
   disabled, the subpicture layout is empty and no miss is outstanding.
 - The reset must also clear this engine's outstanding misses in the memory
   fabric. A fill beat whose ``fill_id`` names a free tracker entry is accepted
   and dropped, so that a late beat cannot hang the link.
-- The first command can be sent on the second edge after the reset ends, when
-  ``cmd_ready`` is high. ``fill_ready`` rises on the same edge. A beat is
-  checked against the tracker in the cycle after it is accepted, which is
-  before any command accepted after the reset can allocate an entry, so a beat
-  held on the link through the reset is dropped.
+- ``cmd_ready`` and ``fill_ready`` rise at the next edge, so the first command
+  and the first beat can transfer on the second edge after the reset ends. A
+  beat is checked against the tracker in the cycle after it is accepted, which
+  is before any command accepted after the reset can allocate an entry, so a
+  beat held on the link through the reset is dropped.
 
 3. Command link
 ===============
@@ -130,7 +131,10 @@ in order with the rows.
   edges, so the layout size must not reach them.
 - A slot's picture may change only with a descriptor packet for that slot, sent
   after the new picture is in memory and before its first use. Since the packet
-  clears the cache, no command returns samples of the slot's previous picture.
+  clears the cache, no command accepted after it returns samples of the slot's
+  previous picture. Rows of commands accepted before it may hold samples of
+  either picture unless the picture changes in memory only after their rows
+  have left.
 - A packet never changes a command that was accepted before it.
 
 5. Footprint
@@ -205,7 +209,8 @@ component: a chroma tile line holds 8 pairs, Cb at even samples. For column
 the line is ``s & 15``, ``tile_y = y >> 2`` and the line is ``y & 3``.
 
 A subpicture is expected to lie inside every picture that its commands
-reference. A column at or above 8192 gives ``tile_x`` modulo 512.
+reference. A column at or above 8192 gives ``tile_x`` modulo 512, and a row at
+or above 8192 gives ``tile_y`` modulo 2048.
 
 ``miss_data`` is given in the table below.
 

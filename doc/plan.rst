@@ -256,7 +256,7 @@ M1, M2 rails along the rows                     cell supply
 M5     0.12 um every 5.4 um; over each tag      crosses the macros' M4 supply
        macro 0.12 um every 0.54 um              stripes
 M6     0.288 um every 5.4 um; over each tag     spreads the tag macros' current
-       macro 0.288 um every 1.536 um
+       macro 0.16 um every 1.536 um
 M7     0.032 um, one track each, every 5.76 um  two free tracks of every three
 M8     1.6 um every 5.4 um                      keeps each thin M7 run short
 M9     1.6 um every 10.8 um                     supply pins
