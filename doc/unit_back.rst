@@ -165,7 +165,11 @@ Hit             Pending match  Outcome                                          
 =============== ============== ================================================ =========================
 
 A lookup that waits on an entry sends no second miss. A waiting tile whose
-entry completes in this cycle counts as resident.
+entry completes in this cycle counts as resident. A stalled lookup keeps the
+compare of its first read, so a column whose entry completes while it is held
+is a hit in that entry's way from the next cycle until the lookup enters
+(``filled_q`` and ``filled_way_q``, one of each per column), whatever holds
+it.
 
 2.4 Victim and holds
 --------------------
@@ -358,9 +362,8 @@ E7     valid and replacement bits change for the decision of E5-E6
 The following behaviour is by design and is covered by the unit bench.
 
 - A lookup of a tile whose way is being replaced allocates it again (section
-  1.3). The unit bench counts these as misses of resident tiles: 2 to 10 of
-  411 to 585 misses in the random test at seeds 1 to 3 (Verilator, after the
-  written way alone became untrusted).
+  1.3). The unit bench counts misses of resident tiles: none of 401 to 583
+  misses in the random test at seeds 1 to 3 (Verilator, run r30).
 - The fill path writes one beat every two cycles, and the miss link carries
   one miss every two cycles.
 - ``bank_next_use`` does not count the lookup in stage B (section 3.3).
@@ -432,8 +435,8 @@ eco_claim  the claim rule of ECO 1 (a beat that has waited four cycles claims
 ========== =====================================================================
 
 Seven tests at seeds 1 to 6 pass in the four-state simulator, and at seeds 1
-to 4 in Verilator. The warm stream figures of both simulators are given in
-the table below (func mode, 1 slot per cycle is the limit).
+to 4 in Verilator (run r30). The warm stream figures of both simulators are
+given in the table below (func mode, 1 slot per cycle is the limit).
 
 ========================================= ========= =========
 Figure                                    Measured  Limit
