@@ -325,6 +325,16 @@ The runs are given in the table below.
      - 0 violations; pass
      - -
      - -
+   * - r30
+     - tracker mend (e8b01d7): bench before and after in every configuration's bench; all seven laid out again, the grade with the derivative's tree settings (90507a6); whole sign-offs with ``--record``
+     - SIGNOFF PASS for all seven (28 and 29 checks); own checks, views and CI pass
+     - +23.1 to +47.3 ps
+     - 0
+     - +3.0 to +3.8 ps
+     - 0 edges
+     - 0 violations; DRC and LVS pass
+     - 9,155 to 9,309
+     - 57,331 to 58,467
 
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
@@ -336,6 +346,6 @@ Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r19_lp_place_trial.rst``, ``r20_lp_attempt1.rst``, ``r21_lp_signoff.rst``,
 ``r22_release.rst``, ``r23_clock_tree.rst``, ``r24_release.rst``,
 ``r25_compact_place_trial.rst``, ``r26_compact_tree_route.rst``,
-``r27_compact_signoff.rst``, ``r28_compact_attempt2.rst`` and
-``r29_release.rst``. Pictures of the trials are under
+``r27_compact_signoff.rst``, ``r28_compact_attempt2.rst``,
+``r29_release.rst`` and ``r30_tracker_mend.rst``. Pictures of the trials are under
 ``runs/images/``.
