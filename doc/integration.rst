@@ -56,19 +56,21 @@ Ports                                               Edge    Layer Pins
 3. Clock
 ========
 
-``core_clk`` enters on the north edge and drives one tree to 11,426 scan
+``core_clk`` enters on the north edge and drives one tree to 11,434 scan
 flops, 8 tag macro clock gates and the 16 data macros. Its figures in the
-final layout of run r08 are given in the table below.
+final layout of run r30 (finish stage report) are given in the table below.
 
 ========================= ================== =================
 Figure                    SS (0.63 V, 100 C) FF (0.77 V, 0 C)
 ========================= ================== =================
-insertion delay, mean     396.3 ps           206.0 ps
-flops, midway range       369.7 to 416.8 ps  188.3 to 222.6 ps
-skew, midway              47.1 ps            34.3 ps
+insertion delay, mean     374.7 ps           201.1 ps
+flops, midway range       349.3 to 405.9 ps  187.5 to 217.8 ps
+skew, midway              56.6 ps            30.3 ps
 ========================= ================== =================
 
-The port registers lie within 19.4 ps of the mean. A top that balances its
+The port registers lie within 30.3 ps of the mean at SS and 15.9 ps at FF.
+Sign-off reads 373.0 ps at SS and 201.2 ps at FF for the mean, and 33.6 ps
+for the farthest port register at SS (run r30). A top that balances its
 own registers to the block should take the mean insertion delay of the
 corner. The timing views of ``make views`` carry the clock tree's minimum
 and maximum path.
@@ -84,10 +86,10 @@ passes an odd or even number of inversions, as the table below gives.
 ===== ===== ===============
 Chain Flops ``scan_out``
 ===== ===== ===============
-0-2   1428  not inverted
-3     1429  inverted
-4-6   1428  not inverted
-7     1429  inverted
+0-2   1429  inverted
+3     1430  not inverted
+4-6   1429  inverted
+7     1430  not inverted
 ===== ===== ===============
 
 5. Routing reservation
@@ -107,7 +109,7 @@ signals use M2 to M7; M8 and M9 carry power only.
 10.8 um for each net (23 and 24 straps). The top connects its grid to them
 from above. The block's own static drop is held to 3% per rail at the macro
 powers of the plan (section 9), with the straps taken as ideal sources: in
-run r08 it was 1.18% (``VDD``) and 1.17% (``VSS``). The top's drop adds to it,
+run r30 it was 1.17% (``VDD``) and 1.12% (``VSS``). The top's drop adds to it,
 so the chip's budget must leave the block its share.
 
 7. ECO revisions
@@ -117,14 +119,14 @@ Two revisions follow the base, each made by a scripted ECO on a copy of the
 routed base. Neither moves a port, a pin, a macro or the outline, and
 neither changes a port budget or the clock's insertion, so a top built on
 the base's abstract takes either revision's views in place of the base's.
-The figures are those of the release run r12.
+The figures are those of run r30.
 
 =========================== ============================ =============================
 Revision                    At the ports                 Layout
 =========================== ============================ =============================
-base                        as the interface gives       56,297 cells; chains as in
+base                        as the interface gives       57,331 cells; chains as in
                                                          section 4
-ECO 1, fill priority        a fill beat waits at most    38 cells added, 0 moved; 16
+ECO 1, fill priority        a fill beat waits at most    39 cells added, 0 moved; 16
 (specification, section 13) four cycles: ``fill_ready``  spare flops become the fill
                             is low for at most four      age registers; chains and
                             edges in a row outside       their lengths unchanged
@@ -132,31 +134,31 @@ ECO 1, fill priority        a fill beat waits at most    38 cells added, 0 moved
                             bank may wait one cycle;
                             rows and their order are
                             unchanged
-ECO 2, missing descriptor   a command to a slot without  65 cells added, 0 moved; 12
-(specification, section 14) an enabled descriptor gives  new registers (2 of them
+ECO 2, missing descriptor   a command to a slot without  58 cells added, 3 moved; 12
+(specification, section 14) an enabled descriptor gives  new registers (3 of them
                             its usual count of rows of   former spare flops) on
                             zero samples and no miss;    existing clock leaves;
-                            the next acknowledgement     chains 5 and 6 grow to
-                            carries status bit 0         1,437 and 1,429 flops, so
-                            (``row_sb[4]``) = 1          ``scan_out[5]`` and
-                                                         ``scan_out[6]`` are inverted
+                            the next acknowledgement     chains 4 and 5 grow to
+                            carries status bit 0         1,430 and 1,437 flops, so
+                            (``row_sb[4]``) = 1          ``scan_out[4]`` is not
+                                                         inverted
 =========================== ============================ =============================
 
 Release 1.1 adds a third revision, ECO 1 made in metal only (configuration
 ``rfe-eco1-metal``, specification section 15). Its ports and their outcomes
 are ECO 1's. Its layout is the base's cell for cell, fill and taps
-included: 68 spare gates and 16 spare flops are wired to the fill claims,
-125 nets are routed again on M2 to M7, and the chains keep the base's
+included: 74 spare gates and 16 spare flops are wired to the fill claims,
+46 nets are routed again on M2 to M7, and the chains keep the base's
 lengths and inversions. The 16 spare flops that hold the fill ages keep
 their instance names (``spare_islandN_flopK``). The stage's
 ``reports/eco_register_names.txt`` gives the RTL register that each one
 holds, for a top that looks registers up by name. Setup slack at SS is
-+31.9 ps and hold at FF +4.4 ps (run r13). ``make views`` writes its views
+ECO1M_SETUP and hold at FF ECO1M_HOLD (run r30). ``make views`` writes its views
 as ``build/views/eco1-metal/``.
 
 The outcomes at the ports are given in full in the interface, section 9.
-Setup slack at SS is +31.9 ps (base, ECO 1) and +31.6 ps (ECO 2); hold at
-FF is +4.4 ps in all three (run r12).
+Setup slack at SS is +36.6 ps (base, ECO 1) and +36.5 ps (ECO 2); hold at
+FF is +3.4 ps (base, ECO 1) and +3.1 ps (ECO 2) (run r30).
 
 8. Hand-off views
 =================
@@ -168,8 +170,8 @@ and FF, SPEF for each corner and the SDC of each mode. Each corner's Liberty
 and SPEF are written in a session of their own, from an SDC without a
 driving cell on the clock port (``constraints/rfe_views.sdc``), so that the
 FF view carries the fast corner's delays: the clock-to-output of
-``row_valid`` at the smallest load and slew is 564.1 ps at SS, 382.5 ps at TT
-and 281.2 ps at FF in the base's views (run r12). The views are build
+``row_valid`` at the smallest load and slew is 535.2 ps at SS, 369.9 ps at TT
+and 275.7 ps at FF in the base's views (run r30). The views are build
 outputs and are not committed. The 1.2 GHz grade's views go to
 ``build/views/rfe-1200/``, from its own constraints at 833 ps
 (``constraints/rfe_1200_views.sdc``), and those of the low-power revision
@@ -186,29 +188,30 @@ pins, M7 reservation, scan chains (lengths and inversions as in section 4)
 and port budgets in ps, so the chip's floorplan takes either layout. Its
 netlist, placement and clock tree are its own. A top that takes the grade
 balances its clock to the grade's views, not to the base's: the grade's
-tree arrives about 21 ps earlier at SS and 9 ps earlier at FF, as the table
-below gives (finish stage reports of runs r08 and r16).
+tree, which takes the macro clocks as sinks, arrives about 6 ps earlier at
+SS and 13 ps later at FF, with a third of the base's skew at SS, as the
+table below gives (finish stage reports of run r30).
 
 ========================= ================== ================== ================== ==================
 Figure                    base SS            base FF            rfe-1200 SS        rfe-1200 FF
 ========================= ================== ================== ================== ==================
-insertion delay, mean     396.3 ps           206.0 ps           375.3 ps           196.6 ps
-flops, midway range       369.7 to 416.8 ps  188.3 to 222.6 ps  356.0 to 408.6 ps  185.5 to 214.9 ps
-skew, midway              47.1 ps            34.3 ps            52.6 ps            29.3 ps
-port registers from mean  19.4 ps            14.6 ps            31.5 ps            18.3 ps
+insertion delay, mean     374.7 ps           201.1 ps           368.6 ps           214.0 ps
+flops, midway range       349.3 to 405.9 ps  187.5 to 217.8 ps  358.3 to 377.2 ps  204.2 to 223.2 ps
+skew, midway              56.6 ps            30.3 ps            18.9 ps            19.0 ps
+port registers from mean  30.3 ps            15.9 ps            10.3 ps            8.3 ps
 ========================= ================== ================== ================== ==================
 
 Every port path of the grade keeps 10 ps of hold at each corner beyond the
 budgets of section 2, for a top that times the block flat: its constraints
-set each port's minimum delay to -10 ps, and sign-off passed with +4.1 ps
-at FF on top of that (run r16). The grade's SS timing model gives a minimum
-period of 826.0 ps (TT 616.3 ps, FF 499.0 ps).
+set each port's minimum delay to -10 ps, and sign-off passed with +3.8 ps
+at FF on top of that (run r30). The grade's SS timing model gives a minimum
+period of 815.1 ps (TT 604.8 ps, FF 494.1 ps).
 
-In the workload at TT the grade draws 169.6 mW, 151.2 mW of it in the
+In the workload at TT the grade draws 171.0 mW, 151.2 mW of it in the
 macros at the grade's analysis powers (6.8, 2.3 and 1.2 mW), against
-149.2 mW for the base. Its static drop is 1.33% (9.3 mV) on the worse rail,
-against the base's 1.18%. Both are estimates on the macros' typical views
-(run r16).
+149.2 mW for the base. Its static drop is 1.59% (11.2 mV) on the worse
+rail, against the base's 1.17%. Both are estimates on the macros' typical
+views (run r30).
 
 10. The low-power revision
 ==========================
@@ -219,31 +222,32 @@ abstract, supply pins, M7 reservation, scan chains and port budgets are the
 base's, so the chip's floorplan takes either layout. Its netlist,
 placement and clock tree are its own, and a top that takes it balances to
 its own views. Its tree is given beside the base's in the table below
-(finish stage reports of runs r08 and r21).
+(finish stage reports of run r30).
 
 ========================= ================== ================== ================== ==================
 Figure                    base SS            base FF            rfe-lp SS          rfe-lp FF
 ========================= ================== ================== ================== ==================
-insertion delay, mean     396.3 ps           206.0 ps           389.6 ps           203.1 ps
-flops, midway range       369.7 to 416.8 ps  188.3 to 222.6 ps  348.0 to 435.2 ps  183.5 to 217.7 ps
-skew, midway              47.1 ps            34.3 ps            87.2 ps            34.2 ps
-port registers from mean  19.4 ps            14.6 ps            40.1 ps            14.4 ps
+insertion delay, mean     374.7 ps           201.1 ps           387.4 ps           207.2 ps
+flops, midway range       349.3 to 405.9 ps  187.5 to 217.8 ps  367.3 to 407.1 ps  196.6 to 220.1 ps
+skew, midway              56.6 ps            30.3 ps            39.8 ps            23.5 ps
+port registers from mean  30.3 ps            15.9 ps            15.7 ps            9.7 ps
 ========================= ================== ================== ================== ==================
 
-Sign-off gives the revision's port registers 39.3 ps from the mean at SS,
-22.6 ps at TT and 13.9 ps at FF, within its 47.15 ps (run r21). Every port
+Sign-off gives the revision's port registers at most 21.2 ps from the
+mean over modes and corners, 11.9 ps at SS in ``func``, within its
+47.15 ps (run r30). Every port
 path keeps 10 ps of hold at each corner in both ``func`` and ``shift``
 beyond the budgets of section 2: its constraints set each port's minimum
-delay to -10 ps in both modes, and sign-off passed with +4.2 ps at FF on
-top of that. The released configurations keep no such margin (+4.4 ps at
-FF, run r12), and the grade keeps it in ``func`` only.
+delay to -10 ps in both modes, and sign-off passed with +2.8 ps at FF on
+top of that. The base and the ECOs keep no such margin (+3.1 to +3.4 ps at
+FF, run r30), and the grade keeps it in ``func`` only.
 
-In the workload at TT the revision draws 109.1 mW against the base's
-149.2 mW, 93.2 mW of it in the macros at their analysis powers, and its
-static drop is 0.98% (6.9 mV) on the worse rail against the base's 1.18%
-(run r21). The data macros see an edge on 12.4% of the cycles, 50,316
-edges in all against 50,308 with ``ce`` high (run r18). Both figures rest on the
-macros' typical views.
+In the workload at TT the revision draws 109.4 mW against the base's
+149.2 mW, 93.3 mW of it in the macros at their analysis powers, and its
+static drop is 0.97% (6.8 mV) on the worse rail against the base's 1.17%
+(run r30). The data macros see an edge on 12.8% of the cycles, 49,334
+edges in all against 49,326 with ``ce`` high (run r30). Both figures rest
+on the macros' typical views.
 
 A top should note three differences from the base. The bank gates have no
 reset, so in a four-state simulation the data macros' clocks are unknown for
@@ -275,27 +279,28 @@ M9      20,20 VDD and VSS straps every 10.8 um        23 and 24 in the base
 ======= ===== ======================================= ==========================================
 
 Its clock tree is given beside the base's in the table below (sign-off,
-runs r12 and r28).
+run r30).
 
 ========================= ================== ==================
 Figure                    base               rfe-compact
 ========================= ================== ==================
-insertion, mean, SS       394.8 ps           365.8 ps
-insertion, mean, TT       -                  265.2 ps
-insertion, mean, FF       206.0 ps (finish)  207.6 ps
-clock skew, SS            47.2 ps            23.2 ps
-port skew                 25.6 ps            12.3 ps
+insertion, mean, SS       373.0 ps           367.3 ps
+insertion, mean, TT       263.6 ps           268.9 ps
+insertion, mean, FF       201.2 ps           212.4 ps
+clock skew, SS            59.2 ps            25.8 ps
+port skew                 34.0 ps            13.4 ps
 ========================= ================== ==================
 
-The tree is 29.0 ps shorter at SS than the base's, so a top that takes the
-derivative in place of the base balances to the derivative's own views.
+The tree is 5.7 ps shorter at SS than the base's and 11.2 ps longer at FF,
+so a top that takes the derivative in place of the base balances to the
+derivative's own views.
 Every port keeps 10 ps of hold at each corner in both ``func`` and
 ``shift`` beyond the budgets of section 2, as in the low-power revision;
-sign-off found +2.6 ps at FF on top of that (run r28).
+sign-off found +3.5 ps at FF on top of that (run r30).
 
-In the workload at TT the derivative draws 149.9 mW, as the base does
+In the workload at TT the derivative draws 150.4 mW, as the base does
 (149.2 mW), 133.2 mW of it in the macros at their analysis powers. Its
-static drop is 1.18% (8.2 mV) on VDD and 1.19% (8.4 mV) on VSS (run r28),
+static drop is 1.23% (8.6 mV) on VDD and 1.19% (8.4 mV) on VSS (run r30),
 with the supply taken at its M9 straps as in the base. Its M7 straps stand
 3.072 um east of the base's, on the same free tracks between the top's
 reserved ones, so that they cross every tag column (specification section

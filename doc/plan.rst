@@ -228,9 +228,9 @@ the decoder's reconstruction buses and carries a routing obstruction over the
 whole block. M8 and M9 carry power, with the supply pins on M9.
 
 The global-route map of the base in the figure below was written by ``make
-congestion-map`` from the clock-tree database of release 1.1. It colours
-each gcell by the share of its free tracks in use on M2 to M7. No edge is
-over capacity, and the fullest gcell uses 88.9%, in the centre channel. On
+congestion-map`` from the clock-tree database of run r30. It colours each
+gcell by the share of its free tracks in use on M2 to M7. No edge is over
+capacity, and the fullest gcell uses 82.6%, at (144.8, 88.9) um. On
 M4 at the macros' pin edges a gcell's use can read one or two tracks low,
 because the map routes the blocked tracks itself.
 
@@ -239,7 +239,7 @@ because the map routes the blocked tracks itself.
    :alt: Global-route usage of rfe
 
    Global-route usage of the base, share of free tracks in use per gcell
-   (clock-tree database of release 1.1)
+   (clock-tree database of run r30)
 
 9. Power
 ========

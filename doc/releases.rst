@@ -18,7 +18,8 @@ Release Commit   Configurations                           Run     Time, threads
 1.0     abebae9  ``rfe``, ``rfe-eco1``, ``rfe-eco2``      r12     154 min, 8
 1.1     491fe3d  those of 1.0 and ``rfe-eco1-metal``      r14     183 min, 8
 1.2     996b066  those of 1.1 and ``rfe-1200``            r17     123 min, 8
-1.3     74bdf81  those of 1.2 and ``rfe-lp``              r22     not ended
+1.3     9a4f272  those of 1.2 and ``rfe-lp``              r29     233 min, 8
+1.4     9a4f272  those of 1.3 and ``rfe-compact``         r29     233 min, 8
 ======= ======== ======================================== ======= ==============
 
 The runs are listed in the run table (``runs/README.rst``), and each has its
@@ -260,3 +261,14 @@ derivative's outline, pins, placement and tree, each off or equal to the
 base's values by default; the base, the ECOs, the grade and the revision
 rebuilt with them byte for byte (sums of runs r17 and r21, release run
 r29).
+
+6. After release 1.4
+====================
+
+The tracker mend (commit e8b01d7) makes a column of a lookup held in stage
+C whose fill completes during the hold a hit in the fill's way, where it
+used to miss its tile again (back end, section 2.3). Releases 1.3 and 1.4
+carry that fault. All seven configurations were laid out again with the
+mend, the grade with the derivative's tree settings, and each was signed
+off with ``--record`` in run r30 (``runs/r30_tracker_mend.rst``) at commit
+90507a6. No release run has been made of it.

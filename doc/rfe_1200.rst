@@ -64,7 +64,7 @@ below 0. ``shift`` is the base's, at 10 ns.
 The floorplan places the macros, rows, taps, grid and M7 reservation as the
 base's does, and copies every signal pin (704 pins: name, layer, rectangle
 and status) from the base's final DEF (``scripts/pins_from_def.tcl``). The
-stages that follow are the base's. Two values differ, both in
+stages that follow are the base's. Three settings differ, all in
 ``flow/rfe_1200.tcl``:
 
 - The route and finish stages read the constraints again on extracted
@@ -74,81 +74,82 @@ stages that follow are the base's. Two values differ, both in
   grade's port hold looked 13 to 30 ps better than sign-off found (run r15).
 - The repair on extracted wires keeps 4 ps of hold in place of 2, since the
   reference register of the port budgets moves with each round of repair.
+- The tree takes the macro clock buffers and tag gates as sinks, with a
+  BUFx16f root and trunk cells, as the compact derivative's does (section
+  18). With the base's tree the path from stage C of tag lookup through the
+  stall into a tag macro's read address lost 143 ps to the clock and missed
+  by 26.4 ps at SS after the finish stage (run r30).
 
 16.4 Results
 ------------
 
-The grade was signed off at the first attempt after its placement trial
-(run r15): SIGNOFF PASS in run r16, with the figures of the table below.
-Timing is sign-off's, on extracted parasitics with 5% OCV. Power and drop
-rest on the macros' typical views and are estimates.
+The grade's layout of the mended tracker was signed off in run r30
+(SIGNOFF PASS with ``--record``, 29 checks), with the figures of the table
+below; its first layout, run r16, had given +12.5 ps at SS. Timing is
+sign-off's, on extracted parasitics with 5% OCV. Power and drop rest on the
+macros' typical views and are estimates.
 
 =============================== ========================== ==================================
-Figure                          Limit                      rfe-1200 (run r16)
+Figure                          Limit                      rfe-1200 (run r30)
 =============================== ========================== ==================================
-setup slack, func SS            at least 0                 +12.5 ps
-setup slack, func TT and FF     at least 0                 +131.6 ps and +179.0 ps
-hold slack, func FF, TT and SS  at least 0, and 10 ps more  +4.1 ps, +13.2 ps and +23.2 ps
+setup slack, func SS            at least 0                 +23.1 ps
+hold slack, func FF and SS      at least 0, and 10 ps more +3.8 ps and +18.6 ps
                                 at every port
-setup slack, shift SS           at least 0                 +5.03 ns
-hold slack, shift FF and SS     at least 0                 +4.1 ps and +12.4 ps
+setup slack, shift SS           at least 0                 +4.91 ns
+hold slack, shift FF and SS     at least 0                 +2.1 ps and +15.0 ps
 port budgets                    380, 500 and 470 ps from   sign-off's sdc, slack and clocks
                                 the mean clock arrival     pass
-port skew                       sign-off's                 32.4 ps
-clock insertion, SS and FF      none, reported for the top 371.9 ps and 196.4 ps
-clock skew, SS                  none                       50.9 ps
+port skew, func SS              sign-off's                 10.3 ps
+clock insertion, SS and FF      none, reported for the top 363.5 ps and 211.9 ps
+clock skew, SS                  none                       18.8 ps
 outline, pins                   the base's: die 256.5 x    sign-off's frozen (ports, pins,
                                 205.2 um, every pin's      pin order, outline) and goals
-                                place, layer and order     pass; 706 LEF pins equal the
-                                                           base's (``make views``)
-placed cells, synthesised cells about 50,000 placed, 24    58,831 and 48,707; 24 macros
+                                place, layer and order     pass
+placed cells, synthesised cells about 50,000 placed, 24    58,467 and 48,657; 24 macros
                                 macros
-utilisation                     46% at the start           48.4% final (9,280.0 um2 of cells)
-SLVT share                      at most 35%                0% (LVT 29.3%)
+utilisation                     46% at the start           48.5% final (9,309.2 um2 of cells)
+SLVT share                      at most 35%                0% (LVT 32.1%)
 routing, M7 reservation         M1 to M7, every third M7   0 violations, 0 signal or supply
                                 track free                 shapes on reserved tracks
-static drop, worst rail         3%, macros at 6.8, 2.3 and 1.33% (9.3 mV)
+static drop, VDD and VSS        3%, macros at 6.8, 2.3 and 1.42% and 1.59% (11.2 mV)
                                 1.2 mW
-power, workload at TT           \-                         169.6 mW, 151.2 mW of it macros
-DRC, LVS                        no class beyond a stock    pass (64,089 markers in 13 stock
-                                block's                    rules)
+power, workload at TT           \-                         171.0 mW, 151.2 mW of it macros
+DRC, LVS                        no class beyond a stock    pass (68,224 stock markers)
+                                block's
 bench figures at 833 ps         23, 46, 13                 23, 46, 12
 coverage, mutants               90% of lines and branches; 100% and 99.3%; 100% and 95%
                                 sign-off's bars
-own checks                      layout checks, chain       6 of 6; 11,426 flops in 8 chains;
+own checks                      layout checks, chain       6 of 6; 11,434 flops in 8 chains;
                                 flush, four-state reset    pass; EQUIVALENT
                                 check, proof of the final
                                 netlist
 =============================== ========================== ==================================
 
-The worst setup path runs from the fill buffer's read pointer through the
-bank's claim and issue's busy test to the enables of banks 4 and 5 (565 ps
-of cells and 41 ps of wire). It shares its last 318 ps with the row-advance
-loop (tag result to the data macros' enables), which was the worst path of
-the placement trial. No hold pad lies on the worst setup paths, so no pad
-had to be moved to the min-path branch ahead of a macro pin's select, and
-no scripted repair on the routed database was needed. No path needed an RTL
-change. About a third of that tail is the wire and its inverters from the
-issue logic to the south-west bank pairs, and a register inside the loop is
-ruled out by the one-cycle row advance (section 4).
+The worst setup paths at SS, at +23.1 to +24.8 ps, run from the command
+front end's input register (``u_cmd.in_q``) into its first stage and from
+the fill buffer's read pointer (``u_fill.rd_ptr[1]``) into issue's
+credits (run r30). The fill path was the worst of run r16, where it ran
+through the bank's claim and issue's busy test to the enables of banks 4
+and 5 and shared its last 318 ps with the row-advance loop; a register
+inside that loop is ruled out by the one-cycle row advance (section 4).
 
 A top balances its clock to the grade's own views. The integration notes
 (Reference fetch engine: integration notes, section 9) give the grade's
 clock insertion beside the base's.
 
 The grade's final layout and the global-route map of its tree database are
-shown below (run r16). The map shows no edge over capacity, and the fullest
-gcell uses 87.5% of its free tracks, in the pin channel of bank pair 0.
+shown below (run r30). The map shows no edge over capacity, and the fullest
+gcell uses 93.3% of its free tracks, at (152.8, 88.9) um.
 
 .. figure:: images/rfe_1200_final.png
    :width: 70%
    :alt: Final layout of rfe-1200
 
-   Final layout of rfe-1200 (run r16)
+   Final layout of rfe-1200 (run r30)
 
 .. figure:: images/rfe_1200_congestion.png
    :width: 90%
    :alt: Global-route usage of rfe-1200
 
    Global-route usage of rfe-1200, share of free tracks in use per gcell
-   (run r16)
+   (run r30)
