@@ -27,92 +27,84 @@ record gives.
 
 | figure | limit | rfe | rfe-eco1 | rfe-eco2 | rfe-eco1-metal | rfe-1200 | rfe-lp | rfe-compact |
 |---|---|---|---|---|---|---|---|---|
-| setup slack, func, SS | at least 0 | +31.9 ps (r12) | +31.9 ps (r12) | +31.6 ps (r12) | +31.9 ps (r14) | +12.5 ps (r16) | +60.3 ps (r21) | +35.8 ps (r28) |
-| setup slack, shift, SS | at least 0 | +6.09 ns (r12) | - | - | - | +5.03 ns (r16) | +4.94 ns (r21) | +6.24 ns (r28) |
-| hold slack, func, FF | at least 0 | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r14) | +4.1 ps (r16) | +4.2 ps (r21) | +2.6 ps (r28) |
-| hold slack, func, SS | at least 0 | +27.4 ps (r12) | +26.0 ps (r12) | +27.5 ps (r12) | +27.4 ps (r14) | +23.2 ps (r16) | +12.1 ps (r21) | +28.3 ps (r28) |
-| hold slack, shift, FF | at least 0 | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r12) | +4.4 ps (r14) | +4.1 ps (r16) | +4.2 ps (r21) | +2.6 ps (r28) |
-| hold slack, shift, SS | at least 0 | +15.7 ps (r12) | +14.3 ps (r12) | +16.1 ps (r12) | +15.6 ps (r14) | +12.4 ps (r16) | +12.1 ps (r21) | +28.3 ps (r28) |
-| hold margin kept at the ports, FF | none; 10 ps in rfe-1200 (func), rfe-lp and rfe-compact (func and shift) | none (r12) | none (r12) | none (r12) | none (r14) | 10 ps, and +4.1 ps beyond it (r16) | 10 ps in func and shift, and +4.2 ps beyond it (r21) | 10 ps in func and shift, and +2.6 ps beyond it (r28) |
-| port skew, SS | sign-off's | 25.6 ps (r12) | 25.6 ps (r12) | 25.7 ps (r12) | 25.7 ps (r14) | 32.4 ps (r16) | 39.3 ps (r21) | 12.3 ps, largest over modes and corners; 7.2 ps in func (r28) |
-| clock insertion, SS and FF | none, reported for the top; at SS at most the base's for rfe-compact | 394.8 ps (r08); 206.0 ps (r08, finish stage) | - | - | - | 371.9 ps; 196.4 ps (r16) | 386.9 ps; 203.4 ps (r21) | 365.8 ps; 207.6 ps (r28) |
-| clock skew, SS | none | 47.2 ps (r12) | 47.2 ps (r12) | 47.4 ps (r12) | 47.4 ps (r14) | 50.9 ps (r16) | 87.6 ps (r21) | 23.2 ps (r28) |
-| power, workload, TT | none; at most 125 mW for rfe-lp | 149.2 mW, 133.2 mW of it macros (r12) | 149.1 mW (r12) | 149.2 mW (r12) | 149.1 mW (r14) | 169.6 mW, 151.2 mW of it macros (r16) | 109.1 mW, 93.2 mW of it macros, data macros 7.9 mW (r21); macro clock edges 1.00 times the ideal (r18) | 149.9 mW, 133.2 mW of it macros (r28) |
-| static drop, workload, TT | 3% per rail | VDD 1.18%, VSS 1.17% (8.2 mV, r12) | 1.18% (r12) | 1.18% (r12) | 1.18% (8.2 mV, r14) | 1.33% (9.3 mV, r16) | 0.98% (6.9 mV, r21) | VDD 1.18% (8.2 mV), VSS 1.19% (8.4 mV, r28) |
-| SLVT share, LVT share | SLVT at most 35% of cells | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 19.6% (r17) | 0%, 29.3% (r16) | 0%, 16.8% (r21) | 0%, 12.1% (r28) |
-| placed cells, synthesised cells | about 50,000 placed, 24 macros | 56,297; 47,995 (r12) | 56,319; 48,083 (r12) | 56,330; 48,105 (r12) | 56,297 (r14); 48,083 (r13) | 58,831; 48,707 (r16) | 57,487; 47,989 (r21) | 56,243; 47,995 (r28) |
-| die area | 52,634 um2 (1.25:1 at 46%); at most 45,000 um2 and 205.2 um high for rfe-compact | 52,634 um2 (r12) | 52,634 um2 (r12) | 52,634 um2 (r12) | 52,634 um2 (r14) | 52,634 um2 (r16) | 52,634 um2 (r21) | 44,988 um2, 219.24 x 205.2 um (r28) |
-| utilisation, cell area | 46% at the start | 48.0%, 9,104.4 um2 (r12) | 9,106.3 um2 (r12) | 9,110.4 um2 (r12) | 9,104.4 um2 (r14) | 48.4%, 9,280.0 um2 (r16) | 48.3%, 9,209.5 um2 (r21) | 56.5%, 9,151.4 um2 (r28) |
-| shapes on reserved M7 tracks | 0 | 0 (r12) | 0 (r12) | 0 (r12) | 0 (r14) | 0 (r16) | 0 (r21) | 0 (r28) |
-| router violations, DRC, LVS | no class beyond a stock block's | 0; pass, 65,267 markers in 13 stock rules (r12) | 0; pass (r12) | 0; pass (r12) | 0; pass (r14) | 0; pass, 64,089 stock markers (r16) | 0; pass, 66,730 stock markers (r21) | 0; pass, 58,686 stock markers (r28) |
-| bench: luma16_cycles and luma16_shared_cycles (cycles), first_row_latency (edges) | 23, 46, 13 at most | 23, 46, 12 (r12) | 23, 46, 12; `fill_wait_max` 4 (r12) | 23, 46, 12 (r12) | 23, 46, 12; `fill_wait_max` 4 (r13) | 23, 46, 12 at 833 ps (r16) | 23, 46, 12 (r21) | 23, 46, 12 (r28) |
-| coverage of lines and branches; mutants, all and control | 90% each; sign-off's bars | 100%, 99.3%; 100%, 95% (r12) | 100%, 99.3%; 100%, 95% (r12) | 100%, 99.3%; 100%, 95% (r12) | - | 100%, 99.3%; 100%, 95% (r16) | 100%, 99.3%; 100%, 95% (r21) | 100%, 99.3%; 100%, 95% (r28) |
+| setup slack, func, SS | at least 0 | +36.6 ps (r30) | +36.6 ps (r30) | +36.5 ps (r30) | +36.6 ps (r30) | +23.1 ps (r30) | +36.0 ps (r30) | +47.3 ps (r30) |
+| setup slack, shift, SS | at least 0 | +4.74 ns (r30) | +4.74 ns (r30) | +4.74 ns (r30) | +4.74 ns (r30) | +4.91 ns (r30) | +6.24 ns (r30) | +5.41 ns (r30) |
+| hold slack, func, FF | at least 0 | +3.4 ps (r30) | +3.4 ps (r30) | +3.1 ps (r30) | +3.0 ps (r30) | +3.8 ps (r30) | +3.3 ps (r30) | +3.5 ps (r30) |
+| hold slack, func, SS | at least 0 | +16.5 ps (r30) | +16.2 ps (r30) | +16.5 ps (r30) | +16.0 ps (r30) | +18.6 ps (r30) | +23.8 ps (r30) | +22.7 ps (r30) |
+| hold slack, shift, FF | at least 0 | +3.4 ps (r30) | +3.4 ps (r30) | +3.1 ps (r30) | +3.0 ps (r30) | +2.1 ps (r30) | +2.8 ps (r30) | +3.5 ps (r30) |
+| hold slack, shift, SS | at least 0 | +16.5 ps (r30) | +16.2 ps (r30) | +16.5 ps (r30) | +16.0 ps (r30) | +15.0 ps (r30) | +23.8 ps (r30) | +22.7 ps (r30) |
+| hold margin kept at the ports, FF | none; 10 ps in rfe-1200 (func), rfe-lp and rfe-compact (func and shift) | none (r30) | none (r30) | none (r30) | none (r30) | 10 ps, and +3.8 ps beyond it (r30) | 10 ps in func and shift, and +2.8 ps beyond it (r30) | 10 ps in func and shift, and +3.5 ps beyond it (r30) |
+| port skew, SS | sign-off's | 33.6 ps; 34.0 ps largest over modes and corners (r30) | 33.6 ps (r30) | 33.5 ps (r30) | 33.5 ps (r30) | 10.3 ps (r30) | 11.9 ps; 21.2 ps largest over modes and corners (r30) | 11.7 ps; 13.4 ps largest over modes and corners (r30) |
+| clock insertion, SS and FF | none, reported for the top; at SS at most the base's for rfe-compact | 373.0 ps; 201.2 ps (r30) | 373.0 ps; 201.2 ps (r30) | 373.1 ps; 201.2 ps (r30) | 373.1 ps; 201.2 ps (r30) | 363.5 ps; 211.9 ps (r30) | 384.6 ps; 206.5 ps (r30) | 367.3 ps; 212.4 ps (r30) |
+| clock skew, SS | none | 59.2 ps (r30) | 59.2 ps (r30) | 59.2 ps (r30) | 59.2 ps (r30) | 18.8 ps (r30) | 41.9 ps (r30) | 25.8 ps (r30) |
+| power, workload, TT | none; at most 125 mW for rfe-lp | 149.2 mW, 133.1 mW of it macros (r30) | 149.2 mW (r30) | 149.2 mW (r30) | 149.2 mW (r30) | 171.0 mW, 151.2 mW of it macros (r30) | 109.4 mW, 93.3 mW of it macros (r30); macro clock edges 1.00 times the ideal (r30) | 150.4 mW, 133.2 mW of it macros (r30) |
+| static drop, workload, TT | 3% per rail | VDD 1.17% (8.2 mV), VSS 1.12% (r30) | 1.17%, 1.12% (r30) | 1.17%, 1.12% (r30) | 1.17%, 1.12% (r30) | VDD 1.42%, VSS 1.59% (11.2 mV, r30) | VDD 0.97% (6.8 mV), VSS 0.94% (r30) | VDD 1.23% (8.6 mV), VSS 1.19% (r30) |
+| SLVT share, LVT share | SLVT at most 35% of cells | 0%, 17.7% (r30) | 0%, 17.7% (r30) | 0%, 17.7% (r30) | 0%, 17.7% (r30) | 0%, 32.1% (r30) | 0%, 18.7% (r30) | 0%, 15.2% (r30) |
+| placed cells, synthesised cells | about 50,000 placed, 24 macros | 57,331; 48,653 (r30) | 57,354; 49,112 (r30) | 57,356; 48,406 (r30) | 57,331; 49,112 (r30) | 58,467; 48,657 (r30) | 57,390; 49,103 (r30) | 57,513; 48,653 (r30) |
+| die area | 52,634 um2 (1.25:1 at 46%); at most 45,000 um2 and 205.2 um high for rfe-compact | 52,634 um2 (r30) | 52,634 um2 (r30) | 52,634 um2 (r30) | 52,634 um2 (r30) | 52,634 um2 (r30) | 52,634 um2 (r30) | 44,988 um2, 219.24 x 205.2 um (r30) |
+| utilisation, cell area | 46% at the start | 48.1%, 9,154.8 um2 (r30) | 48.2%, 9,156.8 um2 (r30) | 48.2%, 9,159.7 um2 (r30) | 48.1%, 9,154.8 um2 (r30) | 48.5%, 9,309.2 um2 (r30) | 48.2%, 9,168.1 um2 (r30) | 56.7%, 9,232.4 um2 (r30) |
+| shapes on reserved M7 tracks | 0 | 0 (r30) | 0 (r30) | 0 (r30) | 0 (r30) | 0 (r30) | 0 (r30) | 0 (r30) |
+| router violations, DRC, LVS | no class beyond a stock block's | 0; pass, 64,856 stock markers (r30) | 0; pass, 64,865 stock markers (r30) | 0; pass, 64,902 stock markers (r30) | 0; pass, 64,920 stock markers (r30) | 0; pass, 68,224 stock markers (r30) | 0; pass, 64,865 stock markers (r30) | 0; pass, 56,933 stock markers (r30) |
+| bench: luma16_cycles and luma16_shared_cycles (cycles), first_row_latency (edges) | 23, 46, 13 at most | 23, 46, 12 (r30) | 23, 46, 12; `fill_wait_max` 4 (r30) | 23, 46, 12 (r30) | 23, 46, 12; `fill_wait_max` 4 (r30) | 23, 46, 12 at 833 ps (r30) | 23, 46, 12 (r30) | 23, 46, 12 (r30) |
+| coverage of lines and branches; mutants, all and control | 90% each; sign-off's bars | 100%, 99.3%; 100%, 95% (r30) | 100%, 99.3%; 100%, 95% (r30) | 100%, 99.3%; 100%, 95% (r30) | 100%, 99.3%; 100%, 95% (r30) | 100%, 99.3%; 100%, 95% (r30) | 100%, 99.3%; 100%, 95% (r30) | 100%, 99.3%; 100%, 95% (r30) |
 
 `RFE_READS` is 3, the setting whose placed count was nearer 50,000: 55,631
 cells against 59,386 at 4 (r02). The base's core is 251.1 x 200.88 um in a
-die of 52,634 um2 (r12). The figures are those of the layouts of commit
-996b066, whose release run r17 rebuilt every configuration and gave the
-sign-off figures of r12, r14 and r16 again, and of commit 74bdf81 for
-`rfe-lp` (run r21), and of commit cec2002 for `rfe-compact` (run r28).
-Release run r29 rebuilt all of these layouts byte for byte at commit
-9a4f272 and passed each with the release bars. The ECOs, the grade, the
-revision and the derivative are detailed in the specification, sections
-13 to 18 (`doc/plan.rst`).
+die of 52,634 um2. The figures are those of the layouts of commit 90507a6,
+which carry the tracker mend of commit e8b01d7 in every configuration,
+each signed off by a whole sign-off with `--record` in run r30
+(`runs/r30_tracker_mend.rst`). The ECOs, the grade, the revision and the
+derivative are detailed in the specification, sections 13 to 18
+(`doc/plan.rst`).
 
 ## State
 
-Releases 1.3 and 1.4 are released at commit 9a4f272. Their release run r29
-(`runs/r29_release.rst`) ran `make signoff` in a fresh clone of that commit
-with an empty `build/` and nothing else on the machine: all seven
-configurations to GDS, then their whole sign-offs two side by side. It
-ended with exit 0 after 3 h 53 min, with SIGNOFF PASS and the release bars
-for `rfe`, `rfe-eco1`, `rfe-eco2`, `rfe-eco1-metal`, `rfe-1200`, `rfe-lp`
-and `rfe-compact`, every own check passing (the proofs of the grade's, the
-revision's and the derivative's final netlists among them), the released
-files equal to run r17's sums, the revision's to run r21's and the
-derivative's to run r28's, byte for byte. Release 1.2 was signed off at
-commit 996b066 (release run r17), and release 1.3 adds `rfe-lp`, signed
-off with `--record` in run r21 (109.1 mW in the workload at TT against the
-goal of 125 mW). The releases and their runs are described in
-`doc/releases.rst`, and every run is listed in `runs/README.rst`. The
-earlier release run r24 of the six configurations of release 1.3 had ended
-with exit 2, since the kernel's out-of-memory killer ended one sign-off
-while another layout ran beside the two sign-offs.
+The head of `main` carries the tracker mend: a lookup held in stage C
+whose fill completed during the hold used to miss its tile again, which
+then stood in both ways of its set; a flag per column in the miss tracker
+now makes that column a hit in the fill's way (commit e8b01d7,
+specification section 2.3 of the back end). The bench's `tracker` run,
+with the directed case `fill_during_stall`, failed in the bench of every
+configuration before the mend and passes after it. All seven
+configurations were laid out again from the mended RTL and signed off
+with `--record` in run r30 (`runs/r30_tracker_mend.rst`): SIGNOFF PASS
+for `rfe` (28 checks), `rfe-eco1`, `rfe-eco2`, `rfe-eco1-metal`,
+`rfe-1200`, `rfe-lp` and `rfe-compact` (29 each), every own check passing,
+the views written. On the mended RTL the grade's base tree missed by
+26.4 ps at SS, since the path through the stall into a tag macro's read
+address lost 143 ps to the clock; its tree now takes the macro clocks as
+sinks with a BUFx16f root, as the derivative's does, for +23.1 ps (run
+r30). No release run has been made of these commits.
 
-Release 1.4 adds the compact derivative `rfe-compact`, the base's netlist
-in a die of 219.24 x 205.2 um (44,988 um2, 14.5% below the base's) with
-the base's ports and pin order on each edge (specification, section 18).
-Its placement trial kept +65.1 ps at SS with a trial hold repair and left
-no gcell edge over capacity, the fullest at 82.7% against the base's 88.9%
-(run r25). Its tree takes the macro clocks as sinks, the cause of the
-base's skew found by run r23, with a BUFx16f root: insertion 341.3 ps at
-SS against the base's 394.8 ps, skew 32.9 ps against 47.2 ps (run r26).
-Its first whole sign-off (run r27) failed the static drop alone: 11.62%
-(81.4 mV) on VDD at tag macros 1 and 5, whose column the M7 VDD straps
-crossed only at its edges. With its M7 straps moved 48 tracks east on the
-free tracks (run r28), every tag macro takes ten M6 to M7 vias of each
-supply, which the floorplan now counts, and its whole sign-off with
-`--record` gave SIGNOFF PASS with 29 checks: drop 1.18% on VDD and 1.19%
-on VSS, setup +35.8 ps at SS, hold +2.6 ps at FF beyond the 10 ps port
-margin, 149.9 mW, insertion 365.8 ps at SS. Every own check passed: layout
-checks, chain flush, four-state reset check and the proof of its final
-netlist (EQUIVALENT), and its views' LEF equals its final DEF (run r28).
-Its files in release run r29 equal run r28's.
+Releases 1.3 and 1.4 are released at commit 9a4f272 and carry the
+tracker fault. Their release run r29 (`runs/r29_release.rst`) ran `make
+signoff` in a fresh clone with an empty `build/`: all seven configurations
+to GDS, then their whole sign-offs two side by side, exit 0 after 3 h 53
+min, with SIGNOFF PASS and the release bars for each. Release 1.2 was
+signed off at commit 996b066 (release run r17). The releases and their
+runs are described in `doc/releases.rst`, and every run is listed in
+`runs/README.rst`.
 
 The points below are known and stay open.
 
-- Hold at FF is +4.4 ps in the released configurations (r12). The repair
+- No release run has been made of the tracker mend, so none of its
+  sign-offs ran with the release bars; releases 1.3 and 1.4 carry the
+  fault. The protocol model (`model/rfe_pipeline.m`) was not run again,
+  and why its check that no miss is sent for a resident tile did not find
+  the fault was not analysed.
+- Hold at FF is +3.0 to +3.4 ps in the base and the ECOs (r30). The repair
   after routing stops at a 2 ps margin, so a top that times the block flat
-  keeps little of it. The grade keeps 10 ps at its ports, but its shift
-  paths keep no margin of their own (r16).
-- The grade's +12.5 ps at SS (r16) lies on the fill pointer's path into the
-  enables of banks 4 and 5, whose last 318 ps belong to the one-cycle row
-  advance. The base reads its port budgets on the estimated tree, which
-  looked 13 to 30 ps better than sign-off on the grade (r15).
+  keeps little of it. The grade keeps 10 ps at its ports in `func`, but
+  its shift paths keep +2.1 ps and no margin of their own (r30).
+- The grade's +23.1 ps at SS (r30) lies on the command front end's input
+  register and the fill pointer's path into issue's credits. Its tree now
+  differs from the base's, whose skew at SS is 59.2 ps (r30). The base
+  reads its port budgets on the estimated tree, which looked 13 to 30 ps
+  better than sign-off on the grade (r15).
 - Mutant 92 (`~skid_valid` stuck at 1 in `u_out.idle`) survives everywhere
   and is equivalent at the ports (`runs/r06_mutants.rst`).
-- ECO 2 copied 52 cells besides its 12 registers and a repair buffer,
-  against the 30 gates that section 14.5 estimates (r12). It does not fit
+- ECO 2 adds 58 cells and moves 3 for its 12 registers and their logic
+  (r30), against the 30 gates that section 14.5 estimates. It does not fit
   the base's spares in metal only (section 15.6).
 - The ECO stages prove only the registers that they change, the rest
   resting on the final proofs. The protocol model does not reach the ECO 1
@@ -123,19 +115,18 @@ The points below are known and stay open.
 - Two makes in one `build/` race on the content stamps (r11, and again
   while `rfe-lp` was laid out); the release run's judging and CI's steps
   side by side touch no stamp.
-- `rfe-lp`: the clock skew at SS is 87.6 ps against the base's 47.2 ps
-  (r21). Run r23 traced it to the macro clock buffers and gates hung on the
-  built tree and to the bank gates' taps chosen after the tree was evened
-  out; the released layouts keep their tree. The gates' latches have no
-  reset, so the data macros' clocks are unknown for two edges of a
-  power-up reset in a four-state run (review LR-5).
+- `rfe-lp`: its tree keeps the macro clock buffers and gates hung on the
+  built tree, which run r23 found to raise the skew; at SS it is 41.9 ps
+  against the base's 59.2 ps (r30). The gates' latches have no reset, so
+  the data macros' clocks are unknown for two edges of a power-up reset in
+  a four-state run (review LR-5).
 - `rfe-compact`: the north pins' window lies over tag lookup, not over the
   front end, whose input register stands 73.9 um from its pins against
-  the base's 69.9 um (review CD-5). Its power and static drop rest on the
-  macros' typical views, as the base's do. On run r28's placement its tree
-  took 365.8 ps at SS against 341.3 ps on run r26's with the same
-  settings, and the cause was not analysed. Its worst hold at FF, +2.6 ps,
-  runs into tag macro 5's read address (r28).
+  the base's 69.9 um (review CD-5, r28). Its power and static drop rest on the
+  macros' typical views, as the base's do. Its tree took 367.3 ps at SS
+  (r30) against 341.3 ps on run r26's placement with the same settings;
+  the cause was not analysed. Its worst hold at FF, +3.5 ps beyond the
+  port margin, runs from `cmd_valid` into `u_cmd.cmd_ready` (r30).
 - Two whole sign-offs side by side leave about 8 GB of the machine's
   48 GB; any other large run beside them can end one (r24).
 - A release run of all seven configurations takes 3 h 53 min (r29), above
@@ -167,7 +158,10 @@ compact derivative's steps in the placement's chain, CI at commit c5b5d79
 in a fresh clone with an empty HOME took 21 min (1263 s, exit 0, 20 steps
 passed), beside the derivative's whole sign-off, the load 6.1 at the
 start. CI at commit 4a73c99, alone on the machine, in a fresh clone with
-an empty HOME: 14 min (831 s, exit 0, 20 steps passed, 0 failed).
+an empty HOME: 14 min (831 s, exit 0, 20 steps passed, 0 failed). CI at
+commit 90507a6, the tracker mend's layouts, in a fresh clone with an empty
+HOME, beside one whole sign-off and the views: 10 min (608 s, exit 0, 20
+steps passed, 0 failed, run r30).
 
 The release run `make signoff` builds every layout first with `THREADS`,
 on which the layout results depend. The judging that follows rebuilds
