@@ -327,14 +327,15 @@ needs to move.
 ECO 1 is made by ``eco/eco1.patch``, which make applies to a copy of the
 RTL, bench and model, and by the scripted stage ``flow/eco1.tcl`` on a copy
 of the routed base. Its sign-off against the requirements' ECO limits is
-given in the table below, from release run r12 at commit abebae9 with the
-release bars. The same layout gave SIGNOFF PASS in run r10.
+given in the table below, from run r30 on the mended tracker's layouts,
+each signed off with ``--record``. The first layout of ECO 1 gave SIGNOFF
+PASS in run r10, and with the release bars in release run r12.
 
 ============================= ================= ================== ===================
-Figure                        Limit             Base (r12)         ECO 1 (r12)
+Figure                        Limit             Base (r30)         ECO 1 (r30)
 ============================= ================= ================== ===================
-verdict                       SIGNOFF PASS      PASS, 29 checks    PASS, 30 checks
-cells added, moved            at most 300,      \-                 38, 0
+verdict                       SIGNOFF PASS      PASS, 28 checks    PASS, 29 checks
+cells added, moved            at most 300,      \-                 39, 0
                               1,000
 macros, pins, clock tree      frozen            \-                 frozen, new flops
                                                                    on existing leaves
@@ -342,14 +343,14 @@ proof against the patched RTL equivalent        ``equiv``,         equivalence c
                                                 ``rtl`` pass       EQUIVALENT;
                                                                    ``equiv``, ``rtl``
                                                                    pass
-setup slack, func SS          at least 0        +31.9 ps           +31.9 ps
-hold slack, FF (func, shift)  at least 0        +4.4 ps            +4.4 ps
-hold slack, SS (func, shift)  at least 0        +27.4, +15.7 ps    +26.0, +14.3 ps
-static drop, worst rail       3%                1.18%              1.18%
+setup slack, func SS          at least 0        +36.6 ps           +36.6 ps
+hold slack, FF (func, shift)  at least 0        +3.4 ps            +3.4 ps
+hold slack, SS (func, shift)  at least 0        +16.5, +16.5 ps    +16.2, +16.2 ps
+static drop, worst rail       3%                1.17%              1.17%
 M7 reservation                0 shapes on       0                  0
                               reserved tracks
 macros against the base       unmoved           \-                 24 of 24
-chain flush                   every scan flop   11,426 in 8        11,426
+chain flush                   every scan flop   11,434 in 8        11,434
                               on a chain        chains
 bench figures                 23, 46, 13 at     23, 46, 12         23, 46, 12;
                               most                                 ``fill_wait_max`` 4

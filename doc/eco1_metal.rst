@@ -72,34 +72,35 @@ simulation after the edit.
 -----------
 
 The results of the stage and of the whole sign-off are given in the table
-below (run r13, ``make eco1-metal`` and ``make eco1-metal-signoff`` on the
-routed base of release 1.0).
+below (run r30, ``make eco1-metal`` and its whole sign-off with ``--record``
+on the routed base of the mended tracker). On the base of release 1.0 the
+revision gave SIGNOFF PASS with 29 checks in run r13 and with the release
+bars in release run r14.
 
 =============================== ============ ==================================
 Figure                          Limit        ECO 1 in metal only
 =============================== ============ ==================================
-verdict, sign-off               SIGNOFF PASS PASS, 29 checks (r13); 30 with
-                                             the release bars (r14)
-cells added, removed, resized,  0 each       0, 0, 0, 0; 125 nets rerouted
+verdict, sign-off               SIGNOFF PASS PASS, 29 checks (r30)
+cells added, removed, resized,  0 each       0, 0, 0, 0; 46 nets rerouted
 moved
 base layers, clock tree, pins,  frozen       unchanged against the base's final
 ports, outline                               DEF, fill and taps included
-spares used                     -            68 gates and 16 flops of 450
+spares used                     -            74 gates and 16 flops of 450
                                              spare cells
 registers proven by the stage   all changed  24 of 24 (8 claims, 16 ages)
 final netlist against the       equivalent   EQUIVALENT in the flow's
 patched RTL                                  equivalence check; sign-off's
                                              equiv and rtl pass
-setup slack, func SS            at least 0   +31.9 ps
-hold slack, FF (func, shift)    at least 0   +4.4 ps
-hold slack, SS (func, shift)    at least 0   +27.4 ps, +15.6 ps
-slack at the 24 changed         at least 0   setup +52.0 ps, hold +38.2 ps at
+setup slack, func SS            at least 0   +36.6 ps
+hold slack, FF (func, shift)    at least 0   +3.0 ps
+hold slack, SS (func, shift)    at least 0   +16.0 ps, +16.0 ps
+slack at the 24 changed         at least 0   setup +29.1 ps, hold +36.6 ps at
 registers' D pins                            the worst (stage, extracted)
-static drop, worst rail         3%           1.18% (8.2 mV)
+static drop, worst rail         3%           1.17% (8.2 mV)
 M7 reservation                  0 shapes     0 signal, 0 of 6,792 supply
                                              shapes on reserved tracks
-scan chains                     base lengths 1,428 1,428 1,428 1,429 1,428
-                                             1,428 1,428 1,429, flush passes
+scan chains                     base lengths 1,429 1,429 1,429 1,430 1,429
+                                             1,429 1,429 1,430, flush passes
 =============================== ============ ==================================
 
 The spare flops keep their instance names, as the frozen base layers ask.
@@ -114,39 +115,41 @@ its own copy of the final netlist (``scripts/rename_instances.py``). It is
 then EQUIVALENT in 26 s.
 
 The revision is made by the stage ``flow/eco1_metal.tcl``. It is compared
-with ECO 1 of release 1.0 in the table below, from release runs r12 and r14
-with the release bars.
+with ECO 1 in the table below, both on the mended tracker's base and each
+signed off with ``--record`` (run r30).
 
 ==================================== ============ ==================== ======================
-Figure                               Limit        ECO 1 (r12)          ECO 1 in metal only
-                                                                       (r14)
+Figure                               Limit        ECO 1 (r30)          ECO 1 in metal only
+                                                                       (r30)
 ==================================== ============ ==================== ======================
-verdict                              SIGNOFF PASS PASS, 30 checks,     PASS, 30 checks,
-                                                  release bars         release bars
-cells added, removed, resized, moved 0 each       38, 16, 0, 0         0, 0, 0, 0
+verdict                              SIGNOFF PASS PASS, 29 checks      PASS, 29 checks
+cells added, removed, resized, moved 0 each       39, 16, 0, 0         0, 0, 0, 0
                                      (metal only)
 base layers, clock tree, pins        frozen       clock tree, pins     base layers (fill and
                                                                        taps too), clock tree,
                                                                        pins
-spare cells used                     \-           49                   84 of 450 (68 gates,
+spare cells used                     \-           41                   90 of 450 (74 gates,
                                                                        16 flops)
 proof against the patched RTL        equivalent   equivalence check    equivalence check
                                                   EQUIVALENT;          EQUIVALENT; ``equiv``,
                                                   ``equiv``, ``rtl``   ``rtl`` pass
                                                   pass
-setup slack, func SS                 at least 0   +31.9 ps             +31.9 ps
-hold slack, FF (func, shift)         at least 0   +4.4 ps              +4.4 ps
-slack at the changed registers       at least 0   setup +19.1 ps       setup +52.0 ps, hold
-                                                  (stage, r12)         +38.2 ps (stage, r13)
-static drop, worst rail              3%           1.18%                1.18%
-chains                               base lengths 11,426 flops         11,426 flops, base
+setup slack, func SS                 at least 0   +36.6 ps             +36.6 ps
+hold slack, FF (func, shift)         at least 0   +3.4 ps              +3.0 ps
+slack at the changed registers       at least 0   not reported by the  setup +29.1 ps, hold
+                                                  stage                +36.6 ps (stage)
+static drop, worst rail              3%           1.17%                1.17%
+chains                               base lengths 11,434 flops         11,434 flops, base
                                                                        lengths
 ==================================== ============ ==================== ======================
 
 15.4 Spares after the revision
 ------------------------------
 
-The spares left free are given in the table below, by kind and by region.
+The spares left free after the revision on the base of release 1.0 are
+given in the table below, by kind and by region (run r13). On the mended
+tracker's base the stage used 90 spares, 74 gates and 16 flops (run r30);
+this table and the map below were not made again for it.
 An island's region is the unit that most of its 12 nearest registers belong
 to. The ten islands beside the claims stand among the fill path's registers,
 so they count under ``u_fill`` (seven), ``g_bank[*]``, ``u_issue`` and

@@ -406,14 +406,15 @@ change was not analysed.
 ECO 2 is made by ``eco/eco2.patch``, which make applies to a copy of the
 RTL, bench and model, and by the scripted stage ``flow/eco2.tcl`` on a copy
 of the routed base. Its sign-off against the requirements' ECO limits is
-given in the table below, from release run r12 at commit abebae9 with the
-release bars. The same layout gave SIGNOFF PASS in run r10.
+given in the table below, from run r30 on the mended tracker's layouts,
+each signed off with ``--record``. The first layout of ECO 2 gave SIGNOFF
+PASS in run r10, and with the release bars in release run r12.
 
 ============================= ================= ================== ===================
-Figure                        Limit             Base (r12)         ECO 2 (r12)
+Figure                        Limit             Base (r30)         ECO 2 (r30)
 ============================= ================= ================== ===================
-verdict                       SIGNOFF PASS      PASS, 29 checks    PASS, 30 checks
-cells added, moved            at most 300,      \-                 65, 0
+verdict                       SIGNOFF PASS      PASS, 28 checks    PASS, 29 checks
+cells added, moved            at most 300,      \-                 58, 3
                               1,000
 macros, pins, clock tree      frozen            \-                 frozen, new flops
                                                                    on existing leaves
@@ -421,21 +422,24 @@ proof against the patched RTL equivalent        ``equiv``,         equivalence c
                                                 ``rtl`` pass       EQUIVALENT;
                                                                    ``equiv``, ``rtl``
                                                                    pass
-setup slack, func SS          at least 0        +31.9 ps           +31.6 ps
-hold slack, FF (func, shift)  at least 0        +4.4 ps            +4.4 ps
-hold slack, SS (func, shift)  at least 0        +27.4, +15.7 ps    +27.5, +16.1 ps
-static drop, worst rail       3%                1.18%              1.18%
+setup slack, func SS          at least 0        +36.6 ps           +36.5 ps
+hold slack, FF (func, shift)  at least 0        +3.4 ps            +3.1 ps
+hold slack, SS (func, shift)  at least 0        +16.5, +16.5 ps    +16.5, +16.5 ps
+static drop, worst rail       3%                1.17%              1.17%
 M7 reservation                0 shapes on       0                  0
                               reserved tracks
 macros against the base       unmoved           \-                 24 of 24
-chain flush                   every scan flop   11,426 in 8        11,436, lengths as
+chain flush                   every scan flop   11,434 in 8        11,443, lengths as
                               on a chain        chains             the stage counted
 bench figures                 23, 46, 13 at     23, 46, 12         23, 46, 12
                               most
 ============================= ================= ================== ===================
 
-The stage copied 52 cells from the structure of the patched netlist and
-added one repair buffer besides its 12 registers, 65 cells in all (run r12).
+On the mended tracker's base the stage added 58 cells, moved 3, removed 33
+and resized 7; 9 of its 12 registers are new flops and 3 are former spare
+flops (run r30). On the first base it had copied 52 cells from the
+structure of the patched netlist and added one repair buffer besides its
+12 registers, 65 cells in all (run r12).
 That is more than the 30 gates that section 14.5 estimates, and within the
 300 that an ECO may add. Section 15.5 shows that ECO 2 would not fit the
 spare cells left after ECO 1 in metal only.

@@ -153,7 +153,7 @@ lengths and inversions. The 16 spare flops that hold the fill ages keep
 their instance names (``spare_islandN_flopK``). The stage's
 ``reports/eco_register_names.txt`` gives the RTL register that each one
 holds, for a top that looks registers up by name. Setup slack at SS is
-ECO1M_SETUP and hold at FF ECO1M_HOLD (run r30). ``make views`` writes its views
++36.6 ps and hold at FF +3.0 ps (run r30). ``make views`` writes its views
 as ``build/views/eco1-metal/``.
 
 The outcomes at the ports are given in full in the interface, section 9.

@@ -70,15 +70,15 @@ region leaves for standard cells after its macros and the union of their
 1.08 um halos. The table below gives the plan and what the derivative's
 placement put in each region (``scripts/region_budget.py``, run r25).
 
-=============== ========= ========= ========= ========= ========= =========
-Region          planned   base room base use  new room  new use   placed
-=============== ========= ========= ========= ========= ========= =========
-west strip      140 um2   2,829 um2 5.0%      1,022 um2 13.7%     2.4%
-north bank row  173 um2   4,047 um2 4.3%      4,047 um2 4.3%      9.1%
-centre channel  1,851 um2 4,450 um2 41.6%     4,450 um2 41.6%     47.9%
-south bank row  304 um2   4,048 um2 7.5%      4,048 um2 7.5%      12.2%
-east region     6,367 um2 18,117 um2 35.1%    12,440 um2 51.2%    47.1%
-=============== ========= ========= ========= ========= ========= =========
+============== ========= ========== ======== ========== ======= ======
+Region         planned   base room  base use new room   new use placed
+============== ========= ========== ======== ========== ======= ======
+west strip     140 um2   2,829 um2  5.0%     1,022 um2  13.7%   2.4%
+north bank row 173 um2   4,047 um2  4.3%     4,047 um2  4.3%    9.1%
+centre channel 1,851 um2 4,450 um2  41.6%    4,450 um2  41.6%   47.9%
+south bank row 304 um2   4,048 um2  7.5%     4,048 um2  7.5%    12.2%
+east region    6,367 um2 18,117 um2 35.1%    12,440 um2 51.2%   47.1%
+============== ========= ========== ======== ========== ======= ======
 
 The east region holds 72% of the standard-cell area: the command front
 end (873 um2), the splitter (997 um2), tag lookup (773 um2), the tracker
@@ -205,44 +205,46 @@ leaf clusters (32 sinks within 60 um) took 441.8 ps and were dropped
 (estimates after the tree, run r26).
 
 On the final placement of run r28, whose grid moved the placement, the same
-settings gave 365.8 ps at SS at sign-off, still under the base's 394.8 ps.
-The tree is given beside the base's in the table below (finish stage
-reports, extracted wires, runs r08 and r28). The macro clock pins are
-given against the flops' mean; the base's earliest is a tag macro's.
+settings gave 365.8 ps at SS at sign-off, and on the mended tracker's
+layout 367.3 ps (run r30), under the base's 373.0 ps. The tree is given
+beside the base's in the table below (finish stage reports, extracted
+wires, run r30). The macro clock pins are given against the flops' mean;
+the base's earliest is a tag macro's.
 
 ========================= ================== ================== ================== ==================
 Figure                    base SS            base FF            rfe-compact SS     rfe-compact FF
 ========================= ================== ================== ================== ==================
-insertion delay, mean     396.3 ps           206.0 ps           366.0 ps           206.5 ps
-flops, midway range       369.7 to 416.8 ps  188.3 to 222.6 ps  355.9 to 376.6 ps  194.8 to 217.2 ps
-skew, midway              47.1 ps            34.3 ps            20.8 ps            22.4 ps
-port registers from mean  19.4 ps            14.6 ps            7.2 ps             9.6 ps
-macro clock pins          -73.1 to -22.4 ps  -34.6 to +3.9 ps   -4.5 to +9.5 ps    -3.0 to +11.9 ps
+insertion delay, mean     374.7 ps           201.1 ps           370.1 ps           213.3 ps
+flops, midway range       349.3 to 405.9 ps  187.5 to 217.8 ps  358.4 to 383.9 ps  202.3 to 223.2 ps
+skew, midway              56.6 ps            30.3 ps            25.5 ps            20.9 ps
+port registers from mean  30.3 ps            15.9 ps            9.5 ps             9.0 ps
+macro clock pins          -52.4 to -5.2 ps   -26.5 to +3.4 ps   -3.4 to +9.0 ps    +0.3 to +10.8 ps
 ========================= ================== ================== ================== ==================
 
 18.7 Results
 ------------
 
 Sign-off's figures of the routed layout are given beside the base's in the
-table below (runs r12 and r28). The whole sign-off with ``--record`` gave
-SIGNOFF PASS with 29 checks (run r28); the first, in run r27, had failed
-the static drop at tag macros 1 and 5 alone (section 18.3).
+table below (run r30, the layouts of the mended tracker, each SIGNOFF PASS
+with ``--record``). The derivative's first whole sign-off, in run r27, had
+failed the static drop at tag macros 1 and 5 alone (section 18.3); the
+second, in run r28, gave SIGNOFF PASS with 29 checks.
 
 =================================== ================== ==================
 Figure                              base               rfe-compact
 =================================== ================== ==================
 die area                            52,634 um2         44,988 um2
-setup slack, func, SS               +31.9 ps           +35.8 ps
-setup slack, shift, SS              +6.09 ns           +6.24 ns
-hold slack, func and shift, FF      +4.4 ps            +2.6 ps beyond the
+setup slack, func, SS               +36.6 ps           +47.3 ps
+setup slack, shift, SS              +4.74 ns           +5.41 ns
+hold slack, func and shift, FF      +3.4 ps            +3.5 ps beyond the
                                                        10 ps port margin
-clock insertion, SS                 394.8 ps           365.8 ps
-clock skew, SS                      47.2 ps            23.2 ps
-port skew                           25.6 ps            12.3 ps
-placed cells                        56,297             56,243
-utilisation                         48.0%              56.5%
+clock insertion, SS                 373.0 ps           367.3 ps
+clock skew, SS                      59.2 ps            25.8 ps
+port skew                           34.0 ps            13.4 ps
+placed cells                        57,331             57,513
+utilisation                         48.1%              56.7%
 router violations                   0                  0
-power, workload, TT                 149.2 mW           149.9 mW
-static drop, VDD and VSS            1.18%, 1.17%       1.18%, 1.19%
+power, workload, TT                 149.2 mW           150.4 mW
+static drop, VDD and VSS            1.17%, 1.12%       1.23%, 1.19%
 DRC and LVS                         pass               pass
 =================================== ================== ==================

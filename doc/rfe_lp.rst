@@ -80,22 +80,23 @@ extracted wires before the last repair, as the grade's do.
 ------------
 
 The revision's figures at sign-off are given beside the base's in the table
-below (runs r12 and r21).
+below (run r30, the layouts of the mended tracker; the revision's first
+sign-off, run r21, had given +60.3 ps and 109.1 mW).
 
 =================================== ================== ==================
-Figure                              rfe (r12)          rfe-lp (r21)
+Figure                              rfe (r30)          rfe-lp (r30)
 =================================== ================== ==================
-setup slack, func, SS               +31.9 ps           +60.3 ps
-hold slack, func and shift, FF      +4.4 ps            +4.2 ps, beyond
+setup slack, func, SS               +36.6 ps           +36.0 ps
+hold slack, func and shift, FF      +3.4 ps            +2.8 ps, beyond
                                                        10 ps at the ports
-port skew, SS                       25.6 ps            39.3 ps
-power, workload, TT                 149.2 mW           109.1 mW
-data macros, workload, TT           47.8 mW            7.9 mW
-static drop, TT                     1.18%              0.98%
-placed cells                        56,297             57,487
+port skew, largest                  34.0 ps            21.2 ps
+power, workload, TT                 149.2 mW           109.4 mW
+data macros, workload, TT           47.9 mW            8.0 mW
+static drop, TT                     1.17%              0.97%
+placed cells                        57,331             57,390
 =================================== ================== ==================
 
-After the tree the bank gates' macro pins lay within 7.5 ps of the flops'
+After the tree of run r21 the bank gates' macro pins lay within 7.5 ps of the flops'
 mean at SS and within 4.9 ps at FF, and the worst paths into banks 4 and 5
 kept +39.4 ps and +43.1 ps at SS and +47.1 ps and +53.7 ps of hold at FF
 (estimated wires). After routing they lie 13.4 ps before to 2.2 ps after
