@@ -200,7 +200,10 @@ macros, free 385,184, gated 49,334, ideal 49,326 edges in the workload,
 1.00 times the ideal (the workload sends fewer misses than before the
 mend, so it has fewer edges). The chains hold every scan flop of each
 final netlist (11,434; 11,443 in ECO 2), and no configuration has a shape
-on a reserved M7 track.
+on a reserved M7 track. The ECOs' final netlists were proved against
+their patched RTL by ``make eco1-equiv``, ``eco2-equiv`` and
+``eco1-metal-equiv`` (4 threads, 19:36 to 19:39 UTC): EQUIVALENT, exit 0,
+for each.
 
 6. Views, pictures and CI
 =========================
