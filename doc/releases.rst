@@ -271,4 +271,9 @@ used to miss its tile again (back end, section 2.3). Releases 1.3 and 1.4
 carry that fault. All seven configurations were laid out again with the
 mend, the grade with the derivative's tree settings, and each was signed
 off with ``--record`` in run r30 (``runs/r30_tracker_mend.rst``) at commit
-90507a6. No release run has been made of it.
+90507a6. The release run r31 (``runs/r31_release_check.rst``) of commit
+a64e18d rebuilt every layout byte for byte but for the GDS dates and gave
+SIGNOFF PASS with the release bars for six configurations, with every own
+check passing; it ended with exit 2, since the out-of-memory killer ended
+the grade's sign-off. Run again alone, that sign-off passed with the
+release bars. No release has been declared of the mend.

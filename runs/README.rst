@@ -335,6 +335,16 @@ The runs are given in the table below.
      - 0 violations; DRC and LVS pass
      - 9,155 to 9,309
      - 57,331 to 58,467
+   * - r31
+     - release run of a64e18d from a fresh clone, all seven configurations, ``make signoff THREADS=8``; the grade's sign-off again alone
+     - exit 2 in 1 h 49 min: six SIGNOFF PASS with the release bars, the grade's killed out of memory; alone, the grade's SIGNOFF PASS with the release bars; own checks pass; files equal r30's
+     - +23.1 to +47.3 ps
+     - 0
+     - +3.0 to +3.8 ps
+     - 0
+     - 0 violations; pass
+     - -
+     - -
 
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
@@ -347,5 +357,6 @@ Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r22_release.rst``, ``r23_clock_tree.rst``, ``r24_release.rst``,
 ``r25_compact_place_trial.rst``, ``r26_compact_tree_route.rst``,
 ``r27_compact_signoff.rst``, ``r28_compact_attempt2.rst``,
-``r29_release.rst`` and ``r30_tracker_mend.rst``. Pictures of the trials are under
+``r29_release.rst``, ``r30_tracker_mend.rst`` and
+``r31_release_check.rst``. Pictures of the trials are under
 ``runs/images/``.

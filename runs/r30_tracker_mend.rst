@@ -238,8 +238,8 @@ copies of the sources were made again, for the documents that they copy.
 7. Open
 =======
 
-- No release run was made of these commits, and so no ``--release``
-  sign-off: releases 1.3 and 1.4 at commit 9a4f272 carry the fault.
+- Releases 1.3 and 1.4 at commit 9a4f272 carry the fault. The release
+  run of the mend is run r31.
 - The grade's tree now differs from the base's; the base, the ECOs and the
   revision keep the base's tree, with 59.2 ps (base) and 41.9 ps
   (revision) of skew at SS.

@@ -74,7 +74,16 @@ the views written. On the mended RTL the grade's base tree missed by
 26.4 ps at SS, since the path through the stall into a tag macro's read
 address lost 143 ps to the clock; its tree now takes the macro clocks as
 sinks with a BUFx16f root, as the derivative's does, for +23.1 ps (run
-r30). No release run has been made of these commits.
+r30). The release run r31 (`runs/r31_release_check.rst`) of commit
+a64e18d, from a fresh clone with an empty `build/`, rebuilt every layout
+with the DEFs and netlists of run r30 byte for byte and gave SIGNOFF PASS
+with the release bars for six configurations and every own check passing,
+but ended with exit 2 after 1 h 49 min: the grade's sign-off was ended by
+the out-of-memory killer beside another sign-off and the check job. Run
+again alone in the same clone, the grade's sign-off passed with the
+release bars. The mend is therefore signed off with the release bars in
+every configuration, though not in one `make signoff`, and no release has
+been declared of it.
 
 Releases 1.3 and 1.4 are released at commit 9a4f272 and carry the
 tracker fault. Their release run r29 (`runs/r29_release.rst`) ran `make
@@ -87,9 +96,9 @@ runs are described in `doc/releases.rst`, and every run is listed in
 
 The points below are known and stay open.
 
-- No release run has been made of the tracker mend, so none of its
-  sign-offs ran with the release bars; releases 1.3 and 1.4 carry the
-  fault. The protocol model (`model/rfe_pipeline.m`) was not run again,
+- Releases 1.3 and 1.4 carry the tracker fault, and no release has been
+  declared of the mend, whose release run r31 did not pass as one `make
+  signoff` (above). The protocol model (`model/rfe_pipeline.m`) was not run again,
   and why its check that no miss is sent for a resident tile did not find
   the fault was not analysed.
 - Hold at FF is +3.0 to +3.4 ps in the base and the ECOs (r30). The repair
@@ -128,11 +137,13 @@ The points below are known and stay open.
   the cause was not analysed. Its worst hold at FF, +3.5 ps beyond the
   port margin, runs from `cmd_valid` into `u_cmd.cmd_ready` (r30).
 - Two whole sign-offs side by side leave about 8 GB of the machine's
-  48 GB; any other large run beside them can end one (r24).
-- A release run of all seven configurations takes 3 h 53 min (r29), above
+  48 GB; any other large run beside them can end one (r24), and in run
+  r31 the check job beside two sign-offs was enough to end the grade's.
+- A release run of all seven configurations took 3 h 53 min (r29), above
   the three hours that the release 1.3 close-out aimed at: lane 1 carries
   four sign-offs, the layouts run one at a time on 8 of the 15 cores, and
-  the last sign-off runs alone on 6 threads.
+  the last sign-off runs alone on 6 threads. On this session's machine run
+  r31 took 1 h 49 min to its end (layouts 20 min), one sign-off short.
 - `tb/unit/rfe_back.f` lists two files twice (a warning only), and the
   metal-only stage repeats steps of `flow/eco1.tcl` and `flow/eco.tcl`.
 
