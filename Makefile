@@ -42,7 +42,8 @@ include lp/rfe_lp.mk
 include compact/rfe_compact.mk
 
 .PHONY: ci bench signoff-bench synth equiv equiv-place signoff-early signoff-early-place \
-        signoff layout-checks layout-check-cases floorplan place cts route finish clean FORCE
+        signoff layout-checks layout-check-cases floorplan place cts route finish clean FORCE \
+        bench-pkt-wait unit-data fault-cases
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -65,7 +66,8 @@ FORCE:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Bench and sign-off's function checks, synthesis and its proof, then the
+# Bench and sign-off's function checks, the packet wait bench, the unit bench
+# of the data path and the fault cases, synthesis and its proof, then the
 # flow through global placement, its layout checks, the early sign-off on the
 # placed DEF and the proof of the placed netlist; then the 1.2 GHz grade's
 # synthesis and its early sign-off; last, the low-power revision's bench,
@@ -85,7 +87,8 @@ CI_JOBS      ?= 3
 CI_PLACEMENT := place equiv-place signoff-early-place layout-checks rfe-compact-place-trial \
                 rfe-compact-early-place rfe-compact-layout-checks
 CI_STEPS     ?= signoff-bench rfe-lp-function synth equiv signoff-early rfe-1200-early rfe-lp-early bench \
-                rfe-lp-bench rfe-lp-edges rfe-lp-gate-mutants layout-check-cases
+                rfe-lp-bench rfe-lp-edges rfe-lp-gate-mutants layout-check-cases bench-pkt-wait \
+                unit-data fault-cases
 
 .PHONY: ci-placement
 
@@ -109,11 +112,25 @@ signoff-bench:
 # Bench
 # -----------------------------------------------------------------------------
 
+# $(call judge_run,LOG,NAME): a line that names the run NAME as passed or
+# failed, counted in $$passed or $$failed. A run passes when the last line
+# that it prints itself (Verilator's closing report aside) is BENCH PASS,
+# with no BENCH FAIL, error or failed assertion.
+define judge_run
+	if [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] \
+	    && ! grep -q -e "BENCH FAIL" -e "%Error" $(1); then
+	    passed=$$((passed + 1))
+	    echo "pass  $(2)"
+	else
+	    failed=$$((failed + 1))
+	    echo "FAIL  $(2) ($(1))"
+	    grep -m 3 -e "BENCH FAIL" -e "%Error" $(1) || true
+	fi
+endef
+
 # Built and run as sign-off runs it: Verilator with timing and random start
 # values, one run for each plusargs entry of the design description, the
-# first clock's period added last. A run passes when the last line that it
-# prints itself (Verilator's closing report aside) is BENCH PASS, with no
-# error or failed assertion.
+# first clock's period added last.
 bench:
 	@mkdir -p $(BENCH)
 	jq -e .bench.top $(DESIGN) > /dev/null
@@ -134,18 +151,114 @@ bench:
 	for index in "$${!runs[@]}"; do
 	    log=$(BENCH)/run$$index.log
 	    timeout 120 $(BENCH)/obj/bench +verilator+seed+1 $${runs[$$index]} +period_ns=$$period > $$log 2>&1 || true
-	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
-	        && ! grep -q -e "BENCH FAIL" -e "%Error" $$log; then
-	        passed=$$((passed + 1))
-	        echo "pass  $${runs[$$index]}"
-	    else
-	        failed=$$((failed + 1))
-	        echo "FAIL  $${runs[$$index]} ($$log)"
-	        grep -m 3 -e "BENCH FAIL" -e "%Error" $$log || true
-	    fi
+	    $(call judge_run,$$log,$${runs[$$index]})
 	done
 	echo "$$passed passed, $$failed failed"
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# -----------------------------------------------------------------------------
+# Packet wait bench, unit bench of the data path, fault cases
+# -----------------------------------------------------------------------------
+
+# The packet wait bench, tb/rfe_pkt_wait_tb.sv: the word behind a
+# configuration packet transfers on cmd_* no earlier than the second edge
+# after the last row or acknowledgement of the words before the packet left
+# on row_*, and every row and acknowledgement matches the reference model.
+# Each run is built and run as the bench is, two-state from random start
+# values, and again in the four-state simulator from unknown registers. A
+# run passes when the last line that it prints itself is BENCH PASS, with
+# no BENCH FAIL or error.
+PKT_WAIT      := $(BUILD)/pkt_wait
+PKT_WAIT_RUNS := "+test=held_row" "+test=held_ack" "+test=stream" "+test=random +seed=1" \
+                 "+test=random +seed=2"
+
+# $(call pkt_wait_bench,ROOT,OUT): the bench on the sources of the design
+# description ROOT/design.json, with the bench's files but its top, in
+# folder OUT; prints a line for each run and leaves the counts of runs in
+# $$passed and $$failed.
+define pkt_wait_bench
+	rm -rf $(2)
+	mkdir -p $(2)
+	mapfile -t sources < <(jq -r '(.files + .bench.files)[]' $(1)/design.json | awk '!seen[$$0]++' \
+	    | grep -v 'rfe_tb\.sv$$'; echo $(1)/tb/rfe_pkt_wait_tb.sv)
+	printf '%s\n' "$${sources[@]}" > $(2)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	    --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	    --top-module rfe_pkt_wait_tb -Mdir $(2)/obj -o bench \
+	    "$${sources[@]}" > $(2)/build.log 2>&1 || { tail -40 $(2)/build.log; exit 1; }
+	period=$$(jq -r '.clocks[0].period_ns' $(1)/design.json)
+	runs=($(PKT_WAIT_RUNS))
+	passed=0
+	failed=0
+	for index in "$${!runs[@]}"; do
+	    log=$(2)/two_$$index.log
+	    timeout 120 $(2)/obj/bench +verilator+seed+1 $${runs[$$index]} +period_ns=$$period > $$log 2>&1 || true
+	    $(call judge_run,$$log,$${runs[$$index]} two-state)
+	    log=$(2)/four_$$index.log
+	    { cat $(2)/files.f; printf '%s\n' $${runs[$$index]} +period_ns=$$period; } > $(2)/four_$$index.f
+	    ( $(call fourstate_sim,$(2)/four_$$index.f,rfe_pkt_wait_tb,$$log) ) > /dev/null 2>&1 || true
+	    $(call judge_run,$$log,$${runs[$$index]} four-state)
+	done
+endef
+
+bench-pkt-wait:
+	$(call pkt_wait_bench,.,$(PKT_WAIT))
+	echo "$$passed passed, $$failed failed"
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# The unit bench of the banks, crossbar and output stage, which checks both
+# stages' idle outputs in every cycle; it writes build/data/unit.
+unit-data:
+	tools/unit_data.sh
+
+# Fault cases: each tests/faults/NAME.patch is a one-line change of the RTL
+# that earlier tests passed. It is applied exactly to a copy of the sources
+# in $(FAULTS)/NAME, and every bench named in NAME.expect must fail there in
+# every run, with the text given beside it in each run's log. A bench that
+# passes a run on the fault, or cannot run, fails the target.
+FAULTS      := $(BUILD)/faults
+FAULT_CASES := $(basename $(notdir $(wildcard tests/faults/*.patch)))
+
+fault-cases:
+	status=0
+	[ -n "$(FAULT_CASES)" ] || { echo "FAIL no fault case under tests/faults"; exit 1; }
+	for name in $(FAULT_CASES); do
+	    folder=$(FAULTS)/$$name
+	    eco/apply.sh $$name $$folder tests/faults/$$name.patch
+	    folder=$$(realpath $$folder)
+	    while read -r bench text; do
+	        case $$bench in
+	        ''|'#'*) continue ;;
+	        pkt_wait)
+	            ( $(call pkt_wait_bench,$$folder,$$folder/pkt_wait)
+	              echo "$$failed" > $$folder/pkt_wait/failed ) > $$folder/pkt_wait.log 2>&1 || true
+	            logs=$$(ls $$folder/pkt_wait/two_*.log $$folder/pkt_wait/four_*.log 2>/dev/null || true)
+	            runs=($(PKT_WAIT_RUNS))
+	            want=$$((2 * $${#runs[@]})) ;;
+	        unit_data)
+	            ( cd $$folder && $(CURDIR)/tools/unit_data.sh ) > $$folder/unit_data.log 2>&1 || true
+	            logs=$$(ls $$folder/build/data/unit/test*.log $$folder/build/data/unit/four_*.log 2>/dev/null || true)
+	            want=$$(grep -c -E '^(pass|FAIL)  (two|four)-state' $$folder/unit_data.log || true) ;;
+	        *)
+	            echo "FAIL $$name: unknown bench $$bench"; status=1; continue ;;
+	        esac
+	        count=0
+	        caught=0
+	        for log in $$logs; do
+	            count=$$((count + 1))
+	            if ! grep -q '^BENCH PASS' $$log && grep -q -- "$$text" $$log; then
+	                caught=$$((caught + 1))
+	            fi
+	        done
+	        if [ $$count -gt 0 ] && [ $$count -eq $$want ] && [ $$caught -eq $$count ]; then
+	            echo "$$name: $$bench fails in $$caught of $$count runs: $$(grep -h -m1 -- "$$text" $$logs | head -n 1)"
+	        else
+	            echo "FAIL $$name: $$bench fails with '$$text' in $$caught of $$count runs, $$want expected"
+	            status=1
+	        fi
+	    done < tests/faults/$$name.expect
+	done
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Synthesis

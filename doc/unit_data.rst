@@ -265,7 +265,8 @@ shadow of every bank and a model of issue with its credit count, and checks:
 Failures name the command, the row and the lane. The runs of
 ``tools/unit_data.sh`` are given in the table below. Each passed in the
 two-state and the four-state simulator at ``RFE_READS`` = 4 and 3, with
-``OUT_CREDITS`` = 7.
+``OUT_CREDITS`` = 7. CI runs the script at the committed ``RFE_READS``
+(``make unit-data``).
 
 ================== =========================================================== ========================
 Run                Traffic                                                     Result (RFE_READS = 4)

@@ -44,6 +44,16 @@ left on the row link. Packets that follow a command never change it, because
 the command has left E1 with its descriptor and bounds before the packet
 loads.
 
+At the ports the wait shows on the command link alone: the word behind a
+packet transfers no earlier than the second edge after the edge at which the
+last row or acknowledgement of the words before the packet left on
+``row_*``. The packet loads at an edge after that one, and ``cmd_ready``
+rises at the load. The packet wait bench (``tb/rfe_pkt_wait_tb.sv``, ``make
+bench-pkt-wait``) checks this at every word behind a packet, in runs that
+hold the last row of each command or each acknowledgement on ``row_*`` for
+40 cycles, keep ``row_ready`` high, or draw it at random, and checks every
+row and acknowledgement against the reference model.
+
 The flops loaded by packets are listed in the table below. Each descriptor
 and each subpicture entry is one enabled register group behind its own clock
 gate (``rfe_icg``), 24 gates in all.

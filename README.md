@@ -85,6 +85,18 @@ release bars. The mend is therefore signed off with the release bars in
 every configuration, though not in one `make signoff`, and no release has
 been declared of it.
 
+The packet wait bench (`tb/rfe_pkt_wait_tb.sv`) checks at the ports that
+a configuration packet waits until every row and acknowledgement of the
+words before it has left on `row_*`: the word behind the packet must
+transfer on `cmd_*` no earlier than the second edge after the last of them
+left (specification, front end section 1.2). A one-line fault of the
+output stage's idle flag (`tests/faults/out_idle_row_valid.patch`) let a
+packet load while the last row before it was still on the row link; it
+passed the bench, sign-off's function checks and every CI step at commit
+3ce7019. It fails every run of the packet wait bench and of the data
+path's unit bench, both of which CI now runs, and `make fault-cases` keeps
+it failing there (run r32, `runs/r32_pkt_wait_bench.rst`).
+
 Releases 1.3 and 1.4 are released at commit 9a4f272 and carry the
 tracker fault. Their release run r29 (`runs/r29_release.rst`) ran `make
 signoff` in a fresh clone with an empty `build/`: all seven configurations
@@ -144,13 +156,20 @@ The points below are known and stay open.
   four sign-offs, the layouts run one at a time on 8 of the 15 cores, and
   the last sign-off runs alone on 6 threads. On this session's machine run
   r31 took 1 h 49 min to its end (layouts 20 min), one sign-off short.
+- The unit benches of the front end and the back end
+  (`tb/unit/rfe_front_tb.sv`, `tb/unit/rfe_back_tb.sv`) have no make
+  target and are not run in CI; of the unit benches CI runs only the data
+  path's. The packet wait bench runs on the base's RTL alone, not on the
+  revision's `RFE_LP` build or the ECOs' patched copies, and it is not one
+  of sign-off's benches.
 - `tb/unit/rfe_back.f` lists two files twice (a warning only), and the
   metal-only stage repeats steps of `flow/eco1.tcl` and `flow/eco.tcl`.
 
 ## Build and test
 
 CI calls the test command `make ci` through `.ci/run`. It runs the bench
-and sign-off's function checks, the base's synthesis and placement, each
+and sign-off's function checks, the packet wait bench, the data path's
+unit bench and the fault cases, the base's synthesis and placement, each
 with its proof against the RTL and an early sign-off, the layout checks,
 the grade's synthesis and early sign-off, and the revision's bench, function
 checks, edge count, gate mutants, synthesis and early sign-off, and the
@@ -201,6 +220,7 @@ elsewhere and is never committed.
 | `make rfe-1200`, `make rfe-1200-signoff` | the grade from its own synthesis at 833 ps with the base's pins, in a build folder of its own, and its sign-off and own checks; `make rfe-1200-place-trial` and `make rfe-1200-equiv` give its placed paths and its final proof |
 | `make rfe-lp`, `make rfe-lp-signoff` | the low-power revision from its own synthesis with `RFE_LP`, on the base's pins, and its sign-off and own checks, the edge count among them; `make rfe-lp-bench`, `rfe-lp-edges`, `rfe-lp-gate-mutants`, `rfe-lp-place-trial` and `rfe-lp-equiv` run its bench, the edge count of the workload, the gate enable mutants, its placed paths and its final proof |
 | `make rfe-compact`, `make rfe-compact-signoff` | the compact derivative from the base's netlist in its own outline, with the base's pin order, in a build folder of its own, and its sign-off and own checks; `make rfe-compact-floorplan`, `rfe-compact-place-trial`, `rfe-compact-congestion` and `rfe-compact-equiv` give its floorplan report and region budgets, its placed paths, its usage map and its final proof |
+| `make bench-pkt-wait`, `make unit-data`, `make fault-cases` | the packet wait bench and the data path's unit bench, each run two-state and four-state; each fault of `tests/faults/` on a copy of the sources, which the benches named in its `.expect` file must fail in every run |
 | `make scan-flush`, `make xcheck` | chain flush of the final netlist, and the four-state reset check |
 | `make congestion-map`, `make model` | global-route usage map of a layout folder; the protocol models (needs `rumur`, outside CI) |
 
@@ -215,7 +235,7 @@ KLayout, OpenROAD and `rumur` are used as well.
 
 | folder | contents |
 |---|---|
-| `rtl/`, `tb/`, `tests/cases/` | RTL with the macros' models; bench, reference model and unit benches; directed cases |
+| `rtl/`, `tb/`, `tests/cases/`, `tests/faults/` | RTL with the macros' models; bench, packet wait bench, reference model and unit benches; directed cases and bad inputs of the own checks; faults that the benches must fail on |
 | `constraints/`, `flow/`, `scripts/` | SDC by mode; layout, ECO and view stages; own checks and map scripts |
 | `eco/`, `grade/`, `lp/`, `designs/` | ECO patches and make rules; make rules of the grade and the revision; their design descriptions |
 | `signoff/`, `model/`, `tools/` | sign-off configurations and locked limits; protocol models; tool steps |
