@@ -30,7 +30,8 @@ edge count (gated 49,334, ideal 49,326).
 
 The grade's whole sign-off was then run again in the same clone, alone on
 the machine (``make rfe-1200-whole JUDGE=1 SIGNOFF_THREADS=14``, the
-release bars by default), GRADE_RESULT.
+release bars by default), from 21:29 to 21:50 UTC: SIGNOFF PASS with the
+release bars, 30 checks.
 
 2. Files
 ========
