@@ -345,6 +345,16 @@ The runs are given in the table below.
      - 0 violations; pass
      - -
      - -
+   * - r32
+     - RTL of 3ce7019 and a copy with the output stage's idle fault; packet wait bench of 0d2cbd7; CI of f7fd50d
+     - bench on the fault 12 of 12 pass; packet wait bench 10 of 10 pass on the RTL and 0 of 10 on the fault, the data path's unit bench likewise; CI 23 steps passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r03_first_route.rst``, ``r04_first_signoff.rst``, ``r05_signoff.rst``,
@@ -357,6 +367,6 @@ Records: ``r01_trial_placement.rst``, ``r02_sizing.rst``,
 ``r22_release.rst``, ``r23_clock_tree.rst``, ``r24_release.rst``,
 ``r25_compact_place_trial.rst``, ``r26_compact_tree_route.rst``,
 ``r27_compact_signoff.rst``, ``r28_compact_attempt2.rst``,
-``r29_release.rst``, ``r30_tracker_mend.rst`` and
-``r31_release_check.rst``. Pictures of the trials are under
+``r29_release.rst``, ``r30_tracker_mend.rst``,
+``r31_release_check.rst`` and ``r32_pkt_wait_bench.rst``. Pictures of the trials are under
 ``runs/images/``.

@@ -191,7 +191,10 @@ start. CI at commit 4a73c99, alone on the machine, in a fresh clone with
 an empty HOME: 14 min (831 s, exit 0, 20 steps passed, 0 failed). CI at
 commit 90507a6, the tracker mend's layouts, in a fresh clone with an empty
 HOME, beside one whole sign-off and the views: 10 min (608 s, exit 0, 20
-steps passed, 0 failed, run r30).
+steps passed, 0 failed, run r30). With the packet wait bench, the data
+path's unit bench and the fault cases, CI at commit f7fd50d in a fresh
+clone with an empty HOME, alone on the machine: 22 min (1,301 s, exit 0,
+23 steps passed, 0 failed, run r32).
 
 The release run `make signoff` builds every layout first with `THREADS`,
 on which the layout results depend. The judging that follows rebuilds
